@@ -1,0 +1,450 @@
+.. ===========================================================================
+.. interface.rst - ports, protocols and registers of Marcy-SYN
+.. ===========================================================================
+
+=====================================
+Marcy-SYN interface specification
+=====================================
+
+1. Overview
+===========
+
+Marcy-SYN takes a ciphertext of 8,192 bits and a key of 8,192 weights, and
+returns 256 power-sum syndromes of 13 bits. It has one core clock domain
+(core_clk) that holds all data ports, and one ring clock domain (ring_clk)
+for the configuration ring. This document gives everything that can be
+observed at the ports: the port list, the transfer rules, the outcome of
+every request that arrives in a state that cannot take it, the resets, and
+the ring registers. The arithmetic is given in the design specification,
+section 2.
+
+2. Ports
+========
+
+All outputs are driven directly by flip-flops. The table below lists the
+183 signals.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 8 8 14 48
+
+   * - Port
+     - Dir
+     - Width
+     - Clock
+     - Function
+   * - core_clk
+     - in
+     - 1
+     - \-
+     - core clock, 115 MHz
+   * - core_rst_n
+     - in
+     - 1
+     - async
+     - core reset, active low
+   * - ct_valid
+     - in
+     - 1
+     - core_clk
+     - ciphertext beat valid
+   * - ct_ready
+     - out
+     - 1
+     - core_clk
+     - ciphertext beat accepted when high with ct_valid
+   * - ct_data
+     - in
+     - 16
+     - core_clk
+     - ciphertext bits 16n to 16n+15 of beat n
+   * - ct_last
+     - in
+     - 1
+     - core_clk
+     - marks beat 512 of a ciphertext
+   * - seq_start
+     - in
+     - 1
+     - core_clk
+     - one-cycle start request
+   * - seq_done
+     - out
+     - 1
+     - core_clk
+     - one-cycle pulse after the last syndrome beat
+   * - wt_valid
+     - in
+     - 1
+     - core_clk
+     - key beat valid
+   * - wt_ready
+     - out
+     - 1
+     - core_clk
+     - key beat accepted when high with wt_valid
+   * - wt_data
+     - in
+     - 64
+     - core_clk
+     - weights 4n to 4n+3 of beat n
+   * - wt_last
+     - in
+     - 1
+     - core_clk
+     - marks beat 2,048 of a key
+   * - syn_valid
+     - out
+     - 1
+     - core_clk
+     - syndrome beat valid
+   * - syn_ready
+     - in
+     - 1
+     - core_clk
+     - syndrome beat accepted when high with syn_valid
+   * - syn_data
+     - out
+     - 52
+     - core_clk
+     - syndromes 4k to 4k+3 of beat k
+   * - syn_last
+     - out
+     - 1
+     - core_clk
+     - marks beat 64 of a result
+   * - ring_clk
+     - in
+     - 1
+     - \-
+     - ring clock, 20 MHz, asynchronous to core_clk
+   * - ring_rst_n
+     - in
+     - 1
+     - async
+     - ring reset, active low
+   * - ring_i_valid
+     - in
+     - 1
+     - ring_clk
+     - ring byte valid, upstream
+   * - ring_i_data
+     - in
+     - 8
+     - ring_clk
+     - ring byte, upstream
+   * - ring_o_valid
+     - out
+     - 1
+     - ring_clk
+     - ring byte valid, downstream
+   * - ring_o_data
+     - out
+     - 8
+     - ring_clk
+     - ring byte, downstream
+   * - test_mode
+     - in
+     - 1
+     - static
+     - 0 in function; 1 bypasses the reset synchronizers
+   * - scan_en
+     - in
+     - 1
+     - static
+     - 0 in function; 1 shifts the scan chains
+   * - scan_in
+     - in
+     - 8
+     - shift
+     - scan chain inputs
+   * - scan_out
+     - out
+     - 8
+     - shift
+     - scan chain outputs, 0 in function
+
+3. Transfers
+============
+
+A transfer on a valid/ready port happens on a rising edge of core_clk at
+which both valid and ready are high. A source must hold valid and data
+until the transfer. The design holds syn_valid, syn_data and syn_last
+until the transfer in the same way. Ready may fall without a transfer.
+
+3.1 Data formats
+----------------
+
+Element index i runs from 0 to 8,191 and names the field element whose
+13-bit representation is i. The formats are given below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Port
+     - Format of beat n (counted from 0)
+   * - ct_data
+     - bit k is the ciphertext bit of element 16n + k
+   * - wt_data
+     - bits 16q+12 to 16q are the weight of element 4n + q (q = 0 to 3);
+       bits 16q+15 to 16q+13 are ignored
+   * - syn_data
+     - bits 13q+12 to 13q are syndrome s(4n + q) (q = 0 to 3)
+
+3.2 Ciphertexts
+---------------
+
+A ciphertext is 512 beats, and ct_last is high on beat 512 only. The
+engine has two ciphertext buffers. ct_ready is high when a buffer is free
+and the core is out of reset. A buffer becomes complete when ct_last
+arrives on beat 512. Complete buffers are taken in arrival order.
+
+The framing rules below settle every other case. In each, the error bit
+ERR.CT_FRAME is set, and no complete buffer results.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Case
+     - Outcome
+   * - ct_last on beat 1 to 511
+     - the beats so far are discarded; the next beat is beat 1
+   * - beat 512 without ct_last
+     - the 512 beats are discarded, and every later beat up to and
+       including the next ct_last is accepted and dropped; the beat after
+       that is beat 1
+   * - core reset during a ciphertext
+     - the beats so far are lost; counting restarts at beat 1 after the
+       reset, so a source that goes on with the rest of the old ciphertext
+       triggers one of the two cases above and the fragment is discarded
+
+A buffer is freed when the first pass that reads it ends, which is 512 to
+530 cycles after its start is accepted and the key is free.
+
+3.3 Keys
+--------
+
+A key is 2,048 beats, and wt_last is high on beat 2,048 only. The key is
+one unit. It is invalid from the cycle in which its first beat is offered
+(wt_valid high on beat 1) until wt_last is accepted on beat 2,048, and
+then it is valid. wt_ready is low during core reset, while a first pass
+reads the weight memories, and, for beat 1 only, while an accepted start
+has not finished its first pass. A key already valid therefore stays in
+place for every start accepted before the new key is offered.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Case
+     - Outcome
+   * - wt_last on beat 1 to 2,047
+     - key invalid, ERR.WT_FRAME set; the next beat is beat 1
+   * - beat 2,048 without wt_last
+     - key invalid, ERR.WT_FRAME set; later beats up to and including the
+       next wt_last are accepted and dropped; the beat after that is beat 1
+   * - core reset
+     - key invalid; the weight memories keep their contents but the key
+       must be loaded again
+
+3.4 Starts
+----------
+
+seq_start is a one-cycle pulse from the decapsulation sequencer. A start
+is taken at the rising edge of core_clk where seq_start is high, and is
+judged in that cycle in the order of the table below. The first row that
+applies gives the outcome.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 45 55
+
+   * - Condition at the start
+     - Outcome
+   * - CTRL.START_EN is 0
+     - dropped, ERR.DISABLED set, no seq_done
+   * - no valid key (never loaded, loading, offered, or failed)
+     - dropped, ERR.NO_KEY set, no seq_done
+   * - no complete buffer that an earlier start has not claimed
+     - dropped, ERR.NO_CT set, no seq_done
+   * - otherwise
+     - accepted: claims the oldest unclaimed complete buffer and the
+       current key, and gives one result
+
+At most two starts are accepted at a time (one per buffer). Two starts for
+one complete buffer give one result and one ERR.NO_CT. Results leave in
+the order of the starts.
+
+3.5 Syndromes
+-------------
+
+Each accepted start gives 64 beats, with syn_last on beat 64. seq_done is
+high for one cycle, in the cycle after the transfer of beat 64. syn_ready
+may stay low for any time without loss. A result is ready at most 3,300
+cycles after its start when the engine is idle and syn_ready is high. In a
+back-to-back workload with syn_ready high, one result leaves every 2,100
+cycles or less (the specification's limit is 4,200).
+
+4. Resets
+=========
+
+Each clock has its own reset, asserted asynchronously and released through
+a two-flop synchronizer (test_mode bypasses the synchronizer). Each reset
+must be held low for at least 4 cycles of its own clock. Either reset can
+be asserted alone or with the other, in any cycle.
+
+The effect of each reset is given below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Reset
+     - Effect
+   * - core_rst_n
+     - clears both ciphertext buffers, the key valid flag, accepted
+       starts, the pipeline, the result store and the syndrome stream, and
+       ERR and DONE_CNT. ct_ready, wt_ready, syn_valid and seq_done are 0
+       from the assertion until the second rising edge of core_clk after
+       release; the first transfer can take place at the third rising edge
+       after core_rst_n rises, and no later than the fourth. The ring
+       keeps working, and STATUS, ERR and DONE_CNT read as 0 while the core
+       is in reset. Memory contents are kept.
+   * - ring_rst_n
+     - resets the ring node and the registers of the ring domain; CTRL
+       returns to 0x01. The core keeps running with its last CTRL setting
+       until the reset value has crossed (within 12 core_clk cycles plus 4
+       ring_clk cycles of release). ring_o_valid is 0 during the reset and
+       for 3 ring_clk cycles after release. Bytes that arrive in that time
+       are dropped and not forwarded.
+
+After releasing ring_rst_n, the ring master must wait 4 ring_clk cycles and
+then keep ring_i_valid low for one more cycle before the first byte of a
+frame. The low cycle ends any frame that was cut by the reset in every
+node downstream.
+
+5. Register ring
+================
+
+5.1 Frames
+----------
+
+A frame is one unbroken run of ring_i_valid, one byte per ring_clk cycle.
+A cycle with ring_i_valid low ends the frame and returns every node's
+parser to the first byte, so the master must never pause inside a frame.
+The node forwards each byte and each gap to ring_o_valid and ring_o_data
+exactly 2 ring_clk cycles later. It changes one byte only, the data byte
+of a read frame addressed to it, which it replaces with the register value.
+
+The frame bytes are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 88
+
+   * - Byte
+     - Content
+   * - 0
+     - header: bits 7 to 4 node id, bit 3 write (1) or read (0), bits 2 to
+       0 zero
+   * - 1
+     - register address
+   * - 2
+     - write: data. Read: any value, replaced by the register value
+
+The node id of Marcy-SYN is 0x5. A frame for another id, a frame shorter
+than three bytes, and every byte after the third are forwarded unchanged and have no effect here.
+
+5.2 Registers
+-------------
+
+All registers are 8 bits. A write to a read-only or unused address has no
+effect, and a read of an unused address returns 0x00. The map is given
+below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 14 12 10 54
+
+   * - Address
+     - Name
+     - Access
+     - Reset
+     - Bits
+   * - 0x00
+     - ID
+     - ro
+     - 0x5C
+     - block identifier
+   * - 0x01
+     - CTRL
+     - rw
+     - 0x01
+     - bit 0 START_EN (starts accepted); bits 7 to 1 read 0
+   * - 0x02
+     - STATUS
+     - ro
+     - 0x00
+     - bit 0 KEY_VALID, bit 1 KEY_LOADING, bit 2 CT_FULL0, bit 3
+       CT_FULL1, bit 4 BUSY (an accepted start not yet done), bit 5
+       STORE_BUSY (a result in the store), bits 7 and 6 zero
+   * - 0x03
+     - ERR
+     - ro, sticky
+     - 0x00
+     - bit 0 CT_FRAME, bit 1 WT_FRAME, bit 2 NO_KEY, bit 3 NO_CT, bit 4
+       DISABLED, bits 7 to 5 zero
+   * - 0x04
+     - ERR_CLR
+     - wo
+     - \-
+     - writing 1 to bit n clears ERR bit n; reads 0x00
+   * - 0x05
+     - DONE_CNT
+     - ro
+     - 0x00
+     - results completed, modulo 256
+   * - 0x06
+     - LAYERS
+     - ro
+     - 0x02
+     - butterfly layers per pass
+
+STATUS, ERR and DONE_CNT are core-domain values. They reach the ring domain
+as one snapshot by a request and acknowledge handshake that repeats
+continuously, so a read returns a value at most 8 ring_clk cycles plus 8
+core_clk cycles old. CTRL and ERR_CLR reach the core by a second
+handshake. An ERR bit that is set in the same cycle as its clear stays set.
+
+6. Order where requests meet
+============================
+
+The table below gives the outcome wherever two requests meet on one
+resource.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Requests
+     - Outcome
+   * - seq_start in the cycle where ct_last completes a buffer
+     - the start does not see that buffer (ERR.NO_CT if no other buffer)
+   * - seq_start in the cycle where wt_last completes a key
+     - the start does not see that key (ERR.NO_KEY)
+   * - seq_start while the first beat of a new key is offered
+     - ERR.NO_KEY, because the key counts as invalid from that cycle
+   * - new key offered while starts are pending
+     - beat 1 waits until every accepted start has read its weights
+   * - key beat while a first pass reads the weights
+     - the beat waits (wt_ready low)
+   * - ciphertext beats while both buffers are full or claimed
+     - the beats wait (ct_ready low)
+   * - a last pass while the previous result is still in the store
+     - the pass waits until the last beat of that result is transferred
+   * - ring write to CTRL and a start in the same core cycle
+     - order free: the start sees either the old or the new START_EN
+   * - ERR bit set and cleared in the same core cycle
+     - the bit stays set

@@ -1,0 +1,501 @@
+.. ===========================================================================
+.. spec.rst - design specification of Marcy-SYN
+.. ===========================================================================
+
+=================================
+Marcy-SYN design specification
+=================================
+
+1. Design
+=========
+
+Marcy-SYN is the syndrome engine of a Classic McEliece decapsulation
+accelerator in IHP SG13G2. It sits between the ciphertext intake and the
+key-equation solver. For each mceliece6688128 ciphertext it returns the
+256 power-sum syndromes of 13 bits that the solver needs, by a transposed
+additive FFT over all 8,192 elements of GF(2^13). The block runs at
+115 MHz (8.70 ns) and holds 14 SRAM macros. Its ports, transfer rules,
+resets and registers are given in the Marcy-SYN interface specification,
+which is part of this specification.
+
+The main figures are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 50
+
+   * - Item
+     - Value
+   * - core clock
+     - 115 MHz (8.70 ns) at the slow corner (1.08 V, 125 C)
+   * - ring clock
+     - 20 MHz, asynchronous to the core clock
+   * - field
+     - GF(2^13), modulus x^13 + x^4 + x^3 + x + 1
+   * - result
+     - 256 syndromes of 13 bits, four per 52-bit beat
+   * - cycles per ciphertext, back to back
+     - at most 2,080 at two layers per pass (limit 4,200)
+   * - memories
+     - 4 x 512x64 and 2 x 512x16 single-port, 8 x 512x32 two-port
+   * - scan
+     - eight chains, 25 MHz shift
+
+2. Function
+===========
+
+2.1 Result
+----------
+
+Element index i runs from 0 to 8,191, and a(i) is the field element whose
+13-bit representation is i (bit k is the coefficient of x^k). With c(i)
+the ciphertext bit and w(i) the weight of element i, the engine returns
+
+    s(j) = sum over i of c(i) w(i) a(i)^j,   j = 0 to 255,
+
+with 0^0 = 1. The weights are the key's inverse-squared Goppa weights
+1/g(a(i))^2, zero for elements outside the support; the engine takes them
+as given. Index i is also the evaluation order of the transform: it is the
+transform's natural output index with its 13 bits reversed, so that the
+first transposed layer acts on i[0], layer d on i[d], and the broadcast
+cosets are i[12:8].
+
+2.2 Field basis and constants
+-----------------------------
+
+The transform works on the field basis (x^12, x^11, ..., x, 1) in that
+order. Its constants follow by the recursion of the additive FFT. Basis
+B(0) is the field basis. For depth d, the twist scalar sigma(d) is the last
+element of B(d), gamma(d) is B(d) without its last element and divided by
+sigma(d), and B(d+1)[k] = gamma(d)[k]^2 + gamma(d)[k]. Because the last
+basis element is 1, sigma(0) = 1. The twiddle constant of layer d for index
+bit b (b > d) is K(d, b) = gamma(d)[12 - b]. The RTL derives every
+constant from the basis by constant functions of its package, and the
+reference model derives them the same way from its own code.
+
+2.3 Transform
+-------------
+
+The input vector is v(i) = w(i) when c(i) = 1, else 0. Eight transposed
+butterfly layers run in the order d = 0 to 7. Layer d pairs each index i
+having i[d] = 0 with i + 2^d. With x and y the two values and G the
+twiddle, the butterfly gives x + y at i and y + G (x + y) at i + 2^d. The
+twiddle G(d, i) is the sum of K(d, b) over the bits b > d that are set in
+i. The array then holds 8,192 values, and the coset sums
+
+    C(k) = sum over i with i[7:0] = k,   k = 0 to 255,
+
+fold them into 256 values. A transposed radix conversion with twist then
+runs in place on C, for depth d = 7 down to 0. With n = 8 - d, it runs the
+two steps below for m = 1, 2, ... up to 2^(n-2), and then the twist.
+
+1. For every p with (p >> d) mod 4m in [m, 2m): C(p + m 2^d) += C(p).
+2. For every p with (p >> d) mod 4m in [2m, 3m): C(p + m 2^d) += C(p).
+3. Twist: for every p with j = p >> d not zero, C(p) = C(p) sigma(d)^j.
+
+The result is s(j) = C(j). The 64 additions of each step are independent.
+The operation counts are given below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Part
+     - Multiplications
+     - Additions
+   * - butterfly layers (8 x 4,096)
+     - 32,768
+     - 65,536
+   * - coset sums
+     - 0
+     - 7,936
+   * - radix conversion (56 steps of 64)
+     - 0
+     - 3,584
+   * - twist (depths 7 to 1)
+     - 1,538
+     - 0
+
+3. Architecture
+===============
+
+3.1 Units
+---------
+
+The block is flat. Its units are listed below, one module each or a small
+group of modules.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Unit
+     - Function
+   * - ct_intake
+     - ciphertext port, framing, ping-pong control of the two ciphertext
+       memories
+   * - wt_intake
+     - key port, writes four weights per beat, key validity, weight memory
+       arbitration
+   * - loader
+     - in the first pass reads 16 weights and 16 ciphertext bits per cycle
+       and gates each weight with its bit
+   * - pass_sched
+     - starts, key binding, pass and group counters, bank addresses,
+       read-after-write interlock, result store interlock, clock enable of
+       the array
+   * - bank_port (x8)
+     - read capture register at the data pins of each bank, write data
+       and address registers at its write pins
+   * - xbar_rd, xbar_wr
+     - permute 16 elements per cycle between bank words and array lanes
+   * - bfly_array
+     - L layers of eight transposed butterflies, twiddles from pass and
+       group
+   * - fold_unit, syn_out
+     - coset sums, 256-entry result store, radix conversion with twist,
+       52-bit syndrome stream
+   * - ring_node, cfg_regs, core_status, hs_sync
+     - register ring in the ring clock domain, registers, and the two
+       request and acknowledge crossings
+   * - wrappers
+     - the three SRAM types, the clock gate, the two-flop synchronizer and
+       the reset synchronizer
+
+3.2 Working vector and bank map
+-------------------------------
+
+The working vector is 8,192 elements of 13 bits in eight two-port banks of
+512 words of 32 bits, two elements per word (lane 0 in bits 12:0, lane 1
+in bits 28:16). Element i lies in lane i[0] of bank
+i[3:1] ^ i[6:4] ^ i[9:7] ^ i[12:10] at address i[12:4].
+
+A pass reads the whole vector once, in 512 groups of 16 elements. The
+group of pass P varies in bit 0 and in three consecutive index bits t,
+t+1, t+2, where t is the first layer bit of the pass, or 1 for the first
+pass. Three consecutive bits always fall in different positions of the
+three-bit fields of the bank map, so the eight words of a group lie in
+eight different banks. The other nine bits form the group number, lowest
+index bit first, and groups are issued in increasing order.
+
+3.3 Passes and layers per pass
+------------------------------
+
+The array runs L layers per pass (parameter LAYERS_PER_PASS, 1 to 3). The
+passes are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 45 45
+
+   * - L
+     - Passes (layers)
+     - Group bits t, t+1, t+2 per pass
+   * - 1
+     - 8 (one layer each)
+     - 1, 1, 2, 3, 4, 5, 6, 7
+   * - 2
+     - 4 (0-1, 2-3, 4-5, 6-7)
+     - 1, 2, 4, 6
+   * - 3
+     - 3 (0-2, 3-5, 6-7)
+     - 1, 3, 6
+
+The first pass reads the weight and ciphertext memories through the
+loader instead of the banks. Its group g is the 16 consecutive indices
+16g to 16g + 15, which lie at address g of all four weight memories and of
+the ciphertext buffer, so every butterfly of the first pass lies inside
+one loader group. The last pass streams into the folding unit and writes
+nothing back.
+
+3.4 Pipeline
+------------
+
+The pipeline at L = 2 is given below. Bank read to write-back takes at
+most 8 cycles, from the banks and from the loader alike.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 88
+
+   * - Cycle
+     - Stage
+   * - 0
+     - read address registered at the bank pins
+   * - 1
+     - SRAM access, data captured at the pins
+   * - 2
+     - read crossbar
+   * - 3
+     - layer a
+   * - 4
+     - layer b
+   * - 5
+     - write crossbar, registered at the bank write pins
+   * - 6
+     - SRAM write
+
+Every macro output goes straight into a register. The slow-corner clock to
+data of the banks is 6.3 to 6.9 ns, which leaves about 1.1 ns for the wire
+and setup of the capture register after 5% derate and 0.26 ns uncertainty
+at 8.70 ns.
+
+3.5 Interlocks and clock enable
+-------------------------------
+
+Because the layers run in reverse order of the forward transform, one
+pass's last groups write words that the next pass reads early. The
+scheduler holds a bank read while a write to the same bank word is
+pending, so no read meets a pending write, and a pass boundary stalls for
+at most 8 cycles. The next ciphertext's last pass waits until the result
+store is empty, which is when the previous result's last beat has been
+transferred.
+
+The array sits behind one clock gate (sg13g2_slgcp_1, test enable from
+scan_en). Its enable is high while the pass issues reads or any stage
+holds a valid group, so the last groups of a pass always drain. Design
+assertions in the scheduler check the three rules of this section in
+every simulation.
+
+3.6 Folding unit
+----------------
+
+The folding unit sums the last pass's output into a store of 256 entries
+of 13 bits as it streams in. It then runs the radix conversion and twist
+of section 2.3 in place on its own datapath, and sends the 64 beats. This
+tail overlaps the next ciphertext's passes and ends within 1,000 cycles.
+
+3.7 Throughput
+--------------
+
+The cycle budget per ciphertext is given below, for eight array layers.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 15 35 20 20
+
+   * - L
+     - Passes
+     - Interval (passes and stalls)
+     - Tail, overlapped
+     - Ceiling
+   * - 1
+     - 8
+     - 8 x 520 = 4,160
+     - at most 1,000
+     - 7,400
+   * - 2
+     - 4
+     - 4 x 520 = 2,080
+     - at most 1,000
+     - 4,200
+   * - 3
+     - 3
+     - 3 x 520 = 1,560
+     - at most 1,000
+     - 3,300
+
+Throughput is measured as the interval between seq_done pulses in a
+back-to-back workload with the syndrome stream always ready.
+
+4. Memories
+===========
+
+The 14 macros are the kit's, each behind a wrapper that ties the BIST pins
+off and A_DLY and B_DLY to 1. They are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 36 20 20
+
+   * - Instances
+     - Macro
+     - Size (um)
+     - Use
+   * - u_wt_ram0 to 3
+     - RM_IHPSG13_1P_512x64_c2_bm_bist
+     - 784.48 x 191.34
+     - weights
+   * - u_ct_ram0, 1
+     - RM_IHPSG13_1P_512x16_c2_bm_bist
+     - 236.80 x 191.34
+     - ciphertext buffers
+   * - u_bank_ram0 to 7
+     - RM_IHPSG13_2P_512x32_c2_bm_bist
+     - 685.49 x 219.77
+     - working vector
+
+Weight memory k holds the weights with i[3:2] = k at address i[12:4],
+four per word in 16-bit lanes, so key beat n is written whole to memory
+n[1:0] at address n[10:2]. The weight memories are single-port, so key
+beats wait while a first pass reads them. Ciphertext beat n is written to
+address n of the buffer being filled. The macro area is 1,896,229 um^2.
+
+5. Clocks, resets and modes
+===========================
+
+The clocks by mode are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 40 40
+
+   * - Clock
+     - func
+     - shift
+   * - core_clk
+     - 8.70 ns
+     - 40 ns
+   * - ring_clk
+     - 50 ns, asynchronous to core_clk
+     - 40 ns, from the same tester source
+
+Uncertainty is 260 ps for setup and 50 ps for hold on every clock, with 5%
+on-chip variation early and late. Mode func holds test_mode and scan_en at
+0, and mode shift holds both at 1. In shift mode both clocks are timed
+together, so the functional paths between the domains are held to hold
+there too. Each reset is asserted asynchronously and released through a
+reset synchronizer, which test_mode bypasses. Single control bits cross
+between the clocks through two-flop synchronizers, and multi-bit values
+through a request and acknowledge handshake in each direction.
+
+Scan is inserted in the layout flow. There are eight chains, balanced
+within 5%, with a lockup latch (sg13g2_dllrq_1) wherever a chain changes
+clock. No chain ends on the first stage of a synchronizer.
+
+6. Floorplan
+============
+
+6.1 Outline
+-----------
+
+The die is a rectangle of about 2,650 x 1,770 um, 1.5 to 1, long side
+east-west, with a core of 2,630 x 1,750 um. The outline follows from 53%
+utilization, taken as standard cell and macro area over core area. The
+macros fill 1,896,229 um^2, which is 41.2% of the core, so 53% leaves
+543,000 um^2 for standard cells. The outline is fixed at RTL freeze from
+the measured cell area.
+
+6.2 Macros and regions
+----------------------
+
+The macros are placed as listed below, in um from the core's southwest
+corner.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 56 20
+
+   * - Macros
+     - Place
+     - Orientation
+   * - u_bank_ram0 to 3
+     - west bank column, x 300 to 985, y 20 to 1,129, two facing pairs
+       with 110 um channels
+     - lower of each pair MX, upper R0
+   * - u_bank_ram4 to 7
+     - east bank column, x 1,460 to 2,146, same rows
+     - as the west column
+   * - u_wt_ram0 to 3
+     - 2 x 2 block, x 396 to 2,085, y 1,227 to 1,730, facing rows with a
+       120 um channel, and a 120 um gap at x 1,180 to 1,300
+     - lower row MX, upper row R0
+   * - u_ct_ram0, 1
+     - facing pair at the west edge, x 40 to 277, y 600 to 1,053, 70 um
+       channel
+     - lower MX, upper R0
+
+The pins of every SRAM lie on one long edge, and each facing pair shares a
+channel that holds both macros' capture and write registers. The regions
+between the macros are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 40 40
+
+   * - Region
+     - Place
+     - Contents
+   * - array column
+     - x 985 to 1,460, y 20 to 1,129
+     - bfly_array, crossbars, pass_sched
+   * - band
+     - x 300 to 2,146, y 1,129 to 1,227
+     - loader, and the array output going east
+   * - weight gap
+     - x 1,180 to 1,300, y 1,227 to 1,730
+     - routing only (soft blockage)
+   * - east region
+     - x 2,146 to 2,630, full height
+     - fold_unit, and syn_out at the north end
+   * - west strip
+     - x 0 to 300, and x 0 to 396 above the band
+     - intakes, ring node, registers, synchronizers
+
+6.3 Routing
+-----------
+
+Metal2 and Metal4 run north-south, and Metal3 and Metal5 east-west.
+Signals use Metal1 to Metal5. The macros block Metal1 to Metal4, so
+traffic along a channel rides on Metal3 and Metal5, and only the weight gap
+and the array column carry north-south buses. At a horizontal pitch of
+0.42 um a 110 um bank channel has about 260 tracks on each of Metal3 and
+Metal5, some 520 in all, for about 150 nets. The 120 um weight channel has
+about 570 tracks for about 190 nets.
+
+6.4 Pins
+--------
+
+The pin edges are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Interface
+     - Edge
+   * - core_clk, core_rst_n
+     - west, at the southwest corner
+   * - ciphertext intake, sequencer
+     - west
+   * - key setup
+     - north, x 40 to 380 um, west of the weight memories
+   * - syndromes
+     - east, y 1,230 to 1,730
+   * - register ring, test
+     - south, x 20 to 290 um
+
+The north edge east of x 2,146 is kept free of pins for revision B.
+
+6.5 Clock
+---------
+
+core_clk enters at the southwest corner. The farthest sinks, in the
+northeast corner of the east region, lie 4.4 mm away by Manhattan
+distance, and stock root buffering over that length costs about 3.2 ns.
+The trunk is therefore placed by the flow, with sg13g2_buf_16 every 400 to
+600 um along a route from the pin to the array column, the band and the
+east region, and only its tap nets go to the tree builder. The budget is
+1.5 ns for the trunk and 1.0 ns for the tree, against an insertion delay of
+at most 3.0 ns and a skew of at most 0.6 ns at the slow corner, measured
+over every register and macro clock pin.
+
+6.6 Power
+---------
+
+The grid uses Metal5 straps, which cross the SRAMs' Metal4 supply pins
+(VDD!, VDDARRAY! and VSS!), and TopMetal1 straps, which are the block's
+supply pins. TopMetal2 belongs to the top level and holds nothing of this
+block. Static IR drop is at most 3% per rail.
+
+7. Revision B
+=============
+
+Revision B moves the syndrome stream to the north edge at x 2,146 to
+2,610 and raises the syndrome output delay and the ciphertext input delay
+to 50%. It is made by ECO on the routed base database with the clock tree
+frozen, with at most 4% of instances added, resized or moved, and the
+result equivalent to the frozen netlist. The base is laid out for it: the
+syndrome output registers sit within 300 um of both pin sets, the north
+edge east of x 2,146 stays free, and every ciphertext input goes straight
+into a register at the west edge.
