@@ -243,11 +243,14 @@ at 8.70 ns.
 3.5 Interlocks and clock enable
 -------------------------------
 
-Because the layers run in reverse order of the forward transform, one
-pass's last groups write words that the next pass reads early. The
-scheduler holds a bank read while a write to the same bank word is
+The scheduler holds a bank read while a write to the same bank word is
 pending, so no read meets a pending write, and a pass boundary stalls for
-at most 8 cycles. The next ciphertext's last pass waits until the result
+at most 8 cycles. With groups issued in increasing group number, the
+words that one pass's last eight groups write are first read at least 480
+groups into the next pass (the reference model's boundary check), so the
+interlock does not stall in normal operation. It is kept because a
+changed group order or a longer pipeline would make the hazard real, and
+it costs little. The next ciphertext's last pass waits until the result
 store is empty, which is when the previous result's last beat has been
 transferred.
 

@@ -38,7 +38,7 @@ package marcy_pkg;
     end
     for (int k = 2*GF_BITS-2; k >= GF_BITS; k--) begin
       if (product[k]) begin
-        product = product ^ ({{(GF_BITS-1){1'b0}}, 1'b1, GF_POLY} << (k - GF_BITS));
+        product = product ^ ({{(GF_BITS-2){1'b0}}, 1'b1, GF_POLY} << (k - GF_BITS));
       end
     end
     return product[GF_BITS-1:0];

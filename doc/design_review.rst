@@ -1,0 +1,239 @@
+.. ===========================================================================
+.. design_review.rst - faults of the plan and their fixes
+.. ===========================================================================
+
+===========================
+Marcy-SYN design review
+===========================
+
+1. Design
+=========
+
+Marcy-SYN computes the 256 syndromes of a mceliece6688128 ciphertext by a
+transposed additive FFT over all 8,192 elements of GF(2^13). A loader
+gates the key's weights with the ciphertext bits, a butterfly array of L
+layers per pass works on a vector held in eight two-port banks, a pass
+scheduler issues addresses and interlocks, and a folding unit forms the
+coset sums, the radix conversion and the 52-bit output stream. The plan
+was examined against the requirements before design work, by working
+concrete cases through it and recomputing its budgets. Every fault that a
+case could show is listed below with the change made to the specification.
+No requirement was eased.
+
+Severity is high where the fault gives wrong results or misses a target,
+and medium where it fails in a corner case or puts a budget at risk. The
+covering test is a testbench run (test=NAME), a design assertion in the
+scheduler, a check of the reference model (``python3 -m model check``) by
+name, or a stage of the layout flow.
+
+2. Review of the plan
+=====================
+
+The faults found in the architecture plan are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 37 8 28 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-1
+     - A key takes 2,048 beats, but the weight memories are free for less
+       than 1,600 cycles between two first passes at L = 2 (1,100 at
+       L = 3). A key written during traffic spans a first pass, which then
+       reads new weights at low addresses and old ones above, and nothing
+       flags it.
+     - high
+     - The key is one unit. It is invalid from its first beat until
+       wt_last on beat 2,048, no first pass starts on an invalid key, and
+       a start that finds no valid key is dropped with ERR.NO_KEY.
+     - test=keychange, test=protocol (wt_last early and missing)
+   * - DR-2
+     - The loader delivers 16 consecutive indices per cycle, but in the
+       natural point order the first transposed layer pairs i with
+       i ^ 4096. The pair (0, 4096) lies at two addresses of one weight
+       memory, so the first pass can run none of its layers and turns into
+       an extra copy pass.
+     - high
+     - The vector is held in evaluation order, the point index with its
+       bits reversed. Layer d acts on i[d] and the cosets are i[12:8], and
+       the intake and key setup deliver in that order.
+     - model checks loader_groups and transform, test=cases
+   * - DR-3
+     - One result store of 256 entries serves the radix conversion and
+       the output. With syn_ready low for longer than the time between two
+       last passes less the tail (about 650 cycles at L = 2 and 135 at
+       L = 3), the next ciphertext's coset sums overwrite syndromes that
+       have not been sent.
+     - high
+     - The next ciphertext's last pass waits until the store is empty,
+       which is when the previous result's last beat is transferred.
+     - test=backpressure (syn_ready low for 2,000 cycles in back-to-back
+       traffic)
+   * - DR-4
+     - The tail was given 300 cycles, but the radix conversion and twist
+       take 3,584 additions and 1,538 multiplications. That needs at least
+       six multipliers and row access that the 5,500 cells of the
+       folding unit did not include. With one multiplier the tail takes
+       1,500 to 3,600 cycles and no longer fits behind the next ciphertext
+       at L = 3.
+     - high
+     - The folding unit has two to four multipliers with row-wide access
+       to the store, budgeted at 8,500 cells. The tail must end within
+       1,000 cycles, and the cycle budget gives the interval and the tail
+       apart.
+     - model checks counts and cycles, trial synthesis cell count per
+       unit, test=workload (throughput figure)
+   * - DR-5
+     - The macro channels run east-west, where only Metal3 and Metal5 are
+       preferred, yet their traffic was planned on Metal2 to Metal4. The
+       90 um weight channel would carry at least 171 nets on 215 Metal3
+       tracks, and the 80 um weight gap 234 nets as well as the loader's
+       cells.
+     - high
+     - Channel traffic uses Metal3 and Metal5, with Metal5 straps only
+       where they cross SRAM supply pins. The weight channel is 120 um and
+       the bank channels 110 um. The weight gap is widened to 120 um and
+       kept for routing by a soft blockage, and the loader moves into the
+       band.
+     - placement and global routing (congestion map, no overflow), CI
+       floorplan check (channel widths and blockages)
+   * - DR-6
+     - The farthest sinks, at the northeast corner, lie 4.4 mm from the
+       clock pin by Manhattan distance, not 3.5 mm. Stock root buffering
+       every 200 um over that length gives about 3.2 ns of trunk and 3.7
+       to 4.1 ns of insertion delay, against the limit of 3.0 ns.
+     - high
+     - A trunk of sg13g2_buf_16 is placed by the script every 400 to
+       600 um, and only its tap nets are left to the tree builder. The
+       budget is 1.5 ns for the trunk and 1.0 ns for the tree.
+     - clock tree stage, insertion delay and skew script at the slow
+       corner
+   * - DR-7
+     - A twiddle taken from the group number alone is wrong. The twiddle
+       of the outer fused layer also depends on index bits that vary
+       inside the group (the inner layer's bit and the other lane bits),
+       so up to 7 of the 8 butterflies of that layer get a wrong twiddle.
+     - medium
+     - Every twiddle is a group term, stepped with the group counter,
+       plus a constant for its lane in that pass.
+     - model checks twiddles and transform, test=cases at L = 1, 2 and 3
+   * - DR-8
+     - If the array's clock gate closes when the pass stops issuing
+       reads, the groups still in the pipeline freeze. The next pass then
+       waits for them forever, and a ciphertext with none behind it never
+       finishes.
+     - medium
+     - The clock enable is high while the pass issues reads or any stage
+       holds a valid group.
+     - scheduler assertion (clock enable while a stage is valid),
+       test=single
+   * - DR-9
+     - The bound of 8 cycles from read to write-back covered the bank path
+       only. The loader path from the weight and ciphertext memories had
+       no bound, so the stall between the first and second pass had none
+       either.
+     - medium
+     - Loader read to write-back is also at most 8 cycles.
+     - scheduler assertions (no read meets a pending write, boundary stall
+       at most 8), model check boundaries
+   * - DR-10
+     - The ring ports have no ready. A byte sent while the ring node is in
+       reset, or before its reset synchronizer releases, is lost, and
+       frames for nodes downstream are cut.
+     - medium
+     - Such bytes are dropped and not forwarded, and the interface
+       specification gives the time that the ring master must wait after
+       a ring reset.
+     - test=reset_ring, test=reset_both (a ring byte in the first ring
+       cycle after each reset)
+   * - DR-11
+     - In shift mode both clocks come from one tester source and are
+       timed together, and the data pins of the scan flip-flops keep
+       their hold checks. The functional paths from the ring domain to the
+       core then miss hold by about 1.7 ns at the slow corner.
+     - medium
+     - The flow repairs hold in both modes, and no path is excepted
+       without a written reason.
+     - sign-off timing in mode shift at the slow and fast corners
+   * - DR-12
+     - The east strip of 245 um would hold the folding unit and syn_out
+       at 57% density before the clock tree and repair, and 65 to 68%
+       after, in a block planned at 53%.
+     - medium
+     - Both macro columns move 240 um west, so the east region is 485 um
+       wide at about 35% local density.
+     - placement (density map of the first placed run)
+   * - DR-13
+     - The north pin window lay mostly over the weight memories, which
+       block Metal1 to Metal4, so the weight pins had no way down into the
+       core.
+     - medium
+     - The weight pins are at x 40 to 380 um, west of the weight
+       memories, with wt_intake in the northwest corner. The revision B
+       syndrome pins lie east of the weight block.
+     - CI floorplan check of pin edges and windows on the placed design
+
+3. Review of the port rules
+===========================
+
+A second pass over the plan worked through the key, ciphertext and ring
+rules with the resets. The faults are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 37 8 28 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-14
+     - Ciphertext A is in its third pass under key K1, and the start of
+       ciphertext B is queued. If K2 is offered while no first pass reads
+       the weights, it overwrites K1, and B returns K2 syndromes with a
+       normal seq_done. If K2 is offered during B's first pass, B uses K1.
+       The order at the ports (start B, then K2) is the same in both, and
+       no port shows when a first pass begins.
+     - high
+     - A start binds the key that is valid when it is accepted. The first
+       beat of a new key is held off (wt_ready low) until every start
+       accepted earlier has finished its first pass. While a new key is
+       offered or loading, a start is dropped with ERR.NO_KEY, so a stream
+       of starts cannot hold a key off forever.
+     - test=keychange (K2 offered before and during B's first pass, B
+       giving K1 syndromes in both)
+   * - DR-15
+     - The intake has sent 200 beats of a ciphertext when core_rst_n alone
+       is pulsed, and it goes on with the other 312 beats, ct_last on the
+       last. If ct_last completes a buffer, the fragment becomes the
+       oldest complete buffer and every later result is one ciphertext
+       late. If the beat count completes it, the next ciphertext's first
+       200 beats fill it, and every later ciphertext is split at the wrong
+       beat.
+     - high
+     - A buffer is complete only when ct_last arrives on beat 512.
+       ct_last on an earlier beat discards the beats so far, and beat 512
+       without ct_last discards the buffer and every beat up to and
+       including the next ct_last. Both set ERR.CT_FRAME, and counting
+       starts again at beat 1.
+     - test=reset_core (core reset in mid-ciphertext while the source
+       goes on), test=protocol (ct_last early and missing)
+   * - DR-16
+     - A four-byte write to a downstream node is cut by ring_rst_n alone
+       after two bytes have been forwarded, and the other two are dropped.
+       If the nodes count bytes, the downstream node takes the first two
+       bytes of the next write as the end of the old one. Another block's
+       register gets a wrong value, and later frames stay misaligned.
+     - high
+     - A frame is one unbroken run of ring_i_valid. A cycle with
+       ring_i_valid low ends it and returns every node's parser to the
+       first byte. After a ring reset the master waits 4 ring cycles and
+       then keeps ring_i_valid low for one more, so the gap reaches every
+       node downstream.
+     - test=reset_ring (frame cut by the reset, gap forwarded before the
+       next frame), test=ring (a gap inside a frame ends it)

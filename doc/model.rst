@@ -1,0 +1,339 @@
+.. ===========================================================================
+.. model.rst - reference model of the syndrome arithmetic
+.. ===========================================================================
+
+===============================
+Marcy-SYN reference model
+===============================
+
+1. Design
+=========
+
+The reference model computes the 256 syndromes of a ciphertext in two
+independent ways and requires them to agree. The first follows the
+hardware: the loader, the passes of L layers over the eight banks, the
+twiddle generator, the coset sums of the last pass and the radix
+conversion with twist. The second is the direct power sum of the Marcy-SYN
+design specification, section 2.1. The model is the Python package in
+model/ and uses the standard library of Python 3.11 only. It also writes
+the project's test cases and derives the operation counts and the cycle
+budget from the same structures that compute the result.
+
+Its commands are listed below. Each is run from the root of the checkout.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Command
+     - Action
+   * - ``python3 -m model check``
+     - runs every check of section 3, exits 1 if any fails
+   * - ``python3 -m model selftest``
+     - plants a fault for every check and exits 1 unless each is caught
+   * - ``python3 -m model cases``
+     - writes tests/cases
+   * - ``python3 -m model cases --verify``
+     - reads tests/cases back and compares it with the model
+   * - ``python3 -m model constants``
+     - prints sigma(d) and K(d, b)
+
+2. Arithmetic
+=============
+
+2.1 Field
+---------
+
+Elements of GF(2^13) are 13-bit integers, bit k being the coefficient of
+x^k, reduced by x^13 + x^4 + x^3 + x + 1. Products use log and antilog
+tables on the generator x. The multiplicative group has the prime order
+8,191, so every element other than 0 and 1 generates it. The table builder
+raises an error when a power of x repeats early, which is how a reducible
+polynomial shows.
+
+2.2 Basis and recursion
+-----------------------
+
+The field basis is (x^12, x^11, ..., x, 1). The model runs the recursion of
+the design specification, section 2.2, on that basis at start-up and types
+in none of its results. Index bit b selects basis element 13 - b, so index
+i evaluates at the point whose representation is i. The twist scalars that
+the recursion gives are listed below, as printed by
+``python3 -m model constants``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - d
+     - 0
+     - 1
+     - 2
+     - 3
+     - 4
+     - 5
+     - 6
+     - 7
+   * - sigma(d)
+     - 1
+     - 6
+     - 18
+     - 258
+     - 218
+     - 4468
+     - 3476
+     - 6755
+
+The same command prints the 68 twiddle constants K(d, b) = gamma(d)[12 - b]
+for d = 0 to 7 and d < b <= 12. Layer 0 has K(0, b) = x^b, because sigma(0)
+is 1.
+
+2.3 Transform by passes
+-----------------------
+
+The transform runs the passes of the design specification, section 3.3, at
+L = 1, 2 or 3. Lane l of a group holds the element with i[0] = l[0] and
+i[t+2:t] = l[3:1], and the group number g fills the other nine bits from
+the lowest upward. The first pass reads the weight and ciphertext images
+in the port formats (key beat n at address n[10:2] of weight memory
+n[1:0], ciphertext beat n at address n) and gates each weight with its
+bit. Every other pass reads the bank words through the bank map, and every
+pass but the last writes its result back through the same map. The last
+pass adds each of its elements into coset sum C(i[7:0]).
+
+The twiddle of a butterfly of layer d is formed as the hardware forms it.
+The group term is the sum of K(d, b) over the group-number bits above d,
+and it is stepped with the group counter by adding the constants of the
+bits that change from g - 1 to g. The lane constant is the sum of K(d, b)
+over the lane bits above d that are set in the butterfly's lower lane. The
+butterfly adds the two.
+
+2.4 Radix conversion
+--------------------
+
+The radix conversion and twist run in place on the 256 coset sums as
+written in the design specification, section 2.3. A depth with
+sigma(d) = 1 is not twisted, so depth 0 has no multiplications. The model
+records the XOR steps and twist multiplications of each depth for the tail
+estimate of section 5.
+
+3. Checks
+=========
+
+Each check is a function that raises an error on the first fault, with the
+setting, pass, group or case where it occurs. A check that crashes is
+reported as failed. The checks are listed below with the fault that
+``python3 -m model selftest`` plants for each.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 46 38
+
+   * - Check
+     - Passes when
+     - Planted fault
+   * - field
+     - x has order 8,191, and 20,000 random table products equal
+       shift-and-add products
+     - polynomial x^13 + x^4 + x^3 + 1, where x has order 3,066
+   * - point_map
+     - index i evaluates at the point i for all 8,192 indices
+     - basis with its last two elements (x and 1) swapped
+   * - bank_map
+     - every group of every pass at L = 1, 2 and 3 holds 8 whole words in 8
+       different banks, and every pass covers each of the 4,096 words once
+     - bank i[3:1] ^ i[6:4], which fails in pass 5 at L = 1
+   * - loader_groups
+     - every layer of a pass varies inside its groups, and every
+       butterfly of the first pass lies in indices 16g to 16g + 15 of its
+       group g
+     - first-pass groups on bits 0, 4, 5 and 6
+   * - twiddles
+     - group term plus lane constant equals the sum of K(d, i[b]) over the
+       set bits above d, for all 98,304 butterflies at L = 1, 2 and 3
+     - twiddles from the group term alone
+   * - transform
+     - the pass-structured transform equals the direct sums at L = 1, 2
+       and 3 on 8 random cases (densities 1, 1/2, 1/20 and 1/500)
+     - the swapped basis, and the twiddles from the group term alone
+   * - boundaries
+     - no pass boundary stalls for more than 8 cycles (section 5)
+     - odd passes issued in decreasing g, with write-back 12 cycles after
+       the read
+   * - counts
+     - the operations counted in a run equal those that the structure
+       gives (section 4)
+     - the swapped basis, which adds 255 twist multiplications at depth 0
+   * - cycles
+     - the interval at every L is within its bound and ceiling, and the
+       tail is within 1,000 cycles and within the time between two last
+       passes
+     - one fold multiplier, which gives a tail of 1,658 cycles
+   * - cases
+     - every case in tests/cases has the stated formats, and its
+       syndromes equal both the direct sums and the transform at L = 2
+     - one syndrome bit flipped in a copy of case single_bit_8191
+
+Both commands were run on the model as it stands. ``python3 -m model check``
+printed ``model check: 10 passed, 0 failed`` in under 5 s.
+``python3 -m model selftest`` caught every planted fault and printed
+``model selftest: 10 checks failed on a planted fault, 0 missed`` in about 3 s.
+Its lines include the following.
+
+.. code-block:: text
+
+   caught twiddles       L=1 pass 0 layer 0 group 0 lane 2: twiddle 0, direct definition 2
+   caught bank_map       L=1 pass 5 group 0 puts its words in banks [0, 0, 2, 2, 4, 4, 6, 6]
+   caught boundaries     L=1 boundary 0-1 stalls 11 cycles, limit 8
+   caught cycles         tail 1658 cycles with 1 fold multipliers, limit 1000
+
+The cases in tests/cases were also compared with an independent
+straight-line implementation of the same arithmetic, which agreed on the
+cases realistic, single_bit_8191 and unit_weights. That comparison is not
+part of the model.
+
+4. Operation counts
+===================
+
+The counts of one run at L = 2 are given below. They are the same at every
+L and for every input, because the hardware runs every butterfly.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Part
+     - Multiplications
+     - Additions
+   * - butterfly array (8 layers of 4,096)
+     - 32,768
+     - 65,536
+   * - twiddles (group term plus lane constant)
+     - 0
+     - 32,768
+   * - coset sums
+     - 0
+     - 7,936
+   * - radix conversion (56 steps of 64)
+     - 0
+     - 3,584
+   * - twist (depths 7 to 1)
+     - 1,538
+     - 0
+
+5. Schedule and cycles
+======================
+
+5.1 Pass boundaries
+-------------------
+
+A group issued in cycle c of a pass is written back in cycle c + D, where
+D is the read to write-back distance, at most 8 cycles. A read of the same
+word may issue from that cycle on, so a boundary stalls for D minus the
+slack, where the slack is the smallest number of cycles from the read of a
+word in one pass to its read in the next. The figures at each boundary are
+given below for groups issued in increasing g and D = 8. The first read is
+the group of the next pass that first reads a word written by the previous
+pass's last 8 groups.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 20 25 25 20
+
+   * - L
+     - Boundary
+     - First read (group)
+     - Slack (cycles)
+     - Stall (cycles)
+   * - 1
+     - 0-1, 1-2, 2-3, 3-4
+     - 504
+     - 512, 511, 510, 508
+     - 0
+   * - 1
+     - 4-5, 5-6, 6-7
+     - 496, 488, 472
+     - 504, 496, 480
+     - 0
+   * - 2
+     - 0-1, 1-2, 2-3
+     - 504, 504, 480
+     - 511, 506, 488
+     - 0
+   * - 3
+     - 0-1, 1-2
+     - 504, 480
+     - 509, 484
+     - 0
+
+With increasing g, the last groups of a pass hold the highest index bits,
+which are group-number bits of the next pass as well, so their words are
+read near the end of the next pass. No boundary stalls at L = 1, 2 or 3.
+If alternate passes were issued in decreasing g, every boundary would
+stall for D - 1 cycles, which stays within the limit of 8 for D of 9 or
+less. The boundary between two ciphertexts has no stall, because the first
+pass reads the loader and not the banks.
+
+5.2 Cycles per ciphertext
+-------------------------
+
+The interval is the number of passes times 512 plus the boundary stalls,
+and the bound allows the full 8-cycle stall at each pass. The tail is
+estimated for a folding unit with two multipliers that runs one XOR step
+of 64 additions per cycle and one twist multiplication per multiplier per
+cycle, finishes the twist of a depth before the next depth, and then sends
+64 beats. Per depth that is 2(7 - d) steps and 256 - 2^d multiplications,
+769 cycles of twist in all. The gap is the time from the end of one last
+pass to the start of the next in back-to-back traffic, which the tail must
+not exceed. The figures are given below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - L
+     - Passes
+     - Interval
+     - Bound
+     - Gap
+     - Tail (estimate)
+     - First latency
+     - Ceiling
+   * - 1
+     - 8
+     - 4,096
+     - 4,160
+     - 3,584
+     - 889
+     - 4,985
+     - 7,400
+   * - 2
+     - 4
+     - 2,048
+     - 2,080
+     - 1,536
+     - 889
+     - 2,937
+     - 4,200
+   * - 3
+     - 3
+     - 1,536
+     - 1,560
+     - 1,024
+     - 889
+     - 2,425
+     - 3,300
+
+The interval leaves out pipeline fill and the start handshake, which the
+bench throughput figure includes. With three fold multipliers the tail is
+634 cycles, and with one it is 1,658, over the limit at every L. The tail
+figure rests on the assumed datapath above and is an estimate until the
+folding unit is simulated.
+
+6. Test cases
+=============
+
+``python3 -m model cases`` writes six cases from fixed seeds into
+tests/cases, one folder each, with the files weights.hex, ct.hex and
+syndromes.hex in the port formats of the Marcy-SYN interface
+specification, section 3.1. The folder's README lists the cases and seeds.
+Every expected result is checked against the transform at L = 2 before it
+is written.

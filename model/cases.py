@@ -1,0 +1,220 @@
+# ============================================================================
+# cases.py - test cases for the testbench, with expected syndromes
+# ============================================================================
+
+import pathlib
+import random
+
+from .design import DEFAULT
+from .gf import FIELD_SIZE, inv, mul
+from .transform import (CT_BEATS, KEY_BEATS, SYNDROMES, ct_beats, direct_syndromes,
+                        fft_syndromes, gated_values, key_beats)
+
+CASES_DIR = pathlib.Path(__file__).resolve().parent.parent / "tests" / "cases"
+SYN_BEATS = SYNDROMES // 4
+SUPPORT   = 6688
+GOPPA_T   = 128
+COMMAND   = "python3 -m model cases"
+
+
+# ----------------------------------------------------------------------------
+# Case contents
+# ----------------------------------------------------------------------------
+def nonzero_weights(rng):
+    return [rng.randrange(1, FIELD_SIZE) for _ in range(FIELD_SIZE)]
+
+
+def realistic(rng):
+    # Random monic g of degree 128, weights 1/g(a)^2 on a support that
+    # avoids its roots, and a weight-128 error on the support.
+    g = [rng.randrange(FIELD_SIZE) for _ in range(GOPPA_T)] + [1]
+    values = []
+    for a in range(FIELD_SIZE):
+        y = 0
+        for c in reversed(g):
+            y = mul(y, a) ^ c
+        values.append(y)
+    candidates = [a for a in range(FIELD_SIZE) if values[a] != 0]
+    support = sorted(rng.sample(candidates, SUPPORT))
+    weights = [0] * FIELD_SIZE
+    for a in support:
+        r = inv(values[a])
+        weights[a] = mul(r, r)
+    bits = [0] * FIELD_SIZE
+    for a in rng.sample(support, GOPPA_T):
+        bits[a] = 1
+    return weights, bits
+
+
+def all_bits_set(rng):
+    return nonzero_weights(rng), [1] * FIELD_SIZE
+
+
+def single_bit(index):
+    def make(rng):
+        bits = [0] * FIELD_SIZE
+        bits[index] = 1
+        return nonzero_weights(rng), bits
+    return make
+
+
+def random_dense(rng):
+    weights = [rng.randrange(FIELD_SIZE) for _ in range(FIELD_SIZE)]
+    bits = [rng.getrandbits(1) for _ in range(FIELD_SIZE)]
+    return weights, bits
+
+
+def unit_weights(rng):
+    bits = [1 if rng.random() < 0.25 else 0 for _ in range(FIELD_SIZE)]
+    return [1] * FIELD_SIZE, bits
+
+
+CASES = [
+    ("realistic",       6688, realistic,
+     "6,688 support elements with weights 1/g(a)^2 for a random monic g of "
+     "degree 128 (not tested for irreducibility), and 128 ciphertext bits "
+     "set on the support"),
+    ("all_bits_set",    2,    all_bits_set,
+     "random nonzero weights and every ciphertext bit set"),
+    ("single_bit_0",    3,    single_bit(0),
+     "random nonzero weights and only bit 0 set, so s_0 = w_0 and the rest are 0"),
+    ("single_bit_8191", 4,    single_bit(FIELD_SIZE - 1),
+     "random nonzero weights and only bit 8191 set"),
+    ("random_dense",    5,    random_dense,
+     "uniform random weights, zero included, and each bit set with probability 1/2"),
+    ("unit_weights",    6,    unit_weights,
+     "every weight 1 and each bit set with probability 1/4, so s_j is the "
+     "plain power sum of the set points"),
+]
+
+
+# ----------------------------------------------------------------------------
+# File formats
+# ----------------------------------------------------------------------------
+def syndrome_beats(syndromes):
+    beats = []
+    for k in range(SYN_BEATS):
+        beat = 0
+        for q in range(4):
+            beat |= syndromes[4 * k + q] << (13 * q)
+        beats.append(beat)
+    return beats
+
+
+def write_hex(path, words, digits):
+    path.write_text("".join("%0*x\n" % (digits, w) for w in words))
+
+
+def read_hex(path, lines, digits, mask):
+    if not path.is_file():
+        raise ValueError("%s is missing" % path)
+    words = []
+    for number, line in enumerate(path.read_text().splitlines(), 1):
+        if len(line) != digits:
+            raise ValueError("%s:%d is not %d hex digits" % (path, number, digits))
+        word = int(line, 16)
+        if word & ~mask:
+            raise ValueError("%s:%d sets bits outside the format" % (path, number))
+        words.append(word)
+    if len(words) != lines:
+        raise ValueError("%s has %d lines, not %d" % (path, len(words), lines))
+    return words
+
+
+KEY_MASK = sum(0x1FFF << (16 * q) for q in range(4))
+
+
+def read_case(folder):
+    key = read_hex(folder / "weights.hex", KEY_BEATS, 16, KEY_MASK)
+    ciphertext = read_hex(folder / "ct.hex", CT_BEATS, 4, 0xFFFF)
+    expected = read_hex(folder / "syndromes.hex", SYN_BEATS, 13, (1 << 52) - 1)
+    return key, ciphertext, expected
+
+
+# ----------------------------------------------------------------------------
+# Generation and verification
+# ----------------------------------------------------------------------------
+def expected_syndromes(key, ciphertext, design=DEFAULT, layers_per_pass=2):
+    direct = direct_syndromes(gated_values(key, ciphertext))
+    fft = fft_syndromes(design, layers_per_pass, key, ciphertext)
+    if fft != direct:
+        raise ValueError("transform and direct sums disagree")
+    return direct
+
+
+def readme(rows):
+    rule = ".. " + "=" * 75
+    lines = [
+        rule,
+        ".. README.rst - test cases, generated by %s" % COMMAND,
+        rule,
+        "",
+        "==========",
+        "Test cases",
+        "==========",
+        "",
+        "This folder is generated by ``%s`` from fixed seeds and is" % COMMAND,
+        "not edited by hand. The files are read by the testbench with",
+        "``$readmemh`` and carry no header lines.",
+        "",
+        "Each case folder holds ``weights.hex`` (2,048 key beats of 16 hex digits,",
+        "beat n carrying weights 4n to 4n+3 in 16-bit lanes), ``ct.hex`` (512",
+        "ciphertext beats of 4 hex digits, bit k of beat n is ciphertext bit 16n+k)",
+        "and ``syndromes.hex`` (64 beats of 13 hex digits, s_4k in bits 12:0 up to",
+        "s_4k+3 in bits 51:39). The expected syndromes are the direct power sums,",
+        "and the pass-structured transform agrees with them on every case.",
+        "",
+        "The cases are listed below.",
+        "",
+        ".. list-table::",
+        "   :header-rows: 1",
+        "",
+        "   * - Case",
+        "     - Seed",
+        "     - Bits set",
+        "     - Nonzero weights",
+        "     - Contents",
+    ]
+    for name, seed, bits, weights, text in rows:
+        lines += [
+            "   * - ``%s``" % name,
+            "     - %d" % seed,
+            "     - %d" % bits,
+            "     - %d" % weights,
+            "     - %s" % text,
+        ]
+    return "\n".join(lines) + "\n"
+
+
+def generate(out=CASES_DIR):
+    out = pathlib.Path(out)
+    out.mkdir(parents=True, exist_ok=True)
+    rows = []
+    for name, seed, make, text in CASES:
+        weights, bits = make(random.Random(seed))
+        key = key_beats(weights)
+        ciphertext = ct_beats(bits)
+        syndromes = expected_syndromes(key, ciphertext)
+
+        folder = out / name
+        folder.mkdir(exist_ok=True)
+        write_hex(folder / "weights.hex", key, 16)
+        write_hex(folder / "ct.hex", ciphertext, 4)
+        write_hex(folder / "syndromes.hex", syndrome_beats(syndromes), 13)
+        rows.append((name, seed, sum(bits), sum(1 for w in weights if w), text))
+        print("wrote %-16s bits %5d  nonzero weights %5d" % (name, rows[-1][2], rows[-1][3]))
+    (out / "README.rst").write_text(readme(rows))
+    return rows
+
+
+def verify(folder_root=CASES_DIR, names=None):
+    root = pathlib.Path(folder_root)
+    names = names or [name for name, _, _, _ in CASES]
+    for name in names:
+        key, ciphertext, expected = read_case(root / name)
+        got = syndrome_beats(expected_syndromes(key, ciphertext))
+        for k, (want, have) in enumerate(zip(expected, got)):
+            if want != have:
+                raise ValueError("%s: syndrome beat %d is %013x, the model gives %013x"
+                                 % (name, k, want, have))
+    return names
