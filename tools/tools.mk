@@ -1,0 +1,73 @@
+# ==============================================================================
+# tools.mk - tool commands, options and kit views
+# ==============================================================================
+
+# ------------------------------------------------------------------------------
+# Tool commands
+# ------------------------------------------------------------------------------
+SYNTH         ?= gatesyn
+PNR           ?= laypnr
+SIM           ?= poppy
+EQUIV         ?= eqcheck
+SIGNOFF       ?= signoff
+
+THREADS       ?= 4
+SYNTH_THREADS ?= $(THREADS)
+PNR_THREADS   ?= $(THREADS)
+
+EQUIV_THREADS ?= $(THREADS)
+
+# Batch run of a layout script: $(PNR_RUN) script.tcl
+PNR_RUN       ?= $(PNR) -exit -no_init -no_splash -threads $(PNR_THREADS)
+
+# Synthesis and equivalence jobs
+SYNTH_SCRIPT  := tools/synth.tcl
+SYNTH_RUN      = $(SYNTH) $(SYNTH_SCRIPT)
+EQUIV_SCRIPT  := tools/equiv.sh
+EQUIV_RUN      = SYNTH=$(SYNTH) EQUIV=$(EQUIV) EQUIV_THREADS=$(EQUIV_THREADS) bash $(EQUIV_SCRIPT)
+
+# ------------------------------------------------------------------------------
+# Kit views
+# ------------------------------------------------------------------------------
+PDK_ROOT      ?= /opt/pdk
+PDK_DIR       ?= $(PDK_ROOT)/ihp-sg13g2
+CELL_DIR      := $(PDK_DIR)/libs.ref/sg13g2_stdcell
+SRAM_DIR      := $(PDK_DIR)/libs.ref/sg13g2_sram
+
+SRAM_MACROS   := RM_IHPSG13_1P_512x64_c2_bm_bist \
+                 RM_IHPSG13_1P_512x16_c2_bm_bist \
+                 RM_IHPSG13_2P_512x32_c2_bm_bist
+
+PDK_LIB_SLOW  := $(CELL_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+PDK_LIB_TYP   := $(CELL_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib
+PDK_LIB_FAST  := $(CELL_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
+
+SRAM_LIBS_SLOW := $(foreach m,$(SRAM_MACROS),$(SRAM_DIR)/lib/$(m)_slow_1p08V_125C.lib)
+SRAM_LIBS_TYP  := $(foreach m,$(SRAM_MACROS),$(SRAM_DIR)/lib/$(m)_typ_1p20V_25C.lib)
+SRAM_LIBS_FAST := $(foreach m,$(SRAM_MACROS),$(SRAM_DIR)/lib/$(m)_fast_1p32V_m55C.lib)
+
+TECH_LEF      := $(CELL_DIR)/lef/sg13g2_tech.lef
+CELL_LEF      := $(CELL_DIR)/lef/sg13g2_stdcell.lef
+SRAM_LEFS     := $(foreach m,$(SRAM_MACROS),$(SRAM_DIR)/lef/$(m).lef)
+CELL_GDS      := $(CELL_DIR)/gds/sg13g2_stdcell.gds
+SRAM_GDS      := $(foreach m,$(SRAM_MACROS),$(SRAM_DIR)/gds/$(m).gds)
+CELL_VERILOG  := $(CELL_DIR)/verilog/sg13g2_stdcell.v
+SRAM_VERILOG  := $(foreach m,$(SRAM_MACROS),$(SRAM_DIR)/verilog/$(m).v)
+
+export PDK_LIB_SLOW PDK_LIB_TYP PDK_LIB_FAST
+export SRAM_LIBS_SLOW SRAM_LIBS_TYP SRAM_LIBS_FAST
+export TECH_LEF CELL_LEF SRAM_LEFS CELL_GDS SRAM_GDS
+
+# ------------------------------------------------------------------------------
+# Tool presence
+# ------------------------------------------------------------------------------
+.PHONY: tools-check
+tools-check:
+	@for tool in $(SYNTH) $(PNR) $(SIM) $(EQUIV) $(SIGNOFF); do \
+	    command -v $$tool > /dev/null || { echo "$$tool is not installed"; exit 1; }; \
+	done
+	@$(SYNTH) --version
+	@$(PNR) --version
+	@$(SIM) --version
+	@$(EQUIV) --version
+	@$(SIGNOFF) --version
