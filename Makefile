@@ -1,0 +1,145 @@
+# ==============================================================================
+# Makefile - Marcy-SYN build, checks and sign-off
+# ==============================================================================
+
+BUILD           ?= build/marcy_syn
+DESIGN          ?= marcy_syn
+LAYERS_PER_PASS ?= 2
+PYTHON          ?= python3
+
+SIGNOFF_CONFIG  := signoff/marcy_syn.toml
+SDC_FUNC        := constraints/marcy_syn_func.sdc
+SDC_SHIFT       := constraints/marcy_syn_shift.sdc
+SDC_COMMON      := constraints/marcy_syn_common.sdc
+SDC_FILES       := $(SDC_FUNC) $(SDC_SHIFT) $(SDC_COMMON)
+
+RTL_FILES       := $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))' 2>/dev/null)
+
+export BUILD DESIGN LAYERS_PER_PASS SDC_FUNC SDC_SHIFT RTL_FILES
+
+include tools/tools.mk
+
+.DELETE_ON_ERROR:
+.PHONY: FORCE
+
+# ------------------------------------------------------------------------------
+# Content stamps
+# ------------------------------------------------------------------------------
+# A stage depends on the stamp of its inputs, not on the inputs themselves. The
+# stamp holds their sha256 sums and settings, and is rewritten only when these
+# change, so file dates alone never start or skip a rebuild.
+STAMPS := $(BUILD)/stamps
+
+stamp_of = $(STAMPS)/$(1).sha256
+
+# $(eval $(call content_stamp,NAME,INPUT FILES,SETTINGS))
+define content_stamp
+$(STAMPS)/$(1).sha256: $(2) FORCE
+	@mkdir -p $(STAMPS)
+	@{ sha256sum $(2); echo '$(3)'; } > $$@.new
+	@if cmp -s $$@.new $$@; then rm -f $$@.new; else mv -f $$@.new $$@; echo "$(1): inputs changed"; fi
+endef
+
+# ------------------------------------------------------------------------------
+# Synthesis
+# ------------------------------------------------------------------------------
+SYNTH_NETLIST := $(BUILD)/1_synth.v
+SYNTH_REPORTS := $(BUILD)/reports/synth
+SYNTH_STAGES  := $(BUILD)/synth_stages
+export SYNTH_NETLIST SYNTH_REPORTS SYNTH_STAGES SYNTH_THREADS
+
+SYNTH_VIEWS   := $(PDK_LIB_SLOW) $(SRAM_LIBS_SLOW) $(TECH_LEF)
+
+$(eval $(call content_stamp,synth,$(RTL_FILES) $(SDC_FILES) $(SYNTH_SCRIPT) $(SYNTH_VIEWS) tools/tools.mk,L=$(LAYERS_PER_PASS) top=$(DESIGN)))
+
+$(SYNTH_NETLIST): $(call stamp_of,synth)
+	@test -n "$(RTL_FILES)" || { echo "design.json lists no RTL files"; exit 1; }
+	@mkdir -p $(BUILD)/logs
+	$(SYNTH_RUN) > $(BUILD)/logs/1_synth.log 2>&1 || { tail -n 30 $(BUILD)/logs/1_synth.log; exit 1; }
+	@cat $(SYNTH_REPORTS)/results.txt $(SYNTH_REPORTS)/units.txt
+
+.PHONY: synth
+synth: $(SYNTH_NETLIST)
+
+# ------------------------------------------------------------------------------
+# Layout
+# ------------------------------------------------------------------------------
+include flow/flow.mk
+
+# ------------------------------------------------------------------------------
+# Equivalence
+# ------------------------------------------------------------------------------
+# The synthesized netlist, and the last netlist of the placement flow, which
+# carries the stitched scan chains.
+EQUIV_NETLIST ?= $(BUILD)/8_place.v
+
+$(eval $(call content_stamp,equiv_synth,$(SYNTH_NETLIST) $(RTL_FILES) $(EQUIV_SCRIPT),L=$(LAYERS_PER_PASS)))
+$(eval $(call content_stamp,equiv_place,$(EQUIV_NETLIST) $(SYNTH_NETLIST) $(RTL_FILES) $(EQUIV_SCRIPT),L=$(LAYERS_PER_PASS)))
+
+# The layout writes each stage's netlist beside its database.
+$(EQUIV_NETLIST): $(EQUIV_NETLIST:.v=.odb) ;
+
+$(BUILD)/equiv/synth.pass: $(call stamp_of,equiv_synth)
+	$(EQUIV_RUN) synth $(SYNTH_NETLIST)
+	@touch $@
+
+$(BUILD)/equiv/place.pass: $(call stamp_of,equiv_place)
+	$(EQUIV_RUN) place $(EQUIV_NETLIST) scan
+	@touch $@
+
+.PHONY: equiv equiv-synth equiv-place
+equiv-synth: $(BUILD)/equiv/synth.pass
+equiv-place: $(BUILD)/equiv/place.pass
+equiv: equiv-synth equiv-place
+
+# ------------------------------------------------------------------------------
+# Sign-off checks
+# ------------------------------------------------------------------------------
+# Add mutants to BENCH_CHECKS once the testbench passes on the full RTL.
+BENCH_CHECKS  ?= lock,design,bench
+SIGNOFF_OUT   ?= build/signoff
+EARLY_DEF     ?= $(BUILD)/8_place.def
+
+.PHONY: bench early check-floorplan model
+bench:
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(THREADS) --only $(BENCH_CHECKS) --out $(SIGNOFF_OUT)/bench
+
+early: $(BUILD)/8_place.odb
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(THREADS) --early $(EARLY_DEF) --out $(SIGNOFF_OUT)/early
+
+check-floorplan: check_floorplan
+
+model:
+	$(PYTHON) -m model check
+
+# ------------------------------------------------------------------------------
+# Continuous integration
+# ------------------------------------------------------------------------------
+# Each step runs in order and the first failure stops the run.
+.PHONY: ci
+ci:
+	$(MAKE) bench
+	$(MAKE) synth
+	$(MAKE) place
+	$(MAKE) equiv
+	$(MAKE) early
+	$(MAKE) check-floorplan
+
+# ------------------------------------------------------------------------------
+# Full sign-off
+# ------------------------------------------------------------------------------
+# Rebuilds from nothing, then runs the sign-off command and the project's own
+# checks of what the command does not measure.
+OWN_CHECKS ?= check-floorplan
+
+.PHONY: signoff clean
+signoff:
+	rm -rf $(BUILD)
+	$(MAKE) synth
+	$(MAKE) final
+	$(MAKE) equiv
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(THREADS) --out $(SIGNOFF_OUT)/marcy_syn
+	$(MAKE) $(OWN_CHECKS)
+
+clean:
+	rm -rf $(BUILD)
