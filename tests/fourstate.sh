@@ -1,0 +1,51 @@
+#!/usr/bin/env bash
+# ============================================================================
+# fourstate.sh - four-state run, no unknown control output after reset
+# ============================================================================
+
+set -u
+cd "$(dirname "$0")/.."
+
+# Simulator command, compiling and running in one call (set by the tools include)
+if [ -z "${SIMULATOR:-}" ]; then
+  echo "fourstate: FAIL, SIMULATOR is not set (see tools/README.rst)"
+  exit 1
+fi
+
+# --no-reset leaves both resets high, which must end in BENCH FAIL
+plusargs="+test=single +seed=1"
+if [ "${1:-}" = "--no-reset" ]; then
+  plusargs="$plusargs +no_reset"
+elif [ $# -gt 0 ]; then
+  echo "usage: tests/fourstate.sh [--no-reset]"
+  exit 2
+fi
+
+build=build/tb/fourstate
+mkdir -p "$build"
+sram="${PDK_ROOT:?PDK_ROOT is not set}/ihp-sg13g2/libs.ref/sg13g2_sram/verilog"
+
+# File list
+{
+  echo "-DFUNCTIONAL"
+  echo "--timescale 1ns/1ps"
+  for model in RM_IHPSG13_1P_core_behavioral_bm_bist.v RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v \
+               RM_IHPSG13_1P_512x64_c2_bm_bist.v RM_IHPSG13_1P_512x16_c2_bm_bist.v \
+               RM_IHPSG13_2P_512x32_c2_bm_bist.v; do
+    echo "$sram/$model"
+  done
+  echo "tb/models/sg13g2_slgcp_1.v"
+  python3 -c 'import json; d = json.load(open("design.json")); print("\n".join(d["files"] + d["bench"]["files"]))'
+} > "$build/files.f" || { echo "fourstate: FAIL, no file list"; exit 1; }
+
+# Run
+log="$build/single.log"
+timeout 600 $SIMULATOR -f "$build/files.f" --top marcy_syn_tb $plusargs > "$log" 2>&1
+status=$?
+verdict=$(grep -E '^BENCH (PASS|FAIL)' "$log" | tail -n 1)
+if [ $status -ne 0 ] || [ "$verdict" != "BENCH PASS" ] || grep -q '^BENCH FAIL' "$log"; then
+  echo "fourstate: FAIL (exit $status) ${verdict:-no verdict}; see $log"
+  grep -m 3 'BENCH FAIL' "$log"
+  exit 1
+fi
+echo "fourstate: PASS, no unknown control output after reset; see $log"
