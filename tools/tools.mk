@@ -11,6 +11,10 @@ SIM           ?= poppy
 EQUIV         ?= eqcheck
 SIGNOFF       ?= signoff
 
+# Simulator command for the project's own simulation scripts
+SIMULATOR     ?= $(SIM) sim --threads 2 --build-threads 2
+export SIMULATOR
+
 THREADS       ?= 4
 SYNTH_THREADS ?= $(THREADS)
 PNR_THREADS   ?= $(THREADS)
