@@ -11,12 +11,14 @@ module sram_1p_512x64 (
   output logic [63:0] rd_data
 );
 
-  // BIST port tied off, delay pin at 1 as the macro datasheet asks
+  // BIST port tied off, delay pin at 1 as the macro datasheet asks. Read
+  // enable is tied high so that no gate sits between the pin registers and
+  // the macro; a write then also returns the written word.
   RM_IHPSG13_1P_512x64_c2_bm_bist u_macro (
     .A_CLK       (clk),
     .A_MEN       (en),
-    .A_WEN       (en & write),
-    .A_REN       (en & ~write),
+    .A_WEN       (write),
+    .A_REN       (1'b1),
     .A_ADDR      (addr),
     .A_DIN       (wr_data),
     .A_DLY       (1'b1),
