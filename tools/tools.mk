@@ -50,8 +50,12 @@ SRAM_LIBS_SLOW := $(foreach m,$(SRAM_MACROS),$(SRAM_DIR)/lib/$(m)_slow_1p08V_125
 SRAM_LIBS_TYP  := $(foreach m,$(SRAM_MACROS),$(SRAM_DIR)/lib/$(m)_typ_1p20V_25C.lib)
 SRAM_LIBS_FAST := $(foreach m,$(SRAM_MACROS),$(SRAM_DIR)/lib/$(m)_fast_1p32V_m55C.lib)
 
-TECH_LEF      := $(CELL_DIR)/lef/sg13g2_tech.lef
-CELL_LEF      := $(CELL_DIR)/lef/sg13g2_stdcell.lef
+# Sign-off reads the technology and cell LEF of the flow's IHP platform,
+# whose via rules differ from the kit copy, so the layout uses the same.
+FLOW_HOME     ?= /opt/orfs/flow
+PLATFORM_LEF  := $(FLOW_HOME)/platforms/ihp-sg13g2/lef
+TECH_LEF      := $(PLATFORM_LEF)/sg13g2_tech.lef
+CELL_LEF      := $(PLATFORM_LEF)/sg13g2_stdcell.lef
 SRAM_LEFS     := $(foreach m,$(SRAM_MACROS),$(SRAM_DIR)/lef/$(m).lef)
 CELL_GDS      := $(CELL_DIR)/gds/sg13g2_stdcell.gds
 SRAM_GDS      := $(foreach m,$(SRAM_MACROS),$(SRAM_DIR)/gds/$(m).gds)
