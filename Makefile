@@ -4,7 +4,7 @@
 
 BUILD           ?= build/marcy_syn
 DESIGN          ?= marcy_syn
-LAYERS_PER_PASS ?= 2
+LAYERS_PER_PASS ?= 3
 PYTHON          ?= python3
 
 SIGNOFF_CONFIG  := signoff/marcy_syn.toml

@@ -229,10 +229,13 @@ A buffer is freed when the first pass that reads it ends, which is 512 to
 A key is 2,048 beats, and wt_last is high on beat 2,048 only. The key is
 one unit. It is invalid from the cycle in which its first beat is offered
 (wt_valid high on beat 1) until wt_last is accepted on beat 2,048, and
-then it is valid. wt_ready is low during core reset, while a first pass
-reads the weight memories, and, for beat 1 only, while an accepted start
-has not finished its first pass. A key already valid therefore stays in
-place for every start accepted before the new key is offered.
+then it is valid. While a key is valid, wt_ready stays low until the
+first beat of a new key is offered. wt_ready is also low during core
+reset, while a first pass reads the weight memories, and, for beat 1
+only, while an accepted start has not finished its first pass, so beat 1
+is accepted three cycles after it is offered at the earliest. A key
+already valid therefore stays in place for every start accepted before
+the new key is offered.
 
 .. list-table::
    :header-rows: 1
@@ -282,10 +285,11 @@ the order of the starts.
 
 Each accepted start gives 64 beats, with syn_last on beat 64. seq_done is
 high for one cycle, in the cycle after the transfer of beat 64. syn_ready
-may stay low for any time without loss. A result is ready at most 3,300
-cycles after its start when the engine is idle and syn_ready is high. In a
-back-to-back workload with syn_ready high, one result leaves every 2,100
-cycles or less (the specification's limit is 4,200).
+may stay low for any time without loss. With three layers per pass, the
+first beat of a result leaves at most 2,760 cycles after its start when
+the engine is idle and syn_ready is high. In a back-to-back workload with
+syn_ready high, one result leaves every 1,560 cycles or less (the
+specification's limit is 4,200).
 
 4. Resets
 =========
@@ -409,7 +413,7 @@ below.
    * - 0x06
      - LAYERS
      - ro
-     - 0x02
+     - 0x03
      - butterfly layers per pass
 
 STATUS, ERR and DONE_CNT are core-domain values. They reach the ring domain

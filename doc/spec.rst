@@ -35,7 +35,7 @@ The main figures are listed below.
    * - result
      - 256 syndromes of 13 bits, four per 52-bit beat
    * - cycles per ciphertext, back to back
-     - at most 2,080 at two layers per pass (limit 4,200)
+     - 1,536 at three layers per pass (limit 4,200)
    * - memories
      - 4 x 512x64 and 2 x 512x16 single-port, 8 x 512x32 two-port
    * - scan
@@ -267,6 +267,22 @@ The folding unit sums the last pass's output into a store of 256 entries
 of 13 bits as it streams in. It then runs the radix conversion and twist
 of section 2.3 in place on its own datapath, and sends the 64 beats. This
 tail overlaps the next ciphertext's passes and ends within 1,000 cycles.
+
+Entry p of the store lies in bank p[1], row p[5:2] and slot
+{p[7], p[6], p[0]}, so the store is two banks of 16 rows of eight entries
+(3,328 flip-flops). At two and three layers per pass, the last pass's
+group g touches exactly row g[4:1] of bank g[0], and each slot takes the
+sum of the two lanes that differ in index bit 8. The first group that
+touches an entry in a pass overwrites it, so no clearing cycles are
+spent between ciphertexts. Each bank is a ring of 16 rows that turns by
+one row per cycle. A partner row 2^k rows behind the head then sits at a
+fixed place, so a 4:1 tap serves every radix step, and each step takes one
+turn of 16 cycles. Four multipliers, two per bank, apply the twist while
+a fifth steps the power of sigma(d). The tail is 752 cycles of radix
+conversion, one cycle into the output register and 64 beats, 817 cycles
+in all at every setting of L. Each bank has its own clock gate, which is
+closed while the store is idle and, for the bank not written, during the
+accumulation.
 
 3.7 Throughput
 --------------

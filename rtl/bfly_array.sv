@@ -5,7 +5,7 @@
 module bfly_array
   import marcy_pkg::*;
 #(
-  parameter int LAYERS_PER_PASS = 2
+  parameter int LAYERS_PER_PASS = 3
 ) (
   input  logic         clk,
   input  logic         rst_n,

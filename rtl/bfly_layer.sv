@@ -5,7 +5,7 @@
 module bfly_layer
   import marcy_pkg::*;
 #(
-  parameter int LAYERS_PER_PASS = 2,
+  parameter int LAYERS_PER_PASS = 3,
   parameter int SLOT            = 0
 ) (
   input  logic [2:0]     pass,

@@ -3,7 +3,7 @@
 // ============================================================================
 
 module cfg_regs #(
-  parameter int LAYERS_PER_PASS = 2
+  parameter int LAYERS_PER_PASS = 3
 ) (
   input  logic        clk,
   input  logic        rst_n,

@@ -5,7 +5,7 @@
 module group_map
   import marcy_pkg::*;
 #(
-  parameter int LAYERS_PER_PASS = 2
+  parameter int LAYERS_PER_PASS = 3
 ) (
   input  logic [2:0]            pass,
   input  group_t                group,

@@ -5,7 +5,7 @@
 module marcy_syn
   import marcy_pkg::*;
 #(
-  parameter int         LAYERS_PER_PASS = 2,
+  parameter int         LAYERS_PER_PASS = 3,
   parameter logic [3:0] RING_NODE_ID    = 4'h5
 ) (
   input  logic        core_clk,

@@ -5,7 +5,7 @@
 module twiddle_gen
   import marcy_pkg::*;
 #(
-  parameter int LAYERS_PER_PASS = 2,
+  parameter int LAYERS_PER_PASS = 3,
   parameter int SLOT            = 0
 ) (
   input  logic [2:0]     pass,

@@ -5,7 +5,7 @@
 module xbar_rd
   import marcy_pkg::*;
 #(
-  parameter int LAYERS_PER_PASS = 2
+  parameter int LAYERS_PER_PASS = 3
 ) (
   input  logic                   clk,
   input  logic                   rst_n,

@@ -1273,9 +1273,9 @@ module marcy_syn_tb;
       fail($sformatf("64 beats with syn_ready high took %0d cycles", latency - first_beat));
     end
 
-    // Idle afterwards, with both ports free
+    // Idle afterwards: ciphertext port free, key port waiting for an offer
     core_cycles(3000);
-    if (!ct_ready || !wt_ready) fail($sformatf("intake ports not ready when idle (ct_ready %b, wt_ready %b)", ct_ready, wt_ready));
+    if (!ct_ready || wt_ready) fail($sformatf("intake ports wrong when idle with a valid key (ct_ready %b, wt_ready %b)", ct_ready, wt_ready));
     check_status("idle after one ciphertext");
   endtask
 
