@@ -1,0 +1,534 @@
+#!/usr/bin/env python3
+# ==============================================================================
+# check_floorplan.py - placed layout against floorplan and scan targets
+# ==============================================================================
+
+import argparse
+import fnmatch
+import re
+import sys
+from collections import defaultdict
+
+# ------------------------------------------------------------------------------
+# Targets of the specification, in um from the core's southwest corner
+# ------------------------------------------------------------------------------
+UTILIZATION_PCT = 53.0
+UTILIZATION_TOLERANCE_PCT = 3.0
+
+BANK_CHANNEL = 110.0
+WEIGHT_CHANNEL = 120.0
+WEIGHT_GAP = 120.0
+CIPHER_CHANNEL = 70.0
+
+# Interface, edge, begin, end, port patterns
+PIN_WINDOWS = [
+    ("core clock", "left", 0.0, 100.0, ["core_clk", "core_rst_n"]),
+    ("ciphertext", "left", 0.0, 1750.0, ["ct_*"]),
+    ("sequencer", "left", 0.0, 1750.0, ["seq_*"]),
+    ("key setup", "top", 40.0, 380.0, ["wt_*"]),
+    ("syndromes", "right", 1230.0, 1730.0, ["syn_*"]),
+    ("ring", "bottom", 20.0, 290.0, ["ring_*"]),
+    ("test", "bottom", 20.0, 290.0, ["test_mode", "scan_en", "scan_in*", "scan_out*"]),
+]
+NORTH_FREE_FROM = 2146.0
+
+SCAN_CHAINS = 8
+SCAN_BALANCE_PCT = 5.0
+
+SIGNAL_LAYERS = ["Metal1", "Metal2", "Metal3", "Metal4", "Metal5"]
+PIN_LAYERS = {"left": {"Metal3", "Metal5"}, "right": {"Metal3", "Metal5"},
+              "top": {"Metal2", "Metal4"}, "bottom": {"Metal2", "Metal4"}}
+SUPPLY_TOP_LAYER = "TopMetal1"
+FORBIDDEN_LAYER = "TopMetal2"
+
+MACROS = {
+    "bank": "RM_IHPSG13_2P_512x32_c2_bm_bist",
+    "weight": "RM_IHPSG13_1P_512x64_c2_bm_bist",
+    "cipher": "RM_IHPSG13_1P_512x16_c2_bm_bist",
+}
+MACRO_COUNTS = {"bank": 8, "weight": 4, "cipher": 2}
+
+BUFFER_MASTER = re.compile(r"^sg13g2_(buf|dlygate|inv)")
+LOCKUP_MASTER = re.compile(r"^sg13g2_dll")
+SKIPPED_MASTER = re.compile(r"^sg13g2_(fill|decap|antenna)")
+
+failures = []
+
+
+def fail(message):
+    failures.append(message)
+    print(f"FAIL {message}")
+
+
+def passed(message):
+    print(f"pass {message}")
+
+
+# ------------------------------------------------------------------------------
+# Readers
+# ------------------------------------------------------------------------------
+def read_settings(paths):
+    """Later files override earlier ones, as when Tcl sources them in order."""
+    settings = {}
+    text = "\n".join(open(path).read() for path in paths)
+    for match in re.finditer(r"^set\s+(\w+)\s+(\{(?:[^{}]|\{(?:[^{}]|\{[^{}]*\})*\})*\}|\S+)",
+                             text, re.MULTILINE):
+        settings[match.group(1)] = match.group(2)
+    return settings
+
+
+def tcl_list(text):
+    """Split a Tcl list of words and braced groups (one level per call)."""
+    items, depth, word = [], 0, ""
+    text = text.strip()
+    if text.startswith("{") and text.endswith("}"):
+        text = text[1:-1]
+    for char in text:
+        if char == "{":
+            if depth > 0:
+                word += char
+            depth += 1
+        elif char == "}":
+            depth -= 1
+            if depth > 0:
+                word += char
+            else:
+                items.append(word)
+                word = ""
+        elif char.isspace() and depth == 0:
+            if word:
+                items.append(word)
+                word = ""
+        else:
+            word += char
+    if word:
+        items.append(word)
+    return items
+
+
+def read_lef(paths):
+    macros = {}
+    sites = {}
+    for path in paths:
+        name = None
+        site = None
+        pin = None
+        layer = None
+        for line in open(path):
+            words = line.split()
+            if not words:
+                continue
+            if words[0] == "SITE" and name is None:
+                site = words[1]
+            elif site and words[0] == "SIZE":
+                sites[site] = (float(words[1]), float(words[3]))
+                site = None
+            elif words[0] == "MACRO" and len(words) == 2:
+                name = words[1]
+                macros[name] = {"size": (0.0, 0.0), "pins": {}}
+            elif name is None:
+                continue
+            elif words[0] == "SIZE":
+                macros[name]["size"] = (float(words[1]), float(words[3]))
+            elif words[0] == "PIN":
+                pin = words[1]
+                macros[name]["pins"][pin] = {"use": "SIGNAL", "rects": []}
+            elif words[0] == "USE" and pin:
+                macros[name]["pins"][pin]["use"] = words[1]
+            elif words[0] == "LAYER" and pin:
+                layer = words[1]
+            elif words[0] == "RECT" and pin:
+                macros[name]["pins"][pin]["rects"].append((layer, *map(float, words[1:5])))
+            elif words[0] == "END" and len(words) > 1 and words[1] == pin:
+                pin = None
+            elif words[0] == "END" and len(words) > 1 and words[1] == name:
+                name = None
+    return macros, sites
+
+
+def read_def(path):
+    text = open(path).read()
+    layout = {"components": {}, "pins": {}, "nets": {}, "blockages": [], "rows": [],
+              "special_layers": set(), "net_layers": set()}
+    scale = float(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))
+    die = [float(value) / scale for value in
+           re.search(r"DIEAREA \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", text).groups()]
+    layout["die"] = die
+    for match in re.finditer(r"^ROW \S+ \S+ (-?\d+) (-?\d+) (\S+) DO (\d+) BY (\d+) STEP (\d+) (\d+)",
+                             text, re.MULTILINE):
+        x, y, _, count_x, count_y, step_x, step_y = match.groups()
+        layout["rows"].append((float(x) / scale, float(y) / scale,
+                               (float(x) + int(count_x) * float(step_x)) / scale,
+                               float(y) / scale))
+
+    def section(name):
+        found = re.search(rf"^{name} \d+ ;(.*?)^END {name}", text, re.MULTILINE | re.DOTALL)
+        return found.group(1) if found else ""
+
+    for entry in section("COMPONENTS").split(";"):
+        found = re.search(r"-\s+(\S+)\s+(\S+).*?\+\s+(PLACED|FIXED|FIRM|COVER)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+(\S+)",
+                          entry, re.DOTALL)
+        if found:
+            name, master, status, x, y, orient = found.groups()
+            layout["components"][name.replace("\\", "")] = {
+                "master": master, "status": status, "x": float(x) / scale,
+                "y": float(y) / scale, "orient": orient}
+        else:
+            found = re.search(r"-\s+(\S+)\s+(\S+)", entry)
+            if found:
+                layout["components"][found.group(1).replace("\\", "")] = {
+                    "master": found.group(2), "status": "UNPLACED"}
+
+    for entry in section("PINS").split(";"):
+        found = re.search(r"-\s+(\S+)\s+\+\s+NET\s+(\S+)", entry)
+        if not found:
+            continue
+        name = found.group(1).replace("\\", "")
+        use = re.search(r"\+\s+USE\s+(\S+)", entry)
+        layer = re.search(r"\+\s+LAYER\s+(\S+)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)", entry)
+        place = re.search(r"\+\s+(?:PLACED|FIXED)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)", entry)
+        pin = {"use": use.group(1) if use else "SIGNAL", "layer": None, "center": None}
+        if layer and place:
+            x0, y0, x1, y1 = (float(value) for value in layer.groups()[1:])
+            px, py = (float(value) for value in place.groups())
+            pin["layer"] = layer.group(1)
+            pin["center"] = ((px + (x0 + x1) / 2) / scale, (py + (y0 + y1) / 2) / scale)
+        layout["pins"][name] = pin
+
+    for entry in section("NETS").split(";"):
+        found = re.search(r"-\s+(\S+)", entry)
+        if not found:
+            continue
+        name = found.group(1).replace("\\", "")
+        connections = [(inst.replace("\\", ""), pin.replace("\\", ""))
+                       for inst, pin in re.findall(r"\(\s*(\S+)\s+(\S+)\s*\)", entry.split("+")[0])]
+        layout["nets"][name] = connections
+        layout["net_layers"].update(re.findall(r"(?:ROUTED|NEW)\s+(\w+)", entry))
+
+    layout["special_layers"].update(re.findall(r"(?:ROUTED|NEW)\s+(\w+)", section("SPECIALNETS")))
+
+    for entry in section("BLOCKAGES").split(";"):
+        if "PLACEMENT" not in entry:
+            continue
+        rect = re.search(r"RECT\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)", entry)
+        if rect:
+            box = [float(value) / scale for value in rect.groups()]
+            kind = "soft" if "SOFT" in entry else "partial" if "PARTIAL" in entry else "hard"
+            layout["blockages"].append((kind, box))
+    return layout
+
+
+# ------------------------------------------------------------------------------
+# Settings
+# ------------------------------------------------------------------------------
+def check_settings(settings):
+    for name, target in [("bank_channel", BANK_CHANNEL), ("weight_channel", WEIGHT_CHANNEL),
+                         ("weight_gap", WEIGHT_GAP), ("cipher_channel", CIPHER_CHANNEL)]:
+        value = float(settings.get(name, "0"))
+        if value < target:
+            fail(f"settings: {name} is {value:.1f} um, the floorplan needs {target:.1f}")
+        else:
+            passed(f"settings: {name} {value:.1f} um")
+
+    if int(settings.get("scan_chain_count", "0")) != SCAN_CHAINS:
+        fail(f"settings: scan_chain_count is {settings.get('scan_chain_count')}, not {SCAN_CHAINS}")
+    if float(settings.get("scan_balance_pct", "100")) > SCAN_BALANCE_PCT:
+        fail(f"settings: scan_balance_pct is over {SCAN_BALANCE_PCT}")
+
+    bottom = settings.get("signal_layer_bottom")
+    top = settings.get("signal_layer_top")
+    if bottom not in SIGNAL_LAYERS or top not in SIGNAL_LAYERS:
+        fail(f"settings: signal layers {bottom} to {top} leave Metal1 to Metal5")
+    else:
+        passed(f"settings: signal layers {bottom} to {top}")
+    if settings.get("supply_layer_top") != SUPPLY_TOP_LAYER or settings.get("top_strap_layer") != SUPPLY_TOP_LAYER:
+        fail(f"settings: supply straps must end on {SUPPLY_TOP_LAYER}")
+    for layer in tcl_list(settings.get("pin_layers_horizontal", "{}")) + \
+            tcl_list(settings.get("pin_layers_vertical", "{}")):
+        if layer not in SIGNAL_LAYERS[1:]:
+            fail(f"settings: pin layer {layer} is not one of Metal2 to Metal5")
+
+    if float(settings.get("pin_free_top_from", "1e9")) > NORTH_FREE_FROM:
+        fail(f"settings: pins are allowed on the north edge east of {NORTH_FREE_FROM} um")
+    for window in tcl_list(settings.get("pin_windows", "{}")):
+        interface, edge, begin, end, patterns = tcl_list("{" + window + "}")
+        allowed = [target for target in PIN_WINDOWS
+                   if any(fnmatch.fnmatch(pattern, glob) or fnmatch.fnmatch(glob, pattern)
+                          for pattern in tcl_list("{" + patterns + "}") for glob in target[4])]
+        if not allowed:
+            fail(f"settings: pin window {interface} matches no interface")
+            continue
+        for target in allowed:
+            if edge != target[1] or float(begin) < target[2] or float(end) > target[3]:
+                fail(f"settings: pin window {interface} ({edge} {begin} to {end}) leaves "
+                     f"the {target[0]} window ({target[1]} {target[2]} to {target[3]})")
+    passed("settings: pin windows read")
+
+
+# ------------------------------------------------------------------------------
+# Layout
+# ------------------------------------------------------------------------------
+def core_box(layout):
+    rows = layout["rows"]
+    return (min(row[0] for row in rows), min(row[1] for row in rows),
+            max(row[2] for row in rows), max(row[3] for row in rows))
+
+
+def check_utilization(layout, lef, core, row_height):
+    core_area = (core[2] - core[0]) * (core[3] + row_height - core[1])
+    area = 0.0
+    for component in layout["components"].values():
+        if SKIPPED_MASTER.match(component["master"]):
+            continue
+        width, height = lef[component["master"]]["size"]
+        area += width * height
+    utilization = 100.0 * area / core_area
+    print(f"utilization {utilization:.1f} % ({area:.0f} of {core_area:.0f} um2)")
+    if abs(utilization - UTILIZATION_PCT) > UTILIZATION_TOLERANCE_PCT:
+        fail(f"utilization {utilization:.1f} % is outside {UTILIZATION_PCT} +- {UTILIZATION_TOLERANCE_PCT} %")
+    else:
+        passed(f"utilization {utilization:.1f} %")
+
+
+def pin_edge_of_master(macro):
+    highs = [y1 for pin in macro["pins"].values() if pin["use"] not in ("POWER", "GROUND")
+             for _, x0, y0, x1, y1 in pin["rects"]]
+    return "south" if max(highs) < macro["size"][1] / 2 else "north"
+
+
+def facing_up(orient, master_edge):
+    """True if the macro's pins face north in this DEF orientation."""
+    flipped = orient in ("FS", "S")
+    return (master_edge == "south") == flipped
+
+
+def macro_groups(layout):
+    groups = defaultdict(list)
+    for name, component in layout["components"].items():
+        for kind, master in MACROS.items():
+            if component["master"] == master:
+                groups[kind].append(dict(component, name=name))
+    return groups
+
+
+def check_macros(layout, lef, core):
+    groups = macro_groups(layout)
+    for kind, count in MACRO_COUNTS.items():
+        if len(groups[kind]) != count:
+            fail(f"{len(groups[kind])} {kind} macros, {count} expected")
+            return
+    for kind, macros in groups.items():
+        master = lef[MACROS[kind]]
+        width, height = master["size"]
+        edge = pin_edge_of_master(master)
+        for macro in macros:
+            macro["x"] -= core[0]
+            macro["y"] -= core[1]
+            macro["width"], macro["height"] = width, height
+            macro["up"] = facing_up(macro["orient"], edge)
+            if macro["status"] != "FIXED":
+                fail(f"macro {macro['name']} is {macro['status']}, not FIXED")
+
+    def pairs(macros, name, target):
+        columns = defaultdict(list)
+        for macro in macros:
+            columns[round(macro["x"])].append(macro)
+        for column in columns.values():
+            column.sort(key=lambda macro: macro["y"])
+            for lower, upper in zip(column[0::2], column[1::2]):
+                channel = upper["y"] - lower["y"] - lower["height"]
+                label = f"{name} channel at x {lower['x']:.0f}, y {lower['y'] + lower['height']:.0f}"
+                if not lower["up"] or upper["up"]:
+                    fail(f"{label}: pins of {lower['name']} ({lower['orient']}) and "
+                         f"{upper['name']} ({upper['orient']}) do not face the channel")
+                if channel < target or channel > target + 4.0:
+                    fail(f"{label} is {channel:.2f} um, target {target:.0f}")
+                else:
+                    passed(f"{label} {channel:.2f} um, pins facing")
+
+    pairs(groups["bank"], "bank", BANK_CHANNEL)
+    pairs(groups["weight"], "weight", WEIGHT_CHANNEL)
+    pairs(groups["cipher"], "ciphertext", CIPHER_CHANNEL)
+
+    weights = sorted(groups["weight"], key=lambda macro: macro["x"])
+    gap_left = max(macro["x"] + macro["width"] for macro in weights[:2])
+    gap_right = min(macro["x"] for macro in weights[2:])
+    gap = gap_right - gap_left
+    if gap < WEIGHT_GAP or gap > WEIGHT_GAP + 4.0:
+        fail(f"weight gap is {gap:.2f} um, target {WEIGHT_GAP:.0f}")
+    else:
+        passed(f"weight gap {gap:.2f} um at x {gap_left:.0f} to {gap_right:.0f}")
+    bottom = min(macro["y"] for macro in weights)
+    top = max(macro["y"] + macro["height"] for macro in weights)
+    return (gap_left + core[0], bottom + core[1], gap_right + core[0], top + core[1])
+
+
+def check_blockages(layout, gap_box):
+    covered = [box for kind, box in layout["blockages"] if kind == "soft"
+               and box[0] <= gap_box[0] + 1 and box[2] >= gap_box[2] - 1
+               and box[1] <= gap_box[1] + 1 and box[3] >= gap_box[3] - 1]
+    if covered:
+        passed("soft blockage over the weight gap")
+    else:
+        fail("no soft placement blockage covers the weight gap")
+
+
+def check_pins(layout, core):
+    die = layout["die"]
+    for name, pin in sorted(layout["pins"].items()):
+        if pin["use"] in ("POWER", "GROUND"):
+            if pin["layer"] and pin["layer"] != SUPPLY_TOP_LAYER:
+                fail(f"supply pin {name} on {pin['layer']}")
+            continue
+        if pin["center"] is None:
+            fail(f"port {name} has no pin")
+            continue
+        x, y = pin["center"]
+        distances = {"left": x - die[0], "right": die[2] - x, "bottom": y - die[1], "top": die[3] - y}
+        edge = min(distances, key=distances.get)
+        along = (x - core[0]) if edge in ("top", "bottom") else (y - core[1])
+        if pin["layer"] not in PIN_LAYERS[edge]:
+            fail(f"pin {name} on the {edge} edge is on {pin['layer']}")
+        windows = [window for window in PIN_WINDOWS if any(fnmatch.fnmatch(name, glob) for glob in window[4])]
+        if not windows:
+            fail(f"port {name} belongs to no interface")
+        for interface, target_edge, begin, end, _ in windows:
+            if edge != target_edge or not begin <= along <= end:
+                fail(f"pin {name} ({interface}) is on the {edge} edge at {along:.1f} um, "
+                     f"window {target_edge} {begin:.0f} to {end:.0f}")
+        if edge == "top" and along > NORTH_FREE_FROM:
+            fail(f"pin {name} stands on the north edge east of {NORTH_FREE_FROM:.0f} um")
+    passed(f"{len(layout['pins'])} pins checked against their windows")
+
+
+def check_layers(layout):
+    used = layout["net_layers"] - set(SIGNAL_LAYERS)
+    if used:
+        fail(f"signal wires on {sorted(used)}")
+    if FORBIDDEN_LAYER in layout["special_layers"] | layout["net_layers"]:
+        fail(f"wires on {FORBIDDEN_LAYER}")
+    if layout["special_layers"] and SUPPLY_TOP_LAYER not in layout["special_layers"]:
+        fail(f"no supply straps on {SUPPLY_TOP_LAYER}")
+    passed(f"layers: signals on {sorted(layout['net_layers']) or 'no wires yet'}, "
+           f"supplies on {sorted(layout['special_layers'])}")
+
+
+def check_chains(layout):
+    components = layout["components"]
+    loads = defaultdict(list)
+    output_net = {}
+    for net, connections in layout["nets"].items():
+        for inst, pin in connections:
+            if inst == "PIN":
+                loads[net].append(("PIN", pin))
+                continue
+            master = components.get(inst, {}).get("master", "")
+            if pin in ("Q", "X", "Y"):
+                output_net[inst] = net
+            elif pin == "SCD" or (pin == "D" and LOCKUP_MASTER.match(master)) or \
+                    (pin == "A" and BUFFER_MASTER.match(master)):
+                loads[net].append((inst, pin))
+    port_net = {pin: net for net, connections in layout["nets"].items()
+                for inst, pin in connections if inst == "PIN"}
+
+    def next_elements(net):
+        """Scan loads behind buffers and inverters, with the inversions on the way."""
+        found, pending, seen = [], [(net, 0)], set()
+        while pending:
+            current, inversions = pending.pop()
+            if current in seen:
+                continue
+            seen.add(current)
+            for inst, pin in loads[current]:
+                if inst != "PIN" and pin == "A":
+                    if inst in output_net:
+                        inverting = components[inst]["master"].startswith("sg13g2_inv")
+                        pending.append((output_net[inst], inversions + inverting))
+                else:
+                    found.append((inst, pin, inversions))
+        return found
+
+    lengths = []
+    for index in range(SCAN_CHAINS):
+        start = f"scan_in[{index}]"
+        end = f"scan_out[{index}]"
+        if start not in port_net:
+            fail(f"chain {index}: {start} drives nothing")
+            lengths.append(0)
+            continue
+        net = port_net[start]
+        flops, latches, inversions, last_flop, visited = 0, 0, 0, None, set()
+        while True:
+            elements = [element for element in next_elements(net) if element[:2] != ("PIN", start)]
+            ends = [element for element in elements if element[:2] == ("PIN", end)]
+            if ends:
+                inversions += ends[0][2]
+                break
+            cells = [element for element in elements if element[0] != "PIN"]
+            if len(cells) != 1 or cells[0][0] in visited or cells[0][0] not in output_net:
+                fail(f"chain {index}: broken after {flops} flops at net {net}")
+                break
+            inst, pin, inverted = cells[0]
+            inversions += inverted
+            visited.add(inst)
+            if pin == "SCD":
+                flops += 1
+                last_flop = inst
+            else:
+                latches += 1
+            net = output_net[inst]
+        lengths.append(flops)
+        if last_flop and "sync_q1" in last_flop:
+            fail(f"chain {index} ends on the synchronizer stage {last_flop}")
+        polarity = "inverting" if inversions % 2 else "not inverting"
+        print(f"chain {index}: {flops} flops, {latches} lockup latches, {polarity}")
+
+    scan_flops = sum(1 for component in components.values() if component["master"].startswith("sg13g2_sdf"))
+    if sum(lengths) != scan_flops:
+        fail(f"chains hold {sum(lengths)} of {scan_flops} scan flops")
+    if lengths and max(lengths) > 0:
+        spread = 100.0 * (max(lengths) - min(lengths)) / max(lengths)
+        if spread > SCAN_BALANCE_PCT:
+            fail(f"chains differ by {spread:.1f} % ({min(lengths)} to {max(lengths)} flops)")
+        else:
+            passed(f"{SCAN_CHAINS} chains within {spread:.1f} % ({min(lengths)} to {max(lengths)} flops)")
+
+
+def check_layout(layout, lef, sites):
+    core = core_box(layout)
+    row_height = min(height for _, height in sites.values())
+    unplaced = [name for name, component in layout["components"].items() if component["status"] == "UNPLACED"]
+    if unplaced:
+        fail(f"{len(unplaced)} components unplaced, such as {unplaced[0]}")
+    check_utilization(layout, lef, core, row_height)
+    gap_box = check_macros(layout, lef, core)
+    if gap_box:
+        check_blockages(layout, gap_box)
+    check_pins(layout, core)
+    check_layers(layout)
+    check_chains(layout)
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--settings", nargs="+", required=True)
+    parser.add_argument("--def", dest="def_path")
+    parser.add_argument("--lef", nargs="*", default=[])
+    arguments = parser.parse_args()
+
+    try:
+        check_settings(read_settings(arguments.settings))
+        if arguments.def_path:
+            check_layout(read_def(arguments.def_path), *read_lef(arguments.lef))
+    except (OSError, KeyError, ValueError, AttributeError, IndexError) as error:
+        fail(f"check could not run: {error!r}")
+
+    if failures:
+        print(f"FLOORPLAN CHECK FAILED: {len(failures)} problem(s)")
+        return 1
+    print("FLOORPLAN CHECK PASSED")
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
