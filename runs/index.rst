@@ -1,0 +1,43 @@
+.. ===========================================================================
+.. index.rst - table of layout runs
+.. ===========================================================================
+
+==============
+Marcy-SYN runs
+==============
+
+Each run that decided something has a record in this folder. The table
+gives the figures at the stage each run reached. Slack is at the slow
+corner in mode func, hold at the fast corner, area is standard cell area
+without macros.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Stage reached
+     - WNS (ns)
+     - TNS (ns)
+     - Hold (ns)
+     - Overflow
+     - DRC
+     - Cell area (um^2)
+   * - 01 trial synthesis, L = 3
+     - 80e9dac
+     - synthesis
+     - -0.64
+     - \-
+     - \-
+     - \-
+     - \-
+     - 535,166
+   * - 02 first placement, L = 3
+     - 4a5b9e1
+     - placement
+     - +1.195
+     - 0
+     - not built
+     - 0 over raw tracks
+     - \-
+     - 664,535
