@@ -286,8 +286,9 @@ the order of the starts.
 Each accepted start gives 64 beats, with syn_last on beat 64. seq_done is
 high for one cycle, in the cycle after the transfer of beat 64. syn_ready
 may stay low for any time without loss. With three layers per pass, the
-first beat of a result leaves at most 2,760 cycles after its start when
-the engine is idle and syn_ready is high. In a back-to-back workload with
+first beat of a result leaves exactly 2,299 cycles after its start when
+the engine is idle with a valid key and a complete buffer, and syn_ready
+is high. In a back-to-back workload with
 syn_ready high, one result leaves every 1,560 cycles or less (the
 specification's limit is 4,200).
 

@@ -5,6 +5,10 @@
 include = "signoff/marcy_syn.limits.toml"
 design  = "design.json"
 
+# The mutant proofs and the decks run on 37,000 cells and 14 macros, so every
+# tool gets twice its stock time-out.
+patience = 2
+
 [files]
 synth = "build/marcy_syn/1_synth.v"
 def   = "build/marcy_syn/12_final.def"

@@ -28,6 +28,7 @@ module marcy_syn_tb;
   localparam int          BUFFER_SLOTS   = 4;
   localparam int          MAX_CASES      = 8;
   localparam int          TAIL_CYCLES    = 1000;
+  localparam int          IDLE_LATENCY_L3 = 2299;
   localparam logic [3:0]  NODE_ID        = 4'h5;
   localparam logic [7:0]  ID_VALUE       = 8'h5C;
   localparam logic [7:0]  CTRL_RESET     = 8'h01;
@@ -1269,6 +1270,9 @@ module marcy_syn_tb;
     if (first_beat > latency_limit(layers)) begin
       fail($sformatf("first beat %0d cycles after the start, limit %0d", first_beat, latency_limit(layers)));
     end
+    if (layers == 3 && first_beat != IDLE_LATENCY_L3) begin
+      fail($sformatf("first beat %0d cycles after the start, stated %0d", first_beat, IDLE_LATENCY_L3));
+    end
     if (latency != first_beat + SYN_BEATS) begin
       fail($sformatf("64 beats with syn_ready high took %0d cycles", latency - first_beat));
     end
@@ -1280,6 +1284,7 @@ module marcy_syn_tb;
   endtask
 
   task automatic test_protocol();
+    int starts_before;
     random_key(0);
     random_key(1);
     for (int k = 0; k < 8; k++) random_ciphertext(k, 50);
@@ -1296,10 +1301,21 @@ module marcy_syn_tb;
     clear_errors(8'h04);
     check_errors("no key cleared");
 
+    // An error raised once its clear has reached the core stays set
+    for (int trial = 0; trial < 4; trial++) begin
+      ring_write(REG_ERR_CLR, 8'h04);
+      err_model = err_model & ~8'h04;
+      core_cycles(12 + $rtoi(4.0 * ring_period_ns / core_period_ns) + 4 + trial);
+      start_expect(START_NO_KEY, "start just after a clear");
+      check_errors("no key raised after its clear");
+    end
+    clear_errors(8'h04);
+
     // A start beside wt_last does not see that key
+    starts_before = starts_seen;
     start_with_key_last = 1'b1;
     queue_key(1);
-    `WAIT_CORE(starts_seen == 3 && !seq_start, 3000, "the start beside wt_last")
+    `WAIT_CORE(starts_seen == starts_before + 1 && !seq_start, 3000, "the start beside wt_last")
     if (last_start_outcome != START_NO_KEY) fail("bench: start beside wt_last not predicted as NO_KEY");
     core_cycles(GUARD_CYCLES);
     start_expect(START_ACCEPTED, "start once the key is complete");
