@@ -1,0 +1,102 @@
+# ==============================================================================
+# views.mk - hand-off views of the routed block
+# ==============================================================================
+
+FLOW_DIR        ?= flow
+FLOW_LOGS       ?= $(BUILD)/logs
+VIEWS_DIR       ?= $(BUILD)/views
+VIEWS_WORK      ?= $(BUILD)/views_work
+SDC_COMMON      ?= constraints/marcy_syn_common.sdc
+VIEWS_SDC_FUNC  ?= $(SDC_FUNC)
+VIEWS_SDC_FILES ?= $(SDC_FUNC) $(SDC_SHIFT) $(SDC_COMMON)
+VIEWS_RC_RULES  ?= $(FLOW_HOME)/platforms/ihp-sg13g2/IHP_rcx_patterns.rules
+VIEWS_CORNERS   := slow typ fast
+
+VIEWS_SCRIPTS   := $(FLOW_DIR)/views.tcl $(FLOW_DIR)/checks.tcl
+VIEWS_LAYOUT    := $(VIEWS_DIR)/$(DESIGN).lef $(VIEWS_DIR)/$(DESIGN).v \
+                   $(VIEWS_DIR)/$(DESIGN)_slow.spef $(VIEWS_DIR)/$(DESIGN)_fast.spef \
+                   $(VIEWS_WORK)/$(DESIGN)_typ.spef
+VIEWS_LIBERTY   := $(foreach corner,$(VIEWS_CORNERS),$(VIEWS_DIR)/$(DESIGN)_$(corner).lib)
+VIEWS_SDC       := $(addprefix $(VIEWS_DIR)/,$(notdir $(VIEWS_SDC_FILES)))
+
+VIEWS_FILES     := $(VIEWS_DIR)/$(DESIGN).gds $(VIEWS_LAYOUT) $(VIEWS_LIBERTY) $(VIEWS_SDC)
+
+export VIEWS_DIR VIEWS_WORK VIEWS_RC_RULES
+
+# ------------------------------------------------------------------------------
+# Layout stream
+# ------------------------------------------------------------------------------
+$(VIEWS_DIR)/$(DESIGN).gds: $(BUILD)/12_final.gds
+	@mkdir -p $(dir $@)
+	cp $< $@
+
+# ------------------------------------------------------------------------------
+# Abstract, netlist and parasitics
+# ------------------------------------------------------------------------------
+$(VIEWS_LAYOUT) &: $(BUILD)/12_final.odb $(VIEWS_SCRIPTS)
+	@mkdir -p $(FLOW_LOGS)
+	VIEW=layout $(PNR_RUN) $(FLOW_DIR)/views.tcl > $(FLOW_LOGS)/views_layout.log 2>&1 || \
+	    { tail -n 40 $(FLOW_LOGS)/views_layout.log; exit 1; }
+	@grep -E "^views" $(FLOW_LOGS)/views_layout.log
+
+# ------------------------------------------------------------------------------
+# Timing models
+# ------------------------------------------------------------------------------
+# Each corner runs in a session of its own with only its libraries loaded.
+views_spef_slow := $(VIEWS_DIR)/$(DESIGN)_slow.spef
+views_spef_typ  := $(VIEWS_WORK)/$(DESIGN)_typ.spef
+views_spef_fast := $(VIEWS_DIR)/$(DESIGN)_fast.spef
+
+define views_liberty
+$(VIEWS_DIR)/$(DESIGN)_$(1).lib: $(BUILD)/12_final.odb $(views_spef_$(1)) $(VIEWS_SCRIPTS) \
+        $(FLOW_DIR)/views_sdc.tcl $(VIEWS_SDC_FILES)
+	@mkdir -p $(FLOW_LOGS)
+	VIEW=$(1) VIEWS_SDC=$(VIEWS_SDC_FUNC) $(PNR_RUN) $(FLOW_DIR)/views.tcl \
+	    > $(FLOW_LOGS)/views_$(1).log 2>&1 || { tail -n 40 $(FLOW_LOGS)/views_$(1).log; exit 1; }
+	@grep -E "^(worst slack|views $(1))" $(FLOW_LOGS)/views_$(1).log
+endef
+
+$(foreach corner,$(VIEWS_CORNERS),$(eval $(call views_liberty,$(corner))))
+
+# ------------------------------------------------------------------------------
+# Constraints
+# ------------------------------------------------------------------------------
+# The mode files source the common file from their own folder, so every file
+# keeps its name.
+$(VIEWS_SDC): $(VIEWS_DIR)/%.sdc: $(dir $(SDC_FUNC))%.sdc
+	@mkdir -p $(dir $@)
+	cp $< $@
+
+# ------------------------------------------------------------------------------
+# Consistency check
+# ------------------------------------------------------------------------------
+VIEWS_CHECK_BAD := tests/cases/views_bad
+
+VIEWS_CHECK = $(PYTHON) scripts/check_views.py --def $(BUILD)/12_final.def \
+    --lef $(VIEWS_DIR)/$(DESIGN).lef --verilog $(VIEWS_DIR)/$(DESIGN).v \
+    --sdc $(VIEWS_SDC) \
+    --spef $(VIEWS_DIR)/$(DESIGN)_slow.spef $(VIEWS_DIR)/$(DESIGN)_fast.spef \
+    --liberty slow $(VIEWS_DIR)/$(DESIGN)_slow.lib $(PDK_LIB_SLOW) \
+    --liberty typ  $(VIEWS_DIR)/$(DESIGN)_typ.lib  $(PDK_LIB_TYP) \
+    --liberty fast $(VIEWS_DIR)/$(DESIGN)_fast.lib $(PDK_LIB_FAST)
+
+.PHONY: views check_views check_views_bad
+views: check_views
+	@ls -l $(VIEWS_DIR)
+
+check_views: $(VIEWS_FILES)
+	$(VIEWS_CHECK)
+
+# The bad case must fail, and for the one fault that its expected.txt names.
+check_views_bad:
+	@mkdir -p $(BUILD)
+	@if $(PYTHON) scripts/check_views.py --def $(VIEWS_CHECK_BAD)/block.def \
+	        --lef $(VIEWS_CHECK_BAD)/block.lef --verilog $(VIEWS_CHECK_BAD)/block.v \
+	        --sdc $(VIEWS_CHECK_BAD)/block.sdc \
+	        --liberty slow $(VIEWS_CHECK_BAD)/block_slow.lib $(PDK_LIB_SLOW) \
+	        > $(BUILD)/views_bad.log 2>&1; then \
+	    echo "check_views passed a bad input"; cat $(BUILD)/views_bad.log; exit 1; \
+	fi
+	@grep -qxF -f $(VIEWS_CHECK_BAD)/expected.txt $(BUILD)/views_bad.log || \
+	    { echo "check_views failed for another reason"; cat $(BUILD)/views_bad.log; exit 1; }
+	@echo "check_views rejects $(VIEWS_CHECK_BAD)"
