@@ -24,6 +24,14 @@ EQUIV_THREADS ?= $(THREADS)
 # Batch run of a layout script: $(PNR_RUN) script.tcl
 PNR_RUN       ?= $(PNR) -exit -no_init -no_splash -threads $(PNR_THREADS)
 
+# Options of the place-and-route tool beyond OpenROAD's: the tree builder's
+# skew bound and the detailed router's time limit
+export CTS_TOOL_ARGS   ?= -max_skew 0.30
+export ROUTE_TOOL_ARGS ?= -droute_time_limit 5400
+
+# Readings of the tool's own messages, sourced by the layout scripts
+export PNR_HOOKS       := $(abspath tools/pnr_hooks.tcl)
+
 # Synthesis and equivalence jobs
 SYNTH_SCRIPT  := tools/synth.tcl
 SYNTH_RUN      = $(SYNTH) $(SYNTH_SCRIPT)
