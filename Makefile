@@ -65,6 +65,8 @@ synth: $(SYNTH_NETLIST)
 # Layout
 # ------------------------------------------------------------------------------
 include flow/flow.mk
+include flow/backend.mk
+include flow/views.mk
 
 # ------------------------------------------------------------------------------
 # Equivalence
@@ -118,28 +120,71 @@ model:
 # Each step runs in order and the first failure stops the run.
 .PHONY: ci
 ci:
+	$(MAKE) model
 	$(MAKE) bench
 	$(MAKE) synth
 	$(MAKE) place
 	$(MAKE) equiv
 	$(MAKE) early
 	$(MAKE) check-floorplan
+	$(MAKE) test_check_floorplan
+	$(MAKE) scan_shift SCAN_NETLIST=$(BUILD)/8_place.v
+	$(MAKE) scan_shift_bad
+
+# ------------------------------------------------------------------------------
+# Own checks
+# ------------------------------------------------------------------------------
+# What the sign-off command does not measure: scan shift through every
+# chain, a four-state run with no unknown control output after reset, the
+# design at one and three layers per pass, the clock tree's insertion and
+# skew, the floorplan and scan targets, and the hand-off views.
+SCAN_NETLIST ?= $(BUILD)/11_route.v
+
+.PHONY: scan_shift scan_shift_bad fourstate layers own-checks
+scan_shift:
+	$(PYTHON) scripts/scan_shift.py $(SCAN_NETLIST) --chains 8
+
+scan_shift_bad:
+	@if $(PYTHON) scripts/scan_shift.py tests/cases/scan_bad/scan_bad.v --chains 8 > $(BUILD)/scan_shift_bad.log 2>&1; then \
+	    echo "scan_shift passed a bad netlist"; exit 1; \
+	fi
+	@echo "scan_shift rejects tests/cases/scan_bad"
+
+fourstate:
+	bash tests/fourstate.sh
+
+layers:
+	bash tests/run_layers.sh
+
+OWN_CHECKS ?= model fourstate layers check-floorplan test_check_floorplan scan_shift scan_shift_bad \
+              clock_check clock_check_bad check_views check_views_bad
+
+own-checks:
+	@failed=""; \
+	for check in $(OWN_CHECKS); do \
+	    $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "OWN CHECKS FAILED:$$failed"; exit 1; fi; \
+	echo "OWN CHECKS PASSED: $(OWN_CHECKS)"
 
 # ------------------------------------------------------------------------------
 # Full sign-off
 # ------------------------------------------------------------------------------
 # Rebuilds from nothing, then runs the sign-off command and the project's own
-# checks of what the command does not measure.
-OWN_CHECKS ?= check-floorplan
-
+# checks of what the command does not measure. Both are run even when the
+# first fails, and the target fails if either does.
 .PHONY: signoff clean
 signoff:
 	rm -rf $(BUILD)
 	$(MAKE) synth
 	$(MAKE) final
+	$(MAKE) gds
 	$(MAKE) equiv
-	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(THREADS) --out $(SIGNOFF_OUT)/marcy_syn
-	$(MAKE) $(OWN_CHECKS)
+	$(MAKE) views
+	status=0; \
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(THREADS) --out $(SIGNOFF_OUT)/marcy_syn || status=1; \
+	$(MAKE) own-checks || status=1; \
+	exit $$status
 
 clean:
 	rm -rf $(BUILD)

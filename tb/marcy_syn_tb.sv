@@ -1285,6 +1285,7 @@ module marcy_syn_tb;
 
   task automatic test_protocol();
     int starts_before;
+    longint clear_deadline;
     random_key(0);
     random_key(1);
     for (int k = 0; k < 8; k++) random_ciphertext(k, 50);
@@ -1301,12 +1302,17 @@ module marcy_syn_tb;
     clear_errors(8'h04);
     check_errors("no key cleared");
 
-    // An error raised once its clear has reached the core stays set
+    // Errors raised on every other cycle until the clear has surely reached
+    // the core: the last ones come after it, so the bit must stay set
     for (int trial = 0; trial < 4; trial++) begin
       ring_write(REG_ERR_CLR, 8'h04);
       err_model = err_model & ~8'h04;
-      core_cycles(12 + $rtoi(4.0 * ring_period_ns / core_period_ns) + 4 + trial);
-      start_expect(START_NO_KEY, "start just after a clear");
+      // The data byte went out one ring cycle before ring_write returns
+      clear_deadline = core_cycle + 12 + $rtoi(3.0 * ring_period_ns / core_period_ns) + 1 + trial;
+      while (core_cycle <= clear_deadline) begin
+        start_expect(START_NO_KEY, "start around a clear");
+        core_cycles(1);
+      end
       check_errors("no key raised after its clear");
     end
     clear_errors(8'h04);

@@ -1,0 +1,656 @@
+# ==============================================================================
+# cts.tcl - clock trunk, clock trees and repair after the tree
+# ==============================================================================
+
+source [file join [file dirname [info script]] load.tcl]
+
+load_stage 8_place
+set_wire_models
+
+set block [ord::get_db_block]
+set dbu   [$block getDbUnitsPerMicron]
+
+# ------------------------------------------------------------------------------
+# Modes and scenes
+# ------------------------------------------------------------------------------
+set slow_libraries [lmap library [get_libs *slow*] {get_name $library}]
+set fast_libraries [lmap library [get_libs *fast*] {get_name $library}]
+
+set_mode func
+read_constraints $::env(SDC_FUNC)
+set_mode shift
+define_scene shift_slow -mode shift -liberty $slow_libraries
+define_scene shift_fast -mode shift -liberty $fast_libraries
+read_constraints $::env(SDC_SHIFT)
+set_mode func
+
+# ------------------------------------------------------------------------------
+# Trunk settings
+# ------------------------------------------------------------------------------
+set trunk_cell         sg13g2_buf_16
+set pad_cell           sg13g2_buf_8
+set trunk_spacing      600.0
+set trunk_layers       Metal4-Metal5
+set clock_gate_masters {sg13g2_slgcp_1 sg13g2_lgcp_1}
+
+# The kit's fanout limit of 8 binds the clock pins too. No distance between
+# tree buffers is given: 200 um strung chains of single-fanout repeaters,
+# 12 levels deep for 650 registers, where the tree builder's own choice
+# gives 4 or 5.
+set tree_cluster_size  8
+
+# The bound on the trees' skew is an option of the place-and-route tool
+# beyond OpenROAD's, so its make include passes it in CTS_TOOL_ARGS.
+set tree_tool_args {}
+if {[info exists ::env(CTS_TOOL_ARGS)]} {
+    set tree_tool_args $::env(CTS_TOOL_ARGS)
+}
+
+# Hold into the SRAMs' data pins needs this margin at the fast corner.
+set hold_margin        0.10
+
+set macro_kinds {
+    bank   RM_IHPSG13_2P_512x32_c2_bm_bist
+    weight RM_IHPSG13_1P_512x64_c2_bm_bist
+}
+
+# ------------------------------------------------------------------------------
+# Geometry helpers
+# ------------------------------------------------------------------------------
+proc to_um {value} {
+    expr {double($value) / $::dbu}
+}
+
+proc to_dbu {value} {
+    expr {int(round($value * $::dbu))}
+}
+
+# Box {x0 y0 x1 y1} in um around a list of instances
+proc bounding_box {insts} {
+    set x0 1e12
+    set y0 1e12
+    set x1 -1e12
+    set y1 -1e12
+    foreach inst $insts {
+        set box [$inst getBBox]
+        set x0 [expr {min($x0, [to_um [$box xMin]])}]
+        set y0 [expr {min($y0, [to_um [$box yMin]])}]
+        set x1 [expr {max($x1, [to_um [$box xMax]])}]
+        set y1 [expr {max($y1, [to_um [$box yMax]])}]
+    }
+    list $x0 $y0 $x1 $y1
+}
+
+proc inst_center {inst} {
+    set box [$inst getBBox]
+    list [to_um [expr {([$box xMin] + [$box xMax]) / 2}]] \
+         [to_um [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+# Middle of the widest gap between the macros of one column, the lowest of
+# equal ones
+proc channel_middle {insts} {
+    set spans [lsort -real -index 0 [lmap inst $insts {
+        set box [$inst getBBox]
+        list [to_um [$box yMin]] [to_um [$box yMax]]
+    }]]
+    set best_gap 0.0
+    set best_y 0.0
+    foreach lower [lrange $spans 0 end-1] upper [lrange $spans 1 end] {
+        set gap [expr {[lindex $upper 0] - [lindex $lower 1]}]
+        if {$gap > $best_gap} {
+            set best_gap $gap
+            set best_y [expr {([lindex $upper 0] + [lindex $lower 1]) / 2}]
+        }
+    }
+    return $best_y
+}
+
+# ------------------------------------------------------------------------------
+# Regions from the placed macros
+# ------------------------------------------------------------------------------
+foreach {kind master_name} $macro_kinds {
+    set macros($kind) {}
+}
+foreach inst [block_macros] {
+    foreach {kind master_name} $macro_kinds {
+        if {[[$inst getMaster] getName] eq $master_name} {
+            lappend macros($kind) $inst
+        }
+    }
+}
+
+# The bank column nearer the west edge is the one with the smallest x.
+set bank_x_min [lindex [bounding_box $macros(bank)] 0]
+set west_banks {}
+set east_banks {}
+foreach inst $macros(bank) {
+    if {[to_um [[$inst getBBox] xMin]] < $bank_x_min + 1.0} {
+        lappend west_banks $inst
+    } else {
+        lappend east_banks $inst
+    }
+}
+if {[llength $west_banks] == 0 || [llength $east_banks] == 0} {
+    error "bank macros do not form two columns"
+}
+
+set core [$block getCoreArea]
+set core_box [list [to_um [$core xMin]] [to_um [$core yMin]] \
+    [to_um [$core xMax]] [to_um [$core yMax]]]
+lassign $core_box core_x0 core_y0 core_x1 core_y1
+lassign [bounding_box $west_banks] west_x0 bank_y0 west_x1 bank_y1
+lassign [bounding_box $east_banks] east_x0 - east_x1 -
+lassign [bounding_box $macros(weight)] - weight_y0 - -
+
+set channel_y   [channel_middle $west_banks]
+set array_x     [expr {($west_x1 + $east_x0) / 2}]
+set band_y      [expr {($bank_y1 + $weight_y0) / 2}]
+set west_x      [expr {($core_x0 + $west_x0) / 2}]
+set east_x      [expr {($east_x1 + $core_x1) / 2}]
+
+puts [format "array column x %.1f to %.1f, band y %.1f to %.1f, east region from x %.1f" \
+    $west_x1 $east_x0 $bank_y1 $weight_y0 $east_x1]
+
+# Region of a sink. The bank channels belong to the array column, which they
+# open into, and everything above the bank columns west of the east region
+# belongs to the band.
+proc sink_region {x y} {
+    if {$x >= $::east_x1} {
+        return east
+    }
+    if {$y >= $::bank_y1} {
+        return band
+    }
+    if {$x < $::west_x0} {
+        return west
+    }
+    return array
+}
+
+# ------------------------------------------------------------------------------
+# Placement regions
+# ------------------------------------------------------------------------------
+# The legalizer keeps every cell outside a region that is not in its group,
+# clock buffers too. The regions are lifted while the trunk and the trees
+# are built, and come back with every new cell inside them as members.
+set lifted_regions {}
+foreach region [$block getRegions] {
+    set boxes [lmap box [$region getBoundaries] {
+        list [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+    }]
+    set groups {}
+    foreach group [$region getGroups] {
+        lappend groups [list [$group getName] [lmap inst [$group getInsts] {$inst getName}]]
+        odb::dbGroup_destroy $group
+    }
+    lappend lifted_regions [list [$region getName] [$region getRegionType] $boxes $groups]
+    odb::dbRegion_destroy $region
+}
+
+proc join_region_groups {} {
+    foreach region [$::block getRegions] {
+        set group [lindex [$region getGroups] 0]
+        set boxes [$region getBoundaries]
+        foreach inst [$::block getInsts] {
+            if {[$inst getGroup] ne "NULL" || [[$inst getMaster] isBlock]} {
+                continue
+            }
+            lassign [$inst getLocation] x y
+            foreach box $boxes {
+                if {$x >= [$box xMin] && $x < [$box xMax] && $y >= [$box yMin] && $y < [$box yMax]} {
+                    $group addInst $inst
+                    break
+                }
+            }
+        }
+    }
+}
+
+proc restore_regions {} {
+    foreach entry $::lifted_regions {
+        lassign $entry name type boxes groups
+        set region [odb::dbRegion_create $::block $name]
+        $region setRegionType $type
+        foreach box $boxes {
+            odb::dbBox_create $region {*}$box
+        }
+        foreach entry $groups {
+            lassign $entry group_name members
+            set group [odb::dbGroup_create $region $group_name]
+            foreach member $members {
+                set inst [$::block findInst $member]
+                if {$inst ne "NULL"} {
+                    $group addInst $inst
+                }
+            }
+        }
+    }
+    join_region_groups
+}
+
+# ------------------------------------------------------------------------------
+# Clock sinks
+# ------------------------------------------------------------------------------
+set clock_port  [$block findBTerm core_clk]
+set root_net    [$clock_port getNet]
+lassign [$clock_port getFirstPinLocation] - pin_x pin_y
+set pin_x [to_um $pin_x]
+set pin_y [to_um $pin_y]
+
+proc mean_place {iterms} {
+    set sum_x 0.0
+    set sum_y 0.0
+    foreach iterm $iterms {
+        lassign [inst_center [$iterm getInst]] x y
+        set sum_x [expr {$sum_x + $x}]
+        set sum_y [expr {$sum_y + $y}]
+    }
+    set count [llength $iterms]
+    list [expr {$sum_x / $count}] [expr {$sum_y / $count}]
+}
+
+# Clock gates move to the middle of their registers, where the placer may
+# have left them near their enable logic instead. The enable has most of a
+# cycle, and the gated tree is then as short as its registers allow.
+foreach iterm [$root_net getITerms] {
+    set inst [$iterm getInst]
+    if {[[$inst getMaster] getName] ni $clock_gate_masters} {
+        continue
+    }
+    set gated_net [[$inst findITerm GCLK] getNet]
+    set loads [lmap load [$gated_net getITerms] {
+        if {[$load isInputSignal]} { set load } else { continue }
+    }]
+    if {[llength $loads] == 0} {
+        continue
+    }
+    lassign [mean_place $loads] x y
+    set master [$inst getMaster]
+    $inst setLocation [expr {[to_dbu $x] - [$master getWidth] / 2}] \
+        [expr {[to_dbu $y] - [$master getHeight] / 2}]
+}
+detailed_placement
+
+set regions {west array band east}
+foreach region $regions {
+    set sinks($region) {}
+    set gates($region) {}
+}
+foreach iterm [$root_net getITerms] {
+    if {![$iterm isInputSignal]} {
+        continue
+    }
+    set inst [$iterm getInst]
+    lassign [inst_center $inst] x y
+    if {[[$inst getMaster] getName] in $clock_gate_masters} {
+        lappend gates([sink_region $x $y]) $iterm
+    } else {
+        lappend sinks([sink_region $x $y]) $iterm
+    }
+}
+
+# Tap points sit at the mean place of each region's sinks.
+foreach region $regions {
+    if {[llength $sinks($region)] == 0} {
+        error "region $region has no sinks of core_clk"
+    }
+    set tap($region) [mean_place $sinks($region)]
+    puts [format "region %-6s %6d sinks, %3d clock gates, tap at %7.1f %7.1f" $region \
+        [llength $sinks($region)] [llength $gates($region)] {*}$tap($region)]
+}
+
+# ------------------------------------------------------------------------------
+# Trunk routes
+# ------------------------------------------------------------------------------
+# Each leg is a list of corner points. Legs start where an earlier leg ends,
+# and the last buffer of a leg drives the net named after it.
+set hub [list $array_x $channel_y]
+set legs [list \
+    main  root [list [list $pin_x $pin_y] [list $west_x $channel_y] $hub] \
+    west  main_start [list [list $west_x $channel_y] $tap(west)] \
+    array main [list $hub $tap(array)] \
+    band  main [list $hub [list $array_x $band_y] [list [lindex $tap(band) 0] $band_y]] \
+    east  main [list $hub [list $east_x $channel_y] $tap(east)]]
+
+proc path_length {points} {
+    set length 0.0
+    foreach a [lrange $points 0 end-1] b [lrange $points 1 end] {
+        set length [expr {$length + abs([lindex $b 0] - [lindex $a 0]) + abs([lindex $b 1] - [lindex $a 1])}]
+    }
+    return $length
+}
+
+# Point at a distance along a Manhattan path, x first on each segment
+proc point_along {points distance} {
+    foreach a [lrange $points 0 end-1] b [lrange $points 1 end] {
+        lassign $a ax ay
+        lassign $b bx by
+        set run [expr {abs($bx - $ax)}]
+        set rise [expr {abs($by - $ay)}]
+        if {$distance <= $run + $rise} {
+            if {$distance <= $run} {
+                return [list [expr {$ax + ($bx > $ax ? 1 : -1) * $distance}] $ay]
+            }
+            set distance [expr {$distance - $run}]
+            return [list $bx [expr {$ay + ($by > $ay ? 1 : -1) * $distance}]]
+        }
+        set distance [expr {$distance - $run - $rise}]
+    }
+    return [lindex $points end]
+}
+
+# ------------------------------------------------------------------------------
+# Trunk buffers
+# ------------------------------------------------------------------------------
+set trunk_master [[ord::get_db] findMaster $trunk_cell]
+
+proc new_trunk_buffer {name x y input_net {master ""}} {
+    if {$master eq ""} {
+        set master $::trunk_master
+    }
+    set inst [odb::dbInst_create $::block $master $name]
+    set width  [$master getWidth]
+    set height [$master getHeight]
+    $inst setLocation [expr {[to_dbu $x] - $width / 2}] [expr {[to_dbu $y] - $height / 2}]
+    $inst setPlacementStatus PLACED
+    set output_net [odb::dbNet_create $::block $name]
+    $output_net setSigType CLOCK
+    [$inst findITerm A] connect $input_net
+    [$inst findITerm X] connect $output_net
+    lappend ::trunk_insts $inst
+    return $output_net
+}
+
+set trunk_insts {}
+set end_net(root) $root_net
+foreach {leg from points} $legs {
+    set length [path_length $points]
+    set count [expr {max(1, int(ceil($length / $trunk_spacing)))}]
+    set step [expr {$length / $count}]
+    if {$leg eq "main"} {
+        # First buffer right at the pin, so that the port drives only a stub.
+        set net [new_trunk_buffer clock_trunk_main_0 {*}[lindex $points 0] $end_net($from)]
+        set end_net(main_start) $net
+    } else {
+        set net $end_net($from)
+    }
+    for {set k 1} {$k <= $count} {incr k} {
+        lassign [point_along $points [expr {$k * $step}]] x y
+        set net [new_trunk_buffer clock_trunk_${leg}_$k $x $y $net]
+    }
+    set end_net($leg) $net
+    puts [format "trunk leg %-5s %7.1f um, %d buffers, %.0f um apart" $leg $length $count $step]
+}
+
+# ------------------------------------------------------------------------------
+# Clock gate taps
+# ------------------------------------------------------------------------------
+# A clock gate on a tap net would be a leaf of the tree that its own
+# registers are balanced against, and the tree builder then delays both in
+# turn. The gates of a region hang on a buffer of their own beside the tap
+# buffer instead, at the same depth of the trunk.
+foreach region $regions {
+    if {[llength $gates($region)] == 0} {
+        continue
+    }
+    set tap_buffer [$end_net($region) getFirstOutput]
+    set feed_net [[[$tap_buffer getInst] findITerm A] getNet]
+    set gate_net($region) [new_trunk_buffer clock_trunk_${region}_gates \
+        {*}[mean_place $gates($region)] $feed_net]
+}
+
+detailed_placement
+foreach inst $trunk_insts {
+    $inst setPlacementStatus FIRM
+}
+
+# ------------------------------------------------------------------------------
+# Sinks onto their taps
+# ------------------------------------------------------------------------------
+set tap_nets {}
+foreach region $regions {
+    foreach iterm $sinks($region) {
+        $iterm disconnect
+        $iterm connect $end_net($region)
+    }
+    lappend tap_nets [$end_net($region) getName]
+    if {[info exists gate_net($region)]} {
+        foreach iterm $gates($region) {
+            $iterm disconnect
+            $iterm connect $gate_net($region)
+        }
+        lappend tap_nets [$gate_net($region) getName]
+    }
+}
+
+# Gated clocks get a tree only if their nets are listed.
+set gated_nets {}
+foreach region $regions {
+    foreach iterm $gates($region) {
+        set gated_net [[[$iterm getInst] findITerm GCLK] getNet]
+        if {$gated_net ne "NULL"} {
+            lappend gated_nets [$gated_net getName]
+        }
+    }
+}
+puts "gated clock nets: [llength $gated_nets]"
+
+set ring_net [[$block findBTerm ring_clk] getNet]
+
+# The tap nets stay free until their trees are built, since the tree builder
+# skips a net that is dont_touch.
+foreach inst $trunk_insts {
+    set_dont_touch [get_cells [$inst getName]]
+    set output_net [[$inst findITerm X] getNet]
+    if {[$output_net getName] ni $tap_nets} {
+        set_dont_touch [get_nets [$output_net getName]]
+    }
+}
+set_routing_layers -clock $trunk_layers
+
+# ------------------------------------------------------------------------------
+# Clock trees
+# ------------------------------------------------------------------------------
+estimate_parasitics -placement
+clock_tree_synthesis \
+    -clk_nets [concat $tap_nets $gated_nets [list [$ring_net getName]]] \
+    -sink_clustering_size $tree_cluster_size \
+    {*}$tree_tool_args
+report_cts -out_file [report_file 9_cts_tree.rpt]
+
+# ------------------------------------------------------------------------------
+# Balance between taps
+# ------------------------------------------------------------------------------
+# Each tap net is a tree of its own, and the trees are not balanced against
+# one another. The taps that end early get small buffers in front of their
+# tap buffer, one at a time, until the middle of their sinks' arrival window
+# comes within half a stage of the latest tap's.
+proc tree_cell {inst} {
+    set name [[$inst getMaster] getName]
+    expr {[string match sg13g2_buf_* $name] || [string match sg13g2_inv_* $name] ||
+          $name in $::clock_gate_masters}
+}
+
+# Clock pins of registers and macros below a net, through buffers and gates
+proc tree_sinks {net} {
+    set found {}
+    set nets [list $net]
+    while {[llength $nets] > 0} {
+        set net [lindex $nets 0]
+        set nets [lrange $nets 1 end]
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} {
+                continue
+            }
+            set inst [$iterm getInst]
+            if {[tree_cell $inst]} {
+                foreach output [$inst getITerms] {
+                    if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+                        lappend nets [$output getNet]
+                    }
+                }
+            } else {
+                lappend found [$iterm getName]
+            }
+        }
+    }
+    return $found
+}
+
+proc arrival_window {pins} {
+    set earliest 1e9
+    set latest 0.0
+    foreach pin $pins {
+        set arrival [get_property [get_pins $pin] arrival_max_rise]
+        set earliest [expr {min($earliest, $arrival)}]
+        set latest [expr {max($latest, $arrival)}]
+    }
+    list $earliest $latest
+}
+
+proc arrival_middle {pins} {
+    lassign [arrival_window $pins] earliest latest
+    expr {($earliest + $latest) / 2}
+}
+
+set tap_sinks [dict create]
+foreach net_name $tap_nets {
+    dict set tap_sinks $net_name [tree_sinks [$block findNet $net_name]]
+}
+
+foreach inst $trunk_insts {
+    unset_dont_touch [get_cells [$inst getName]]
+    unset_dont_touch [get_nets [[[$inst findITerm X] getNet] getName]]
+}
+
+# The placement estimate puts the long trunk legs about 0.25 ns later than
+# extraction does, against 0.08 ns on the short ones, so the taps are
+# balanced on a first global route instead.
+global_route -allow_congestion
+estimate_parasitics -global_routing
+
+set pad_master [[ord::get_db] findMaster $pad_cell]
+set pad_delay 0.10
+set balance_rounds 4
+for {set round 1} {$round <= $balance_rounds} {incr round} {
+    set target 0.0
+    foreach net_name $tap_nets {
+        set middle($net_name) [arrival_middle [dict get $tap_sinks $net_name]]
+        set target [expr {max($target, $middle($net_name))}]
+    }
+    set changed 0
+    global_route -start_incremental
+    foreach net_name $tap_nets {
+        # Whole pads only, so that no tap overtakes the target and lifts it.
+        set deficit [expr {$target - $middle($net_name)}]
+        set count [expr {int(floor($deficit / $pad_delay))}]
+        if {$count == 0 && $deficit > $pad_delay / 2} {
+            set count 1
+        }
+        set added($net_name) $count
+        set tap_inst [[[$block findNet $net_name] getFirstOutput] getInst]
+        lassign [inst_center $tap_inst] x y
+        for {set k 0} {$k < $count} {incr k} {
+            set input [$tap_inst findITerm A]
+            set pad_net [new_trunk_buffer clock_pad_${round}_${k}_[$tap_inst getName] \
+                $x $y [$input getNet] $pad_master]
+            $input disconnect
+            $input connect $pad_net
+            incr changed
+        }
+    }
+    global_route -end_incremental -allow_congestion
+    estimate_parasitics -global_routing
+    puts [format "balance round %d: target %.3f ns, %d buffers added" $round $target $changed]
+    if {$changed == 0} {
+        break
+    }
+
+    # The delay of one pad, from what this round gained
+    set gained 0.0
+    set pads 0
+    foreach net_name $tap_nets {
+        if {$added($net_name) > 0} {
+            set gained [expr {$gained + [arrival_middle [dict get $tap_sinks $net_name]] - $middle($net_name)}]
+            incr pads $added($net_name)
+        }
+    }
+    set pad_delay [expr {max(0.03, $gained / $pads)}]
+}
+
+restore_regions
+detailed_placement
+foreach inst $trunk_insts {
+    $inst setPlacementStatus FIRM
+    set_dont_touch [get_cells [$inst getName]]
+    set_dont_touch [get_nets [[[$inst findITerm X] getNet] getName]]
+}
+
+# The long legs of the trunk get double width and spacing, for half the
+# resistance and less coupling from their neighbours.
+create_ndr -name clock_trunk -width *2 -spacing *2
+foreach inst $trunk_insts {
+    set net_name [[[$inst findITerm X] getNet] getName]
+    if {[string match clock_trunk_* $net_name] && $net_name ni $tap_nets} {
+        assign_ndr -ndr clock_trunk -net $net_name
+    }
+}
+
+# ------------------------------------------------------------------------------
+# Repair after the tree
+# ------------------------------------------------------------------------------
+# Port budgets count from the mean clock arrival, so the constraints are read
+# again once the tree exists.
+set ::clock_tree_built 1
+set_mode func
+read_constraints $::env(SDC_FUNC)
+set_mode shift
+read_constraints $::env(SDC_SHIFT)
+set_mode func
+
+estimate_parasitics -placement
+repair_timing -setup
+repair_timing -hold -hold_margin $hold_margin
+join_region_groups
+detailed_placement
+check_placement
+
+# ------------------------------------------------------------------------------
+# Reports
+# ------------------------------------------------------------------------------
+# Late arrivals at the slow corner, on placement estimates, which put the
+# long trunk legs a little later than extraction does
+estimate_parasitics -placement
+set clock_report {}
+lappend clock_report [format "%-30s %6s %9s %9s %9s" tap sinks "tap (ns)" "first" "last"]
+foreach net_name $tap_nets {
+    set pins [dict get $tap_sinks $net_name]
+    lassign [arrival_window $pins] earliest latest
+    set tap_arrival [get_property [get_pins [[[$block findNet $net_name] getFirstOutput] getName]] arrival_max_rise]
+    lappend clock_report [format "%-30s %6d %9.3f %9.3f %9.3f" $net_name [llength $pins] \
+        $tap_arrival $earliest $latest]
+}
+with_output_to_variable latency_report {
+    report_clock_latency -scenes slow
+    report_clock_skew -scenes slow
+}
+lappend clock_report $latency_report
+set report [open [report_file 9_cts_clock.rpt] w]
+foreach line $clock_report {
+    puts $line
+    puts $report $line
+}
+close $report
+
+foreach scene [sta::scenes] {
+    set scene_name [$scene name]
+    set mode [lindex {func shift} [string match shift_* $scene_name]]
+    puts [format "%-6s %-11s setup %8.3f ns  tns %9.3f ns  hold %8.3f ns" $mode $scene_name \
+        [expr {[sta::worst_slack_scene $scene max] * 1e9}] \
+        [expr {[sta::total_negative_slack_scene_cmd $scene max] * 1e9}] \
+        [expr {[sta::worst_slack_scene $scene min] * 1e9}]]
+}
+
+check_cells_placed
+finish_stage 9_cts

@@ -1,0 +1,213 @@
+#!/usr/bin/env python3
+# ==============================================================================
+# clock_check.py - insertion delay, skew and slew of the clock trees
+# ==============================================================================
+
+import argparse
+import os
+import subprocess
+import sys
+import tempfile
+import tomllib
+
+# ------------------------------------------------------------------------------
+# Timing session
+# ------------------------------------------------------------------------------
+# One OpenROAD session per mode and corner, as at sign-off. The wrapper around
+# set_max_transition records the clock-path limit as the constraints set it.
+SESSION = r"""
+foreach lef $lefs {
+    read_lef $lef
+}
+foreach liberty $liberties {
+    read_liberty $liberty
+}
+read_def $def_file
+
+set ::clock_path_limits {}
+rename set_max_transition clock_check_set_max_transition
+proc set_max_transition {args} {
+    if {"-clock_path" in $args} {
+        lappend ::clock_path_limits [lindex [lsearch -inline -all -not -glob $args -*] 0]
+    }
+    uplevel 1 [list clock_check_set_max_transition {*}$args]
+}
+
+set ::clock_tree_built 1
+read_sdc $sdc_file
+
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $rules_file
+adjust_rc -res_factor $rc_factor -cc_factor $rc_factor -gndc_factor $rc_factor
+write_spef $spef_file
+read_spef $spef_file
+
+foreach limit $::clock_path_limits {
+    puts "LIMIT $limit"
+}
+
+if {$measure_latency} {
+    foreach pin [all_registers -clock_pins -clock $latency_clock] {
+        puts [format "SINK %s %.6f %.6f" [get_full_name $pin] \
+            [get_property $pin arrival_max_rise] [get_property $pin arrival_min_rise]]
+    }
+}
+
+# Every pin of the clock networks, from each clock port through buffers,
+# inverters and gates down to the clock pins that end them
+set seen [dict create]
+set nets {}
+foreach clock [all_clocks] {
+    foreach source [get_property $clock sources] {
+        set net [get_nets -quiet -of_objects $source]
+        if {$net eq "" || $net eq "NULL"} {
+            set net [get_nets [get_full_name $source]]
+        }
+        lappend nets $net
+    }
+}
+while {[llength $nets] > 0} {
+    set net [lindex $nets 0]
+    set nets [lrange $nets 1 end]
+    foreach pin [get_pins -of_objects $net] {
+        set name [get_full_name $pin]
+        if {[dict exists $seen $name]} {
+            continue
+        }
+        dict set seen $name 1
+        puts [format "SLEW %s %.6f" $name [get_property $pin slew_max]]
+        if {[get_property $pin direction] ne "input"} {
+            continue
+        }
+        foreach output [get_pins -of_objects [get_cells -of_objects $pin] -filter "direction == output"] {
+            if {[sta::is_clock $output] && ![dict exists $seen [get_full_name $output]]} {
+                lappend nets [get_nets -of_objects $output]
+            }
+        }
+    }
+}
+puts "DONE"
+"""
+
+
+def tcl_list(items):
+    return "{" + " ".join("{" + item + "}" for item in items) + "}"
+
+
+def run_session(args, mode, sdc, corner, liberties, rc_factor, measure_latency, folder):
+    script = os.path.join(folder, f"{mode}_{corner}.tcl")
+    with open(script, "w") as handle:
+        handle.write(f"set lefs {tcl_list(args.lef)}\n")
+        handle.write(f"set liberties {tcl_list(liberties)}\n")
+        handle.write(f"set def_file {{{os.path.abspath(args.def_file)}}}\n")
+        handle.write(f"set sdc_file {{{os.path.abspath(sdc)}}}\n")
+        handle.write(f"set rules_file {{{os.path.abspath(args.rules)}}}\n")
+        handle.write(f"set spef_file {{{os.path.join(folder, mode + '_' + corner + '.spef')}}}\n")
+        handle.write(f"set rc_factor {rc_factor}\n")
+        handle.write(f"set measure_latency {int(measure_latency)}\n")
+        handle.write(f"set latency_clock {args.clock}\n")
+        handle.write(SESSION)
+    log = os.path.join(folder, f"{mode}_{corner}.log")
+    try:
+        with open(log, "w") as output:
+            result = subprocess.run([args.openroad, "-exit", "-no_init", script], stdout=output,
+                                    stderr=subprocess.STDOUT, timeout=args.timeout, cwd=folder)
+    except (OSError, subprocess.TimeoutExpired) as error:
+        sys.exit(f"clock_check: {mode} {corner}: OpenROAD did not finish: {error}")
+    lines = open(log).read().splitlines()
+    if result.returncode != 0 or "DONE" not in lines:
+        tail = "\n".join(lines[-15:])
+        sys.exit(f"clock_check: {mode} {corner}: OpenROAD failed (exit {result.returncode})\n{tail}")
+    return lines
+
+
+def main():
+    parser = argparse.ArgumentParser(description="Clock insertion delay, skew and slew on a layout")
+    parser.add_argument("--def", dest="def_file", required=True)
+    parser.add_argument("--lef", nargs="+", required=True, type=os.path.abspath)
+    parser.add_argument("--liberty-slow", nargs="+", required=True, type=os.path.abspath)
+    parser.add_argument("--liberty-fast", nargs="+", required=True, type=os.path.abspath)
+    parser.add_argument("--mode", nargs=2, action="append", metavar=("NAME", "SDC"), required=True,
+                        help="mode name and constraints; the first mode is the one of the latency check")
+    parser.add_argument("--rules", required=True, help="extraction rules")
+    parser.add_argument("--max-insertion", type=float, required=True, help="ns, at the slow corner")
+    parser.add_argument("--max-skew", type=float, required=True, help="ns, at the slow corner")
+    parser.add_argument("--limits", help="TOML file whose [clock] table overrides the bounds")
+    parser.add_argument("--clock", default="core_clk")
+    parser.add_argument("--openroad", default=os.environ.get("OPENROAD", "openroad"))
+    parser.add_argument("--work", default=None, help="folder for the sessions' scripts and logs")
+    parser.add_argument("--timeout", type=int, default=1800)
+    args = parser.parse_args()
+
+    limits = {}
+    if args.limits:
+        with open(args.limits, "rb") as handle:
+            limits = tomllib.load(handle)["clock"]
+    max_insertion = float(limits.get("max_insertion_ns", args.max_insertion))
+    max_skew = float(limits.get("max_skew_ns", args.max_skew))
+    # The kit's extraction rules are nominal. Slow and fast take the spread
+    # that sign-off applies to them.
+    rc_factor = {"slow": float(limits.get("slow_rc_factor", 1.12)),
+                 "fast": float(limits.get("fast_rc_factor", 0.88))}
+
+    work = os.path.abspath(args.work or tempfile.mkdtemp(prefix="clock_check_"))
+    os.makedirs(work, exist_ok=True)
+    corners = {"slow": args.liberty_slow, "fast": args.liberty_fast}
+    failures = []
+
+    for index, (mode, sdc) in enumerate(args.mode):
+        for corner, liberties in corners.items():
+            measure = index == 0 and corner == "slow"
+            lines = run_session(args, mode, sdc, corner, liberties, rc_factor[corner], measure, work)
+            sinks = [line.split()[1:] for line in lines if line.startswith("SINK ")]
+            slews = [line.split()[1:] for line in lines if line.startswith("SLEW ")]
+            clock_limits = [float(line.split()[1]) for line in lines if line.startswith("LIMIT ")]
+
+            # ------------------------------------------------------------------
+            # Insertion delay and skew
+            # ------------------------------------------------------------------
+            if measure:
+                if not sinks:
+                    failures.append(f"{mode} {corner}: no clock pins of {args.clock} found")
+                else:
+                    late = [(float(row[1]), row[0]) for row in sinks]
+                    latest, latest_pin = max(late)
+                    earliest, earliest_pin = min(late)
+                    skew = latest - earliest
+                    print(f"{mode} {corner}: {len(sinks)} clock pins of {args.clock}")
+                    print(f"  insertion {latest:.3f} ns at {latest_pin} (limit {max_insertion:.3f})")
+                    print(f"  earliest  {earliest:.3f} ns at {earliest_pin}")
+                    print(f"  skew      {skew:.3f} ns (limit {max_skew:.3f})")
+                    if latest > max_insertion:
+                        failures.append(f"{mode} {corner}: insertion delay {latest:.3f} ns over {max_insertion:.3f}")
+                    if skew > max_skew:
+                        failures.append(f"{mode} {corner}: skew {skew:.3f} ns over {max_skew:.3f}")
+
+            # ------------------------------------------------------------------
+            # Slew on clock paths
+            # ------------------------------------------------------------------
+            if not slews:
+                failures.append(f"{mode} {corner}: no pins of the clock networks found")
+                continue
+            if not clock_limits:
+                print(f"{mode} {corner}: no clock-path slew limit set, {len(slews)} clock pins read")
+                continue
+            limit = min(clock_limits)
+            worst, worst_pin = max((float(row[1]), row[0]) for row in slews)
+            over = [row for row in slews if float(row[1]) > limit]
+            print(f"{mode} {corner}: worst clock slew {worst:.3f} ns at {worst_pin} "
+                  f"(limit {limit:.3f}), {len(over)} of {len(slews)} pins over")
+            for pin, slew in over[:20]:
+                print(f"  over: {pin} {float(slew):.3f} ns")
+            if over:
+                failures.append(f"{mode} {corner}: {len(over)} clock pins over the slew limit of {limit:.3f} ns")
+
+    if failures:
+        for failure in failures:
+            print(f"FAIL {failure}")
+        sys.exit(1)
+    print("clock check passed")
+
+
+if __name__ == "__main__":
+    main()
