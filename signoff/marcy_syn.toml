@@ -81,3 +81,11 @@ reason = "sg13g2_dllrq_1 lockup latches where a scan chain passes from one clock
 # ------------------------------------------------------------------------------
 [power]
 workload = "test=workload"
+
+# ------------------------------------------------------------------------------
+# Decks
+# ------------------------------------------------------------------------------
+# The kit's extra rules run on one core and take over an hour on this die;
+# they are left out as a release run of over 10,000 cells leaves them out.
+[decks]
+extra_rules = false
