@@ -1302,16 +1302,15 @@ module marcy_syn_tb;
     clear_errors(8'h04);
     check_errors("no key cleared");
 
-    // Errors raised on every other cycle until the clear has surely reached
-    // the core: the last ones come after it, so the bit must stay set
+    // Errors raised on every cycle until the clear has surely reached the
+    // core: the last ones come after it, so the bit must stay set. The data
+    // byte went out one ring cycle before ring_write returns.
     for (int trial = 0; trial < 4; trial++) begin
       ring_write(REG_ERR_CLR, 8'h04);
       err_model = err_model & ~8'h04;
-      // The data byte went out one ring cycle before ring_write returns
-      clear_deadline = core_cycle + 12 + $rtoi(3.0 * ring_period_ns / core_period_ns) + 1 + trial;
+      clear_deadline = core_cycle + 12 + $rtoi(3.0 * ring_period_ns / core_period_ns) + 1;
       while (core_cycle <= clear_deadline) begin
         start_expect(START_NO_KEY, "start around a clear");
-        core_cycles(1);
       end
       check_errors("no key raised after its clear");
     end
