@@ -354,7 +354,7 @@ proc new_trunk_buffer {name x y input_net {master ""}} {
     set height [$master getHeight]
     $inst setLocation [expr {[to_dbu $x] - $width / 2}] [expr {[to_dbu $y] - $height / 2}]
     $inst setPlacementStatus PLACED
-    set output_net [odb::dbNet_create $::block $name]
+    set output_net [odb::dbNet_create $::block ${name}_out]
     $output_net setSigType CLOCK
     [$inst findITerm A] connect $input_net
     [$inst findITerm X] connect $output_net
@@ -458,6 +458,58 @@ clock_tree_synthesis \
     -sink_clustering_size $tree_cluster_size \
     {*}$tree_tool_args
 report_cts -out_file [report_file 9_cts_tree.rpt]
+
+# ------------------------------------------------------------------------------
+# Fanout of the tree roots
+# ------------------------------------------------------------------------------
+# The tree builder can hang all leaf buffers of a small tap straight on the
+# tap net (13 on the east tap), above the kit's fanout limit of 8. Such a
+# net gets one more level: its loads, in order of x, are split into groups
+# that each get an sg13g2_buf_8 at their centre.
+set tree_max_fanout 8
+set split_master [[ord::get_db] findMaster sg13g2_buf_8]
+set split_count 0
+foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} {
+        continue
+    }
+    set loads [lmap iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} continue
+        set iterm
+    }]
+    if {[llength $loads] <= $tree_max_fanout} {
+        continue
+    }
+    set loads [lsort -command {apply {{a b} {
+        expr {[lindex [$a getAvgXY] 1] - [lindex [$b getAvgXY] 1]}
+    }}} $loads]
+    set groups [expr {int(ceil([llength $loads] / double($tree_max_fanout)))}]
+    set size [expr {int(ceil([llength $loads] / double($groups)))}]
+    for {set first 0} {$first < [llength $loads]} {incr first $size} {
+        set group [lrange $loads $first [expr {$first + $size - 1}]]
+        set x 0
+        set y 0
+        foreach iterm $group {
+            lassign [$iterm getAvgXY] - load_x load_y
+            incr x $load_x
+            incr y $load_y
+        }
+        set name clock_split_$split_count
+        set inst [odb::dbInst_create $block $split_master $name]
+        $inst setLocation [expr {$x / [llength $group]}] [expr {$y / [llength $group]}]
+        $inst setPlacementStatus PLACED
+        set output_net [odb::dbNet_create $block ${name}_out]
+        $output_net setSigType CLOCK
+        foreach iterm $group {
+            $iterm disconnect
+            $iterm connect $output_net
+        }
+        [$inst findITerm A] connect $net
+        [$inst findITerm X] connect $output_net
+        incr split_count
+    }
+}
+puts "clock nets split for fanout: $split_count buffers"
 
 # ------------------------------------------------------------------------------
 # Balance between taps

@@ -30,9 +30,10 @@ set antenna_cell     sg13g2_antennanp
 set antenna_margin   30
 set hold_margin      0.10
 set congestion_turns 100
-# Extraction reads some loads a few percent above the global-route estimate,
-# so slew and capacitance are repaired with this much in hand (percent).
-set design_margin    10
+# Sign-off extracts the slow corner with 12% more capacitance than the
+# nominal rules, and a 10% margin left a scan enable net 0.016 ns over its
+# slew limit, so slew and capacitance are repaired with 20% in hand.
+set design_margin    20
 # Detailed routing starts only from a route that is this close to timing.
 set setup_floor_ns   -0.10
 

@@ -95,7 +95,7 @@ while {[llength [load_items $enable_net]] > $scan_max_fanout} {
     foreach group [split_by_location [load_items $enable_net] $scan_max_fanout] {
         set name scan_enable_${level}_$tree_buffers
         set buffer [odb::dbInst_create $block $buffer_master $name]
-        set net [odb::dbNet_create $block $name]
+        set net [odb::dbNet_create $block ${name}_out]
         [$buffer findITerm A] connect $enable_net
         [$buffer findITerm X] connect $net
         foreach item $group {
@@ -112,6 +112,54 @@ while {[llength [load_items $enable_net]] > $scan_max_fanout} {
     incr level
 }
 puts "scan enable tree: $tree_buffers buffers in $level levels"
+
+# ------------------------------------------------------------------------------
+# Port buffers
+# ------------------------------------------------------------------------------
+# Every port but the clocks meets a buffer first. buffer_ports skips inputs
+# under case analysis, so the buffers are put in by hand: an input's loads
+# move behind the buffer, an output's driver and loads move in front of it.
+set port_buffer_master [$db findMaster sg13g2_buf_2]
+set port_buffers 0
+foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [$bterm getName] in {core_clk ring_clk}} {
+        continue
+    }
+    if {[$bterm getSigType] in {POWER GROUND}} {
+        continue
+    }
+    set iterms [$net getITerms]
+    set direct 0
+    foreach iterm $iterms {
+        if {![string match sg13g2_buf_* [[[$iterm getInst] getMaster] getName]]} {
+            set direct 1
+        }
+    }
+    if {!$direct} {
+        continue
+    }
+    set name port_buffer_[$bterm getName]
+    set name [string map {[ _ ] _} $name]
+    set buffer [odb::dbInst_create $block $port_buffer_master $name]
+    set inner [odb::dbNet_create $block ${name}_out]
+    foreach iterm $iterms {
+        $iterm disconnect
+        $iterm connect $inner
+    }
+    if {[$bterm getIoType] eq "INPUT"} {
+        [$buffer findITerm A] connect $net
+        [$buffer findITerm X] connect $inner
+    } else {
+        [$buffer findITerm A] connect $inner
+        [$buffer findITerm X] connect $net
+    }
+    set box [$bterm getBBox]
+    $buffer setLocation [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+    $buffer setPlacementStatus PLACED
+    incr port_buffers
+}
+puts "port buffers: $port_buffers"
 
 # ------------------------------------------------------------------------------
 # Design rules and legal placement

@@ -201,7 +201,7 @@ for {set index 0} {$index < $scan_chain_count} {incr index} {
         if {$clock ne "" && $flop_clock ne $clock} {
             set latch [odb::dbInst_create $block $lockup_master "scan_lockup_$lockups"]
             set tie   [odb::dbInst_create $block $tie_master "scan_lockup_tie_$lockups"]
-            set tie_net [odb::dbNet_create $block "scan_lockup_tie_$lockups"]
+            set tie_net [odb::dbNet_create $block "scan_lockup_tie_${lockups}_out"]
             [$tie findITerm L_HI] connect $tie_net
             [$latch findITerm RESET_B] connect $tie_net
             [$latch findITerm D] connect $net
