@@ -41,3 +41,12 @@ without macros.
      - 0 over raw tracks
      - \-
      - 664,535
+   * - 03 first whole sign-off, L = 3
+     - 38adeb0
+     - GDS, sign-off
+     - +1.289
+     - 0
+     - +0.104
+     - 0 over raw tracks
+     - 0
+     - 709,318
