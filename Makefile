@@ -156,6 +156,9 @@ fourstate:
 layers:
 	bash tests/run_layers.sh
 
+# make signoff SIGNOFF_FLAGS=--record renews runs/signoff.csv
+SIGNOFF_FLAGS ?=
+
 OWN_CHECKS ?= model fourstate layers check-floorplan test_check_floorplan scan_shift scan_shift_bad \
               clock_check clock_check_bad check_views check_views_bad
 
@@ -182,7 +185,7 @@ signoff:
 	$(MAKE) equiv
 	$(MAKE) views
 	status=0; \
-	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(THREADS) --out $(SIGNOFF_OUT)/marcy_syn || status=1; \
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(THREADS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/marcy_syn || status=1; \
 	$(MAKE) own-checks || status=1; \
 	exit $$status
 

@@ -237,3 +237,48 @@ rules with the resets. The faults are listed below.
        node downstream.
      - test=reset_ring (frame cut by the reset, gap forwarded before the
        next frame), test=ring (a gap inside a frame ends it)
+
+4. Review of the implementation
+===============================
+
+The first synthesis, placement and sign-off runs were worked through
+against the plan in the same way. The faults that they showed are listed
+below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 37 8 28 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-17
+     - The plan expects one pass's last groups to be the next pass's first
+       reads. With groups issued in increasing group number, the words that
+       the last eight groups of a pass write are first read at least 480
+       groups into the next pass, so the read-after-write interlock never
+       stalls and no bench run can exercise it.
+     - medium
+     - The interlock is kept, and the specification states the distance.
+       Its assertions were shown to fire on a scratch copy of the scheduler
+       that reverses the group order of alternate passes, with and without
+       the interlock.
+     - model check boundaries; scheduler assertions in every bench run
+   * - DR-18
+     - At the plan's outline of 2,630 x 1,750 um the routed block reached
+       56.7% utilization (run 03), against 53%.
+     - medium
+     - The outline is set at RTL freeze from the routed cell area: 709,318
+       um^2 of cells and 1,896,229 um^2 of macros give a core of 2,716 x
+       1,811 um.
+     - CI floorplan check; sign-off placement figures
+   * - DR-19
+     - The syndrome output registers were placed 400 to 700 um from the
+       east pins, and farther from the revision B pins, because nothing held
+       them near the northeast corner.
+     - medium
+     - The output stage of the folding unit is held in a region at the
+       northeast corner of the core, within 300 um of both pin sets.
+     - CI floorplan check; revision B sign-off

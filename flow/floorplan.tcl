@@ -197,18 +197,42 @@ set gap_box [list [um [expr {$weight_x0 + $weight_width}]] [um $weight_y0] \
 set gap_blockage [odb::dbBlockage_create $block {*}$gap_box]
 $gap_blockage setSoft
 
-# East region holds the folding unit, with room left for repair, the clock
-# tree and the syndrome registers of both revisions. Other cells may stand
-# there too, so that repair buffers of the unit's nets stay near it.
-set east_box [list [um [expr {$core_x + $east_region_x}]] [um $core_y] \
-    [um [expr {$core_x + $core_width}]] [um [expr {$core_y + $core_height}]]]
+# Stream region in the northeast corner holds the syndrome output stage.
+set stream_x [expr {$core_x + $core_width - $stream_region_size}]
+set stream_y [expr {$core_y + $core_height - $stream_region_size}]
+set stream_region [odb::dbRegion_create $block stream_region]
+odb::dbBox_create $stream_region [um $stream_x] [um $stream_y] \
+    [um [expr {$core_x + $core_width}]] [um [expr {$core_y + $core_height}]]
+$stream_region setRegionType INCLUSIVE
+set stream_group [odb::dbGroup_create $stream_region stream_group]
+set stream_cells {}
+foreach inst [$block getInsts] {
+    if {[string match "${stream_region_module}.*" [$inst getName]] && ![[$inst getMaster] isBlock]} {
+        $stream_group addInst $inst
+        lappend stream_cells $inst
+    }
+}
+if {[llength $stream_cells] == 0} {
+    error "no cells of $stream_region_module"
+}
+puts "[llength $stream_cells] cells of $stream_region_module in the stream region"
+
+# East region holds the rest of the folding unit, with room left for repair
+# and the clock tree, around the stream region. Other cells may stand there
+# too, so that repair buffers of the unit's nets stay near it.
 set east_region [odb::dbRegion_create $block east_region]
-odb::dbBox_create $east_region {*}$east_box
+odb::dbBox_create $east_region [um [expr {$core_x + $east_region_x}]] [um $core_y] \
+    [um [expr {$core_x + $core_width}]] [um $stream_y]
+odb::dbBox_create $east_region [um [expr {$core_x + $east_region_x}]] [um $stream_y] \
+    [um $stream_x] [um [expr {$core_y + $core_height}]]
 $east_region setRegionType INCLUSIVE
 set east_group [odb::dbGroup_create $east_region east_group]
 set east_cells {}
 foreach inst [$block getInsts] {
-    if {[string match "${east_region_module}.*" [$inst getName]] && ![[$inst getMaster] isBlock]} {
+    if {[$inst getGroup] ne "NULL" || [[$inst getMaster] isBlock]} {
+        continue
+    }
+    if {[string match "${east_region_module}.*" [$inst getName]]} {
         $east_group addInst $inst
         lappend east_cells $inst
     }

@@ -89,7 +89,21 @@ puts "antenna nets: $antenna_before before repair, $antenna_after after"
 # ------------------------------------------------------------------------------
 estimate_parasitics -global_routing
 global_route -start_incremental
+
+# The scan enable is a constant in both modes, and the repair leaves the
+# slew and load of constant nets alone, so its case analysis is lifted while
+# the design rules are repaired. Sign-off judges those nets in both modes.
+foreach mode {func shift} {
+    set_mode $mode
+    unset_case_analysis [get_ports $scan_enable_port]
+}
+set_mode func
 repair_design -slew_margin $design_margin -cap_margin $design_margin
+set_mode func
+set_case_analysis 0 [get_ports $scan_enable_port]
+set_mode shift
+set_case_analysis 1 [get_ports $scan_enable_port]
+set_mode func
 repair_timing -setup
 repair_timing -hold -hold_margin $hold_margin
 join_region_groups

@@ -161,6 +161,10 @@ foreach bterm [$block getBTerms] {
 }
 puts "port buffers: $port_buffers"
 
+# Setup repair removed the buffer of ring_rst_n once, so the port buffers
+# are kept; their nets stay free for repair to buffer.
+set_dont_touch [get_cells port_buffer_*]
+
 # ------------------------------------------------------------------------------
 # Design rules and legal placement
 # ------------------------------------------------------------------------------

@@ -7,8 +7,10 @@
 # ------------------------------------------------------------------------------
 # Floorplan
 # ------------------------------------------------------------------------------
-set core_width_target      2630.0
-set core_height_target     1750.0
+# Frozen with the RTL: (709,318 um2 of cells after routing + 1,896,229 um2 of
+# macros) / 0.53 = 4.92 mm2 of core at 1.5 to 1
+set core_width_target      2716.0
+set core_height_target     1811.0
 # Rounded up to whole sites and rows
 set core_margin            10.0
 set site_name              CoreSite
@@ -31,6 +33,10 @@ set cipher_channel         70.0
 
 set east_region_x          2146.0
 set east_region_module     u_fold_unit
+# The stream output stage sits in the northeast corner, within 300 um of the
+# east pins of the base and the north pins of revision B
+set stream_region_module   u_fold_unit.u_syn_out
+set stream_region_size     260.0
 # Sites kept free beside each cell of the region, for about 35 % density
 set east_region_padding    3
 
