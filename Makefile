@@ -67,6 +67,7 @@ synth: $(SYNTH_NETLIST)
 include flow/flow.mk
 include flow/backend.mk
 include flow/views.mk
+include eco/rev_b.mk
 
 # ------------------------------------------------------------------------------
 # Equivalence
@@ -174,8 +175,9 @@ own-checks:
 # Full sign-off
 # ------------------------------------------------------------------------------
 # Rebuilds from nothing, then runs the sign-off command and the project's own
-# checks of what the command does not measure. Both are run even when the
-# first fails, and the target fails if either does.
+# checks of what the command does not measure, then the revision B ECO on the
+# routed base and its own sign-off. Every part is run even when an earlier
+# one fails, and the target fails if any does.
 .PHONY: signoff clean
 signoff:
 	rm -rf $(BUILD)
@@ -187,6 +189,8 @@ signoff:
 	status=0; \
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(THREADS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/marcy_syn || status=1; \
 	$(MAKE) own-checks || status=1; \
+	$(MAKE) eco_b eco_b_count_bad eco_b_equiv || status=1; \
+	$(SIGNOFF) run $(SIGNOFF_CONFIG_B) -j $(THREADS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/marcy_syn_b || status=1; \
 	exit $$status
 
 clean:
