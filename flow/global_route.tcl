@@ -31,9 +31,10 @@ set antenna_margin   30
 set hold_margin      0.10
 set congestion_turns 100
 # Sign-off extracts the slow corner with 12% more capacitance than the
-# nominal rules, and a 10% margin left a scan enable net 0.016 ns over its
-# slew limit, so slew and capacitance are repaired with 20% in hand.
-set design_margin    20
+# nominal rules, and detailed routes run longer than their guides: margins of
+# 10% and 20% left nets 16 ps and 1 ps over the slew limit, so slew and
+# capacitance are repaired with 30% in hand.
+set design_margin    30
 # Detailed routing starts only from a route that is this close to timing.
 set setup_floor_ns   -0.10
 
