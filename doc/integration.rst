@@ -9,7 +9,7 @@ Marcy-SYN integration notes
 1. Block
 ========
 
-Marcy-SYN is a hard block of about 2,650 x 1,770 um with two clock
+Marcy-SYN is a hard block of 2,736 x 1,833 um with two clock
 domains, one supply pair and no TopMetal2 metal. Its ports, their timing
 budgets and the protocol rules are given in the Marcy-SYN interface
 specification. This note gives what the top level needs in addition: the

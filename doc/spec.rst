@@ -388,12 +388,16 @@ clock. No chain ends on the first stage of a synchronizer.
 6.1 Outline
 -----------
 
-The die is a rectangle of about 2,650 x 1,770 um, 1.5 to 1, long side
-east-west, with a core of 2,630 x 1,750 um. The outline follows from 53%
-utilization, taken as standard cell and macro area over core area. The
-macros fill 1,896,229 um^2, which is 41.2% of the core, so 53% leaves
-543,000 um^2 for standard cells. The outline is fixed at RTL freeze from
-the measured cell area.
+The die is 2,736 x 1,833 um, long side east-west, with a core of
+2,716 x 1,811 um inset by about 10 um, rounded to whole sites and rows. The outline was fixed at RTL freeze from the
+routed cell area. The first full layout, on the plan's core of
+2,630 x 1,750 um, routed 709,318 um^2 of standard cells (run 03) beside
+1,896,229 um^2 of macros, which is 56.7% utilization. At 53%, taken as
+standard cell and macro area over core area, the same areas need
+4,916,000 um^2 of core, which at 1.5 to 1 is 2,716 x 1,811 um. The macros
+keep the plan's positions from the core's southwest corner, so the extra
+width widens the east region and the extra height lies above the weight
+memories.
 
 6.2 Macros and regions
 ----------------------
@@ -445,8 +449,11 @@ between the macros are listed below.
      - x 1,180 to 1,300, y 1,227 to 1,730
      - routing only (soft blockage)
    * - east region
-     - x 2,146 to 2,630, full height
-     - fold_unit, and syn_out at the north end
+     - x 2,146 to 2,716, full height
+     - fold_unit
+   * - stream region
+     - x 2,456 to 2,716, y 1,551 to 1,811
+     - syn_out, within 300 um of both syndrome pin sets
    * - west strip
      - x 0 to 300, and x 0 to 396 above the band
      - intakes, ring node, registers, synchronizers
@@ -518,3 +525,38 @@ result equivalent to the frozen netlist. The base is laid out for it: the
 syndrome output registers sit within 300 um of both pin sets, the north
 edge east of x 2,146 stays free, and every ciphertext input goes straight
 into a register at the west edge.
+
+8. Size and RTL freeze
+======================
+
+The whole RTL was synthesized at the slow corner at each setting of L
+(run 01). The totals, without macros, are given below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - L
+     - Cells
+     - Cell area (um^2)
+     - Cycles per ciphertext
+   * - 1
+     - 22,185
+     - 431,296
+     - 4,096
+   * - 2
+     - 25,999
+     - 482,557
+     - 2,048
+   * - 3
+     - 30,281
+     - 535,166
+     - 1,536
+
+The plan's 31,000 cells are nearest at L = 3, which is the design's
+setting. The array takes 13,278 cells at L = 3, the folding unit 8,743,
+the crossbars 2,267 and the bank ports 2,330. With scan, the clock tree
+and repair, the routed block holds about 39,800 cells.
+
+The RTL is frozen at commit 7d06a15. Later changes to it need a reason
+from a report, a review or a failing test, recorded in the run records or
+the review table.

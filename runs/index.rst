@@ -50,3 +50,21 @@ without macros.
      - 0 over raw tracks
      - 0
      - 709,318
+   * - 04a sign-off after the electrical fixes
+     - bd546ef
+     - GDS, sign-off
+     - +1.279
+     - 0
+     - +0.110
+     - 0 over raw tracks
+     - 0
+     - 708,110
+   * - 04b sign-off on the frozen outline
+     - 43cb54c
+     - GDS, sign-off
+     - +0.981
+     - 0
+     - +0.106
+     - 0 over raw tracks
+     - 0
+     - 711,441
