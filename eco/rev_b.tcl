@@ -287,10 +287,13 @@ foreach name $north_pins {
     set tag [string map {[ _ ] {}} $name]
     set inner [odb::dbNet_create $block ${tag}_drive]
     foreach iterm [$net getITerms] {
+        # The base keeps its own port buffers as they are; this one now
+        # drives the new buffer instead of the pin.
+        [$iterm getInst] setDoNotTouch 0
         $iterm disconnect
         $iterm connect $inner
     }
-    set buffer [odb::dbInst_create $block $buffer_master port_buffer_$tag]
+    set buffer [odb::dbInst_create $block $buffer_master north_buffer_$tag]
     [$buffer findITerm A] connect $inner
     [$buffer findITerm X] connect $net
 
