@@ -98,8 +98,8 @@ equiv: equiv-synth equiv-place
 # ------------------------------------------------------------------------------
 # Sign-off checks
 # ------------------------------------------------------------------------------
-# Add mutants to BENCH_CHECKS once the testbench passes on the full RTL.
-BENCH_CHECKS  ?= lock,design,bench
+# The bench, its coverage and the mutants, as continuous integration runs them
+BENCH_CHECKS  ?= lock,design,bench,coverage,mutants
 SIGNOFF_OUT   ?= build/signoff
 EARLY_DEF     ?= $(BUILD)/8_place.def
 
