@@ -96,3 +96,11 @@ workload = "test=workload"
 figure = "eco_changed_pct"
 value  = "100.0 * (cells_added + cells_resized + cells_moved) / (placed_cells - cells_added + cells_removed)"
 max    = 4.0
+
+# ------------------------------------------------------------------------------
+# Decks
+# ------------------------------------------------------------------------------
+# As for the base: the kit's extra rules run on one core for over an hour on
+# this die, and a release run of over 10,000 cells leaves them out.
+[decks]
+extra_rules = false
