@@ -522,9 +522,19 @@ Revision B moves the syndrome stream to the north edge at x 2,146 to
 to 50%. It is made by ECO on the routed base database with the clock tree
 frozen, with at most 4% of instances added, resized or moved, and the
 result equivalent to the frozen netlist. The base is laid out for it: the
-syndrome output registers sit within 300 um of both pin sets, the north
-edge east of x 2,146 stays free, and every ciphertext input goes straight
-into a register at the west edge.
+syndrome output stage sits in the stream region within 300 um of both pin
+sets, the north edge east of x 2,146 stays free, and every ciphertext
+input goes straight into a register at the west edge.
+
+The ECO places the 55 stream pins on the north edge in bit order from west
+to east (syn_valid, syn_ready, syn_last, then syn_data[0] to
+syn_data[51]), puts an sg13g2_buf_4 in the top row under each output, and
+routes the touched nets incrementally with every other cell locked. It
+repairs only the stream and ciphertext paths, and only if their slack
+under the 50% budgets falls below 0.10 ns. A change count compares every
+cell and clock net of the ECO layout with the base and fails above 4% of
+the instances or on any changed clock cell or net. On the base of run 05
+it added 54 buffers (0.14%) and changed no clock cell.
 
 8. Size and RTL freeze
 ======================

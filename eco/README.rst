@@ -75,66 +75,23 @@ eco_b_signoff       sign-off of revision B
 4. Results
 ==========
 
-The ECO was run on a development base at three layers per pass, with
-39,553 cells before the ECO. The timing figures of the flow, with the kit's
-nominal extraction rules, are given below in ns, with the sign-off figures
-of the ECO layout beside them. Total negative slack was zero in every case.
+On the base of run 05 (three layers per pass, 39,828 cells) the ECO added
+54 output buffers and resized, moved or removed nothing, which is 0.14% of
+the instances. No clock cell or clock net changed, out of 1,116 and 1,118.
+The port paths kept 1.634 ns of setup slack at the slow corner under the
+50% budgets, so no repair ran. Detailed routing ended with no violation
+and no antenna fault.
 
-=======  ======  ================  ================  ================  ================
-Mode     Corner  Base budgets      Revision B        ECO, flow         ECO, sign-off
-                 setup / hold      budgets, base     setup / hold      setup / hold
-=======  ======  ================  ================  ================  ================
-func     slow    1.270 / 0.192     1.270 / 0.192     1.270 / 0.192     1.293 / 0.214
-func     fast    3.325 / 0.101     3.325 / 0.101     3.300 / 0.101     3.429 / 0.072
-shift    slow    3.586 / 0.192     3.586 / 0.192     3.586 / 0.192     3.472 / 0.214
-shift    fast    6.564 / 0.101     6.564 / 0.101     6.563 / 0.101     6.655 / 0.072
-=======  ======  ================  ================  ================  ================
-
-The port paths never set the worst slack. Their own worst setup slack at
-the slow functional corner was 1.745 ns with the base pins under the
-revision B budgets and 1.588 ns after the ECO, so no repair ran. The change
-count is given below.
-
-============================  ==========
-Item                          ECO
-============================  ==========
-cells added                   54
-cells resized                 0
-cells moved                   0
-cells removed                 0
-changed share                 0.14%
-nets routed again             110
-clock cells and nets changed  0 of 2,262
-router violations             0
-antenna violations            0
-============================  ==========
-
-The 54 added cells are the output buffers. The router bridged 30 nets that
-broke the antenna rules after the first pass, so no diode was needed.
-Sign-off passed placement, routing, antenna, slack, clocks, sdc,
-constrained, exceptions, DRC and LVS on this layout (DRC without the density
-rules). The equivalence, structure, frozen and change-share checks passed on
-a copy with the names changed as described below.
+The sign-off of revision B on its own layout passed 29 checks, among them
+frozen (ports, outline, clock tree, logic and placement against the routed
+base), slack in both modes at all corners (+0.931 ns setup at slow, +0.109
+ns hold at fast), electrical, DRC and LVS. Its only open item is the
+mutant score that it shares with the base.
 
 5. Open items
 =============
 
-The following items were not met or not run on the development base:
-
-- The base writes several instances with the name of a net (for example
-  clock_pad_1_0_clock_trunk_array_1 and scan_enable_0_0), which stops the
-  netlist reader of sign-off, so the equivalence and frozen checks fail to
-  run on both revisions until the base flow names them apart. On a copy of
-  both layouts with those nets renamed, both checks passed.
-- The electrical check fails on items that the ECO does not touch: two bank
-  write-data pins over the slew limit, a clock trunk buffer with a fanout of
-  13, and 21 ring, scan and sequencer ports without a buffer.
-- The stream registers of this base lie between y 722 and 1,108 um, more
-  than 300 um from both pin sets. The timing above still holds, but the
-  floorplan should keep them in the northeast corner.
-- The testbench, coverage, gate-level simulation, crossings, grid, power,
-  IR drop and metal density were not run on the revision B layout, and no
-  LEF or timing model of revision B is written yet.
-- No repair and no antenna diode was needed on this base, so those branches
-  of the ECO ran only in a trial with a raised setup margin (repair) or not
-  at all (diodes).
+The timing views and LEF of revision B are not written yet, and metal
+density was not checked. The repair branch of the ECO ran only in a
+trial with a raised setup margin, and its antenna diode branch never ran,
+since neither was needed.

@@ -68,3 +68,21 @@ without macros.
      - 0 over raw tracks
      - 0
      - 711,441
+   * - 05 base, whole sign-off
+     - a34795b
+     - GDS, sign-off OPEN
+     - +0.931
+     - 0
+     - +0.109
+     - 0 over raw tracks
+     - 0
+     - 711,561
+   * - 05 revision B by ECO
+     - f6112cc
+     - GDS, sign-off OPEN
+     - +0.931
+     - 0
+     - +0.109
+     - 0 over raw tracks
+     - 0
+     - 711,777
