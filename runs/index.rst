@@ -85,4 +85,4 @@ without macros.
      - +0.109
      - 0 over raw tracks
      - 0
-     - 711,777
+     - 712,344
