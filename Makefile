@@ -189,7 +189,7 @@ signoff:
 	status=0; \
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(THREADS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/marcy_syn || status=1; \
 	$(MAKE) own-checks || status=1; \
-	$(MAKE) eco_b eco_b_count_bad eco_b_equiv || status=1; \
+	$(MAKE) eco_b eco_b_count_bad eco_b_equiv views_b || status=1; \
 	$(SIGNOFF) run $(SIGNOFF_CONFIG_B) -j $(THREADS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/marcy_syn_b || status=1; \
 	exit $$status
 

@@ -221,5 +221,7 @@ Every stream output is driven by an sg13g2_buf_4 below its pin, which is fed
 from the output register with no logic between them. A hold buffer that the
 base placed on such a path stays in it. syn_ready enters through the same
 cells as in the base. The layout, netlist and parasitics of revision B are
-written by make eco_b, and make eco_b_signoff signs them off with the
+written by make eco_b, its hand-off views, as listed in section 2, by
+make views_b into build/marcy_syn/eco_b/views, and make eco_b_signoff
+signs them off with the
 revision B constraints.

@@ -70,6 +70,7 @@ eco_b               ECO layout, change count and layout stream
 eco_b_count_bad     change count on two bad records, which must both fail
 eco_b_equiv         equivalence of the ECO netlist to the RTL
 eco_b_signoff       sign-off of revision B
+views_b             hand-off views of revision B, checked like the base's
 ==================  =========================================================
 
 4. Results
@@ -91,7 +92,6 @@ mutant score that it shares with the base.
 5. Open items
 =============
 
-The timing views and LEF of revision B are not written yet, and metal
-density was not checked. The repair branch of the ECO ran only in a
+Metal density was not checked. The repair branch of the ECO ran only in a
 trial with a raised setup margin, and its antenna diode branch never ran,
 since neither was needed.

@@ -76,5 +76,7 @@ not left out as the base's does; the run above is the second.
 Both revisions keep the same open item: 24 of 30 mutants caught, against
 26, with the six survivors of run 04. Not checked in this run: metal
 density (the decks' density rules were not asked for), the kit's extra
-DRC rules, and the timing views and LEF of revision B, which are not
-written yet.
+DRC rules. The hand-off views of revision B were written afterwards by
+``make views_b`` from the same ECO layout, and their check passed
+(``marcy_syn: die 2736 x 1833.3 um, 183 signal ports, 2 supplies, clocks
+core_clk ring_clk, 3 timing models, 2 parasitics files``).
