@@ -80,3 +80,11 @@ DRC rules. The hand-off views of revision B were written afterwards by
 ``make views_b`` from the same ECO layout, and their check passed
 (``marcy_syn: die 2736 x 1833.3 um, 183 signal ports, 2 supplies, clocks
 core_clk ring_clk, 3 timing models, 2 parasitics files``).
+
+A fresh clone of commit 6734ebe then ran ``make signoff`` with an empty
+build folder and an empty HOME. It repeated both results, now with the
+record check against runs/signoff.csv among the passes: ``SIGNOFF OPEN
+marcy_syn (not signed off): 29 passed; open: mutants`` and ``SIGNOFF OPEN
+marcy_syn-b (not signed off): 30 passed; open: mutants``, every own check
+passed, and make exited 0. A fresh clone also ran ``make ci`` in 4 min
+40 s on 4 threads and passed.
