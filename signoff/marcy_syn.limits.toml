@@ -62,7 +62,12 @@ name    = ["*"]
 driver  = "sg13g2_buf_4"
 load_ff = 20.0
 
-# Throughput, from the sustained workload
+# Throughput, from the sustained workload, at three layers per pass
 [[goal]]
 figure = "bench_ciphertext_cycles"
-max    = 4200
+max    = 3300
+
+# Outline frozen at RTL freeze: 2,736 x 1,833 um die, 53% utilization, 1.5:1
+[[goal]]
+figure = "die_area_um2"
+max    = 5020000
