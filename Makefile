@@ -118,19 +118,27 @@ model:
 # ------------------------------------------------------------------------------
 # Continuous integration
 # ------------------------------------------------------------------------------
-# Each step runs in order and the first failure stops the run.
-.PHONY: ci
+# Each step runs in order and the first failure stops the run. The last line
+# counts the steps that ran, and a failure gives a non-zero exit.
+CI_STEPS := tools-check model bench synth place equiv early check-floorplan test_check_floorplan \
+            scan_shift_place scan_shift_bad
+
+.PHONY: ci scan_shift_place
 ci:
-	$(MAKE) model
-	$(MAKE) bench
-	$(MAKE) synth
-	$(MAKE) place
-	$(MAKE) equiv
-	$(MAKE) early
-	$(MAKE) check-floorplan
-	$(MAKE) test_check_floorplan
-	$(MAKE) scan_shift SCAN_NETLIST=$(BUILD)/8_place.v
-	$(MAKE) scan_shift_bad
+	@passed=0; failed=0; \
+	for step in $(CI_STEPS); do \
+	    echo "ci: make $$step"; \
+	    if $(MAKE) --no-print-directory $$step; then \
+	        passed=$$((passed + 1)); \
+	    else \
+	        failed=$$((failed + 1)); echo "ci: $$step failed"; break; \
+	    fi; \
+	done; \
+	echo "ci: $$passed passed, $$failed failed"; \
+	test $$failed -eq 0
+
+scan_shift_place:
+	$(MAKE) --no-print-directory scan_shift SCAN_NETLIST=$(BUILD)/8_place.v
 
 # ------------------------------------------------------------------------------
 # Own checks
