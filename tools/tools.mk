@@ -15,6 +15,10 @@ SIGNOFF       ?= signoff
 SIMULATOR     ?= $(SIM) sim --threads 2 --build-threads 2
 export SIMULATOR
 
+# Cell models from Liberty for gate-level runs: $(CELL_MODELS) LIBERTY OUTPUT
+CELL_MODELS   ?= env SYNTH=$(SYNTH) bash $(abspath tools/cell_models.sh)
+export CELL_MODELS
+
 THREADS       ?= 4
 SYNTH_THREADS ?= $(THREADS)
 PNR_THREADS   ?= $(THREADS)
