@@ -12,8 +12,6 @@ KLAYOUT_LYP    ?= $(PDK_DIR)/libs.tech/klayout/tech/sg13g2.lyp
 CLOCK_MAX_INSERTION_NS ?= 3.0
 CLOCK_MAX_SKEW_NS      ?= 0.6
 
-OPENROAD       ?= openroad
-
 export RCX_RULES
 
 # ------------------------------------------------------------------------------
@@ -36,7 +34,7 @@ CLOCK_CHECK := $(PYTHON) scripts/clock_check.py --def $(BUILD)/12_final.def \
     --lef $(TECH_LEF) $(CELL_LEF) $(SRAM_LEFS) \
     --liberty-slow $(PDK_LIB_SLOW) $(SRAM_LIBS_SLOW) \
     --liberty-fast $(PDK_LIB_FAST) $(SRAM_LIBS_FAST) \
-    --rules $(RCX_RULES) --openroad $(OPENROAD) \
+    --rules $(RCX_RULES) --pnr-run "$(PNR_RUN)" \
     --max-insertion $(CLOCK_MAX_INSERTION_NS) --max-skew $(CLOCK_MAX_SKEW_NS)
 
 clock_check: $(BUILD)/12_final.odb

@@ -5,17 +5,30 @@
 
 import argparse
 import os
+import shlex
 import subprocess
 import sys
 import tempfile
 import tomllib
 
 # ------------------------------------------------------------------------------
-# Timing session
+# Layout sessions
 # ------------------------------------------------------------------------------
-# One OpenROAD session per mode and corner, as at sign-off. The wrapper around
+EXTRACTION = r"""
+foreach lef $lefs {
+    read_lef $lef
+}
+read_def $def_file
+
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $rules_file
+write_spef $spef_file
+puts "DONE"
+"""
+
+# One timing session per mode and corner, as at sign-off. The wrapper around
 # set_max_transition records the clock-path limit as the constraints set it.
-SESSION = r"""
+TIMING = r"""
 foreach lef $lefs {
     read_lef $lef
 }
@@ -35,11 +48,6 @@ proc set_max_transition {args} {
 
 set ::clock_tree_built 1
 read_sdc $sdc_file
-
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $rules_file
-adjust_rc -res_factor $rc_factor -cc_factor $rc_factor -gndc_factor $rc_factor
-write_spef $spef_file
 read_spef $spef_file
 
 foreach limit $::clock_path_limits {
@@ -94,31 +102,57 @@ def tcl_list(items):
     return "{" + " ".join("{" + item + "}" for item in items) + "}"
 
 
-def run_session(args, mode, sdc, corner, liberties, rc_factor, measure_latency, folder):
-    script = os.path.join(folder, f"{mode}_{corner}.tcl")
+def run_session(args, name, settings, body, folder):
+    script = os.path.join(folder, f"{name}.tcl")
     with open(script, "w") as handle:
-        handle.write(f"set lefs {tcl_list(args.lef)}\n")
-        handle.write(f"set liberties {tcl_list(liberties)}\n")
-        handle.write(f"set def_file {{{os.path.abspath(args.def_file)}}}\n")
-        handle.write(f"set sdc_file {{{os.path.abspath(sdc)}}}\n")
-        handle.write(f"set rules_file {{{os.path.abspath(args.rules)}}}\n")
-        handle.write(f"set spef_file {{{os.path.join(folder, mode + '_' + corner + '.spef')}}}\n")
-        handle.write(f"set rc_factor {rc_factor}\n")
-        handle.write(f"set measure_latency {int(measure_latency)}\n")
-        handle.write(f"set latency_clock {args.clock}\n")
-        handle.write(SESSION)
-    log = os.path.join(folder, f"{mode}_{corner}.log")
+        for key, value in settings.items():
+            handle.write(f"set {key} {value}\n")
+        handle.write(body)
+    log = os.path.join(folder, f"{name}.log")
+    command = shlex.split(args.pnr_run) + [script]
     try:
         with open(log, "w") as output:
-            result = subprocess.run([args.openroad, "-exit", "-no_init", script], stdout=output,
-                                    stderr=subprocess.STDOUT, timeout=args.timeout, cwd=folder)
+            result = subprocess.run(command, stdout=output, stderr=subprocess.STDOUT,
+                                    timeout=args.timeout, cwd=folder)
     except (OSError, subprocess.TimeoutExpired) as error:
-        sys.exit(f"clock_check: {mode} {corner}: OpenROAD did not finish: {error}")
+        sys.exit(f"clock_check: {name}: layout session did not finish: {error}")
     lines = open(log).read().splitlines()
     if result.returncode != 0 or "DONE" not in lines:
         tail = "\n".join(lines[-15:])
-        sys.exit(f"clock_check: {mode} {corner}: OpenROAD failed (exit {result.returncode})\n{tail}")
+        sys.exit(f"clock_check: {name}: layout session failed (exit {result.returncode})\n{tail}")
     return lines
+
+
+# ------------------------------------------------------------------------------
+# Corner parasitics
+# ------------------------------------------------------------------------------
+# The corner factor is applied to the nominal SPEF here, because the
+# place-and-route tool has no adjust_rc. Resistance, ground and coupling
+# capacitance and each net's total all take it.
+def scale_spef(source, target, factor):
+    nets = 0
+    section = None
+    with open(source) as reader, open(target, "w") as writer:
+        for number, line in enumerate(reader, 1):
+            words = line.split()
+            if line.startswith("*"):
+                section = words[0] if words[0] in ("*CAP", "*RES") else None
+                if words[0] == "*D_NET":
+                    if len(words) != 3:
+                        sys.exit(f"clock_check: {source}, line {number}: cannot read {line.strip()!r}")
+                    words[2] = f"{float(words[2]) * factor:.6g}"
+                    line = " ".join(words) + "\n"
+                    nets += 1
+            elif section and words:
+                try:
+                    words[-1] = f"{float(words[-1]) * factor:.6g}"
+                except ValueError:
+                    sys.exit(f"clock_check: {source}, line {number}: cannot read {line.strip()!r}")
+                line = " ".join(words) + "\n"
+            writer.write(line)
+    if nets == 0:
+        sys.exit(f"clock_check: {source} holds no net")
+    return nets
 
 
 def main():
@@ -134,7 +168,8 @@ def main():
     parser.add_argument("--max-skew", type=float, required=True, help="ns, at the slow corner")
     parser.add_argument("--limits", help="TOML file whose [clock] table overrides the bounds")
     parser.add_argument("--clock", default="core_clk")
-    parser.add_argument("--openroad", default=os.environ.get("OPENROAD", "openroad"))
+    parser.add_argument("--pnr-run", required=True,
+                        help="command that runs a layout Tcl script in batch, the script path appended")
     parser.add_argument("--work", default=None, help="folder for the sessions' scripts and logs")
     parser.add_argument("--timeout", type=int, default=1800)
     args = parser.parse_args()
@@ -155,10 +190,29 @@ def main():
     corners = {"slow": args.liberty_slow, "fast": args.liberty_fast}
     failures = []
 
+    # --------------------------------------------------------------------------
+    # Extraction
+    # --------------------------------------------------------------------------
+    layout = {"lefs": tcl_list(args.lef), "def_file": "{" + os.path.abspath(args.def_file) + "}"}
+    nominal = os.path.join(work, "nominal.spef")
+    run_session(args, "extraction", {**layout, "rules_file": "{" + os.path.abspath(args.rules) + "}",
+                                     "spef_file": "{" + nominal + "}"}, EXTRACTION, work)
+    corner_spef = {}
+    for corner in corners:
+        corner_spef[corner] = os.path.join(work, f"{corner}.spef")
+        nets = scale_spef(nominal, corner_spef[corner], rc_factor[corner])
+    print(f"extraction: {nets} nets, RC x{rc_factor['slow']} slow, x{rc_factor['fast']} fast")
+
     for index, (mode, sdc) in enumerate(args.mode):
         for corner, liberties in corners.items():
             measure = index == 0 and corner == "slow"
-            lines = run_session(args, mode, sdc, corner, liberties, rc_factor[corner], measure, work)
+            settings = {**layout,
+                        "liberties": tcl_list(liberties),
+                        "sdc_file": "{" + os.path.abspath(sdc) + "}",
+                        "spef_file": "{" + corner_spef[corner] + "}",
+                        "measure_latency": int(measure),
+                        "latency_clock": args.clock}
+            lines = run_session(args, f"{mode}_{corner}", settings, TIMING, work)
             sinks = [line.split()[1:] for line in lines if line.startswith("SINK ")]
             slews = [line.split()[1:] for line in lines if line.startswith("SLEW ")]
             clock_limits = [float(line.split()[1]) for line in lines if line.startswith("LIMIT ")]
