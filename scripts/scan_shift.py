@@ -470,18 +470,25 @@ def write_wrapper(path, module):
 
 
 def write_cells(path, liberty, exclude):
-    yosys = os.environ.get("YOSYS", "yosys")
+    command = os.environ.get("CELL_MODELS", "")
+    if not command:
+        raise ScanError("CELL_MODELS is not set, the tools include sets it")
     raw = path.with_suffix(".raw.v")
-    command = [yosys, "-q", "-p", f"read_liberty -ignore_miss_func {liberty}; write_verilog -noattr {raw}"]
-    result = subprocess.run(command, capture_output=True, text=True)
+    raw.unlink(missing_ok=True)
+    try:
+        result = subprocess.run(shlex.split(command) + [liberty, str(raw)], capture_output=True, text=True)
+    except OSError as error:
+        raise ScanError(f"cell models from {liberty} did not start, {error}")
     if result.returncode != 0 or not raw.exists():
-        raise ScanError(f"cell models from {liberty} failed: {result.stderr.strip()[:200]}")
+        raise ScanError(f"cell models from {liberty} failed: {(result.stderr or result.stdout).strip()[:200]}")
     text = raw.read_text()
     kept = []
     for block in re.findall(r"module\s.*?endmodule\n", text, re.DOTALL):
         name = re.match(r"module\s+(\S+?)\s*\(", block).group(1)
         if name not in exclude:
             kept.append(block)
+    if not kept:
+        raise ScanError(f"cell models from {liberty} hold no module")
     path.write_text("// Cell models written from Liberty by scripts/scan_shift.py, not kept\n" + "\n".join(kept))
     return {re.match(r"module\s+(\S+?)\s*\(", block).group(1) for block in kept}
 
