@@ -30,6 +30,30 @@ $(BUILD)/12_final.gds: $(BUILD)/12_final.odb $(FLOW_DIR)/gds.py
 	@tail -n 2 $(FLOW_LOGS)/12_gds.log
 
 # ------------------------------------------------------------------------------
+# Pictures of the routed block
+# ------------------------------------------------------------------------------
+# Cells coloured by unit with the syndrome nets, sized for a page 480 pixels
+# wide, and the stream picture redrawn from the GDS for the run records.
+UNIT_PICTURE := $(PYTHON) scripts/unit_picture.py --lef $(CELL_LEF) $(SRAM_LEFS)
+REVB_BUILD   := $(BUILD)/eco_b
+
+$(BUILD)/reports/12_final_units.png: $(BUILD)/12_final.def scripts/unit_picture.py
+	@mkdir -p $(dir $@)
+	$(UNIT_PICTURE) --def $< --title "marcy_syn base layout" --output $@
+
+$(REVB_BUILD)/reports/12_final_units.png: $(REVB_BUILD)/12_final.def scripts/unit_picture.py
+	@mkdir -p $(dir $@)
+	$(UNIT_PICTURE) --def $< --title "marcy_syn revision B" --output $@
+
+$(BUILD)/reports/12_final_layers.png: $(BUILD)/12_final.gds scripts/gds_picture.py
+	@mkdir -p $(dir $@)
+	$(PYTHON) scripts/gds_picture.py --gds $< --layer-properties $(KLAYOUT_LYP) --output $@
+
+.PHONY: readme_picture final_picture
+readme_picture: $(BUILD)/reports/12_final_units.png $(REVB_BUILD)/reports/12_final_units.png
+final_picture: $(BUILD)/reports/12_final_layers.png
+
+# ------------------------------------------------------------------------------
 # Clock tree check
 # ------------------------------------------------------------------------------
 CLOCK_CHECK := $(PYTHON) scripts/clock_check.py --def $(BUILD)/12_final.def \
