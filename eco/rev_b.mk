@@ -100,11 +100,12 @@ eco_b_signoff: eco_b
 # Hand-off views
 # ------------------------------------------------------------------------------
 # The views of revision B come from its own layout and constraints, written
-# by the same rules as the base's into $(ECO_B)/views. The ECO database is
-# taken as built, so make does not look for the base stages in that folder.
+# by the same rules as the base's into $(ECO_B)/views and checked against the
+# pin edges and order of revision B. The ECO database is taken as built, so
+# make does not look for the base stages in that folder.
 .PHONY: views_b
 views_b: eco_b
 	$(MAKE) --no-print-directory BUILD=$(ECO_B) SDC_FUNC=$(SDC_B_FUNC) SDC_SHIFT=$(SDC_B_SHIFT) \
-	    VIEWS_DIR=$(ECO_B)/views VIEWS_WORK=$(ECO_B)/views_work FLOW_LOGS=$(ECO_B)/logs \
+	    VIEWS_DIR=$(ECO_B)/views VIEWS_WORK=$(ECO_B)/views_work FLOW_LOGS=$(ECO_B)/logs VIEWS_REVISION=b \
 	    VIEWS_SDC_FILES="$(SDC_B_FUNC) $(SDC_B_SHIFT) $(SDC_FUNC) $(SDC_SHIFT) $(SDC_COMMON)" \
 	    -o $(ECO_B)/12_final.odb -o $(ECO_B)/12_final.gds -o $(ECO_B)/12_final.def views

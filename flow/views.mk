@@ -13,9 +13,8 @@ VIEWS_RC_RULES  ?= $(FLOW_HOME)/platforms/ihp-sg13g2/IHP_rcx_patterns.rules
 VIEWS_CORNERS   := slow typ fast
 
 VIEWS_SCRIPTS   := $(FLOW_DIR)/views.tcl $(FLOW_DIR)/checks.tcl
-VIEWS_LAYOUT    := $(VIEWS_DIR)/$(DESIGN).lef $(VIEWS_DIR)/$(DESIGN).v \
-                   $(VIEWS_DIR)/$(DESIGN)_slow.spef $(VIEWS_DIR)/$(DESIGN)_fast.spef \
-                   $(VIEWS_WORK)/$(DESIGN)_typ.spef
+VIEWS_LAYOUT    := $(VIEWS_DIR)/$(DESIGN).lef $(VIEWS_DIR)/$(DESIGN).v $(VIEWS_DIR)/$(DESIGN)_pg.v \
+                   $(foreach corner,$(VIEWS_CORNERS),$(VIEWS_DIR)/$(DESIGN)_$(corner).spef)
 VIEWS_LIBERTY   := $(foreach corner,$(VIEWS_CORNERS),$(VIEWS_DIR)/$(DESIGN)_$(corner).lib)
 VIEWS_SDC       := $(addprefix $(VIEWS_DIR)/,$(notdir $(VIEWS_SDC_FILES)))
 
@@ -43,12 +42,8 @@ $(VIEWS_LAYOUT) &: $(BUILD)/12_final.odb $(VIEWS_SCRIPTS)
 # Timing models
 # ------------------------------------------------------------------------------
 # Each corner runs in a session of its own with only its libraries loaded.
-views_spef_slow := $(VIEWS_DIR)/$(DESIGN)_slow.spef
-views_spef_typ  := $(VIEWS_WORK)/$(DESIGN)_typ.spef
-views_spef_fast := $(VIEWS_DIR)/$(DESIGN)_fast.spef
-
 define views_liberty
-$(VIEWS_DIR)/$(DESIGN)_$(1).lib: $(BUILD)/12_final.odb $(views_spef_$(1)) $(VIEWS_SCRIPTS) \
+$(VIEWS_DIR)/$(DESIGN)_$(1).lib: $(BUILD)/12_final.odb $(VIEWS_DIR)/$(DESIGN)_$(1).spef $(VIEWS_SCRIPTS) \
         $(FLOW_DIR)/views_sdc.tcl $(VIEWS_SDC_FILES)
 	@mkdir -p $(FLOW_LOGS)
 	VIEW=$(1) VIEWS_SDC=$(VIEWS_SDC_FUNC) $(PNR_RUN) $(FLOW_DIR)/views.tcl \
@@ -68,32 +63,60 @@ $(VIEWS_SDC): $(VIEWS_DIR)/%.sdc: $(dir $(SDC_FUNC))%.sdc
 	cp $< $@
 
 # ------------------------------------------------------------------------------
+# Clock check for the insertion delay
+# ------------------------------------------------------------------------------
+# The layout is passed on as old, so that a revision whose database was made
+# outside the stage rules is taken as built.
+VIEWS_CLOCK_REPORT ?= $(BUILD)/reports/12_clock_check.rpt
+
+$(VIEWS_CLOCK_REPORT): $(BUILD)/12_final.odb $(SDC_FUNC) $(SDC_SHIFT) $(SDC_COMMON) scripts/clock_check.py
+	$(MAKE) --no-print-directory -o $(BUILD)/12_final.odb clock_check
+
+# ------------------------------------------------------------------------------
 # Consistency check
 # ------------------------------------------------------------------------------
-VIEWS_CHECK_BAD := tests/cases/views_bad
+# Pin edges and order of each revision
+VIEWS_REVISION ?= base
 
-VIEWS_CHECK = $(PYTHON) scripts/check_views.py --def $(BUILD)/12_final.def \
-    --lef $(VIEWS_DIR)/$(DESIGN).lef --verilog $(VIEWS_DIR)/$(DESIGN).v \
-    --sdc $(VIEWS_SDC) \
-    --spef $(VIEWS_DIR)/$(DESIGN)_slow.spef $(VIEWS_DIR)/$(DESIGN)_fast.spef \
-    --liberty slow $(VIEWS_DIR)/$(DESIGN)_slow.lib $(PDK_LIB_SLOW) \
-    --liberty typ  $(VIEWS_DIR)/$(DESIGN)_typ.lib  $(PDK_LIB_TYP) \
-    --liberty fast $(VIEWS_DIR)/$(DESIGN)_fast.lib $(PDK_LIB_FAST)
+VIEWS_EDGES_base := --edge west "core_clk core_rst_n ct_* seq_*" --edge north "wt_*" \
+                    --edge east "syn_*" --edge south "ring_* test_mode scan_*"
+VIEWS_EDGES_b    := --edge west "core_clk core_rst_n ct_* seq_*" --edge north "wt_* syn_*" \
+                    --edge south "ring_* test_mode scan_*" \
+                    --order north "syn_valid syn_ready syn_last syn_data[0:51]"
+
+VIEWS_LAYER_MAP ?= $(PDK_DIR)/libs.tech/klayout/tech/sg13g2.map
+
+# $(call views_check,VIEWS FOLDER,LAYOUT FOLDER,SDC FILE NAMES,MODE FILE NAME,REVISION,CLOCK REPORT)
+views_check = $(PYTHON) scripts/check_views.py --def $(2)/12_final.def \
+    --lef $(1)/$(DESIGN).lef --verilog $(1)/$(DESIGN).v --verilog-pg $(1)/$(DESIGN)_pg.v \
+    --gds $(1)/$(DESIGN).gds --layer-map $(VIEWS_LAYER_MAP) \
+    --sdc $(addprefix $(1)/,$(3)) --mode-sdc $(1)/$(4) --clock-report $(6) \
+    --spef $(foreach corner,$(VIEWS_CORNERS),$(1)/$(DESIGN)_$(corner).spef) \
+    --liberty slow $(1)/$(DESIGN)_slow.lib $(PDK_LIB_SLOW) \
+    --liberty typ  $(1)/$(DESIGN)_typ.lib  $(PDK_LIB_TYP) \
+    --liberty fast $(1)/$(DESIGN)_fast.lib $(PDK_LIB_FAST) \
+    $(VIEWS_EDGES_$(5))
+
+VIEWS_CHECK = $(call views_check,$(VIEWS_DIR),$(BUILD),$(notdir $(VIEWS_SDC)),$(notdir $(VIEWS_SDC_FUNC)),$(VIEWS_REVISION),$(VIEWS_CLOCK_REPORT)) \
+    --partial
+
+VIEWS_CHECK_BAD := tests/cases/views_bad
 
 .PHONY: views check_views check_views_bad
 views: check_views
 	@ls -l $(VIEWS_DIR)
 
-check_views: $(VIEWS_FILES)
+check_views: $(VIEWS_FILES) $(VIEWS_CLOCK_REPORT)
 	$(VIEWS_CHECK)
 
 # The bad case must fail, and for the one fault that its expected.txt names.
+# It holds the pins, netlist and timing model of a small block only.
 check_views_bad:
 	@mkdir -p $(BUILD)
 	@if $(PYTHON) scripts/check_views.py --def $(VIEWS_CHECK_BAD)/block.def \
 	        --lef $(VIEWS_CHECK_BAD)/block.lef --verilog $(VIEWS_CHECK_BAD)/block.v \
 	        --sdc $(VIEWS_CHECK_BAD)/block.sdc \
-	        --liberty slow $(VIEWS_CHECK_BAD)/block_slow.lib $(PDK_LIB_SLOW) \
+	        --liberty slow $(VIEWS_CHECK_BAD)/block_slow.lib $(PDK_LIB_SLOW) --partial \
 	        > $(BUILD)/views_bad.log 2>&1; then \
 	    echo "check_views passed a bad input"; cat $(BUILD)/views_bad.log; exit 1; \
 	fi

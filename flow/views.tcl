@@ -17,7 +17,7 @@ file mkdir $views_dir $work_dir
 # rules: capacitance 1.12 and 0.88 times nominal, resistance unchanged.
 set spef_files [dict create \
     slow [file join $views_dir ${design}_slow.spef] \
-    typ  [file join $work_dir ${design}_typ.spef] \
+    typ  [file join $views_dir ${design}_typ.spef] \
     fast [file join $views_dir ${design}_fast.spef]]
 set capacitance_scale [dict create slow 1.12 typ 1 fast 0.88]
 
@@ -30,7 +30,7 @@ if {$view eq "layout"} {
     # Abstract
     write_abstract_lef -bloat_occupied_layers [file join $views_dir $design.lef]
 
-    # Netlist without fill
+    # Netlists without fill, for simulation and for the top's LVS
     set fill_masters {}
     foreach library [[ord::get_db] getLibs] {
         foreach master [$library getMasters] {
@@ -40,6 +40,7 @@ if {$view eq "layout"} {
         }
     }
     write_verilog -remove_cells $fill_masters [file join $views_dir $design.v]
+    write_verilog -include_pwr_gnd -remove_cells $fill_masters [file join $views_dir ${design}_pg.v]
 
     # Parasitics
     define_process_corner -ext_model_index 0 $::env(VIEWS_RC_RULES)
