@@ -68,6 +68,7 @@ include flow/flow.mk
 include flow/backend.mk
 include flow/views.mk
 include eco/rev_b.mk
+include flow/handoff.mk
 
 # ------------------------------------------------------------------------------
 # Equivalence

@@ -601,6 +601,10 @@ def pin_edges(rects, size):
     return edges
 
 
+def natural(name):
+    return [int(part) if part.isdigit() else part for part in re.split(r"(\d+)", name)]
+
+
 def expand_names(words):
     names = []
     for word in words.split():
@@ -727,7 +731,7 @@ def main():
                 return 1
             rules += [(pattern_regex(pattern), pattern, edge) for pattern in patterns.split()]
         misplaced = {}
-        for name in sorted(signals):
+        for name in sorted(signals, key=natural):
             if name not in lef_pins:
                 continue
             edges = pin_edges(lef_pins[name]["rects"], size)
@@ -897,7 +901,7 @@ def main():
         if total_shapes == 0:
             fail(args.gds, "holds no shapes")
         for cell, count in sorted(counted.items()):
-            fail(args.gds, f"{count} TopMetal2 shapes in cell {cell}")
+            fail(args.gds, f"cell {cell} holds {count} {'shape' if count == 1 else 'shapes'} on TopMetal2")
         notes.append(f"stream: {cell_count} cells, {total_shapes} shapes, "
                      f"{sum(counted.values())} on TopMetal2 (layer {' '.join(map(str, sorted(layer_numbers)))})")
 

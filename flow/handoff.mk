@@ -1,0 +1,102 @@
+# ==============================================================================
+# handoff.mk - hand-off sets of both revisions
+# ==============================================================================
+
+HANDOFF_DIR    ?= $(dir $(BUILD))handoff
+HANDOFF_BASE   := $(HANDOFF_DIR)/$(DESIGN)
+HANDOFF_B      := $(HANDOFF_DIR)/$(DESIGN)_b
+
+HANDOFF_VIEWS  := $(DESIGN).gds $(DESIGN).lef $(DESIGN).v $(DESIGN)_pg.v \
+                  $(foreach corner,$(VIEWS_CORNERS),$(DESIGN)_$(corner).lib $(DESIGN)_$(corner).spef)
+HANDOFF_SDC    := $(notdir $(SDC_FUNC) $(SDC_SHIFT) $(SDC_COMMON))
+HANDOFF_SDC_B  := $(notdir $(SDC_B_FUNC) $(SDC_B_SHIFT)) $(HANDOFF_SDC)
+
+# ------------------------------------------------------------------------------
+# Sets
+# ------------------------------------------------------------------------------
+# $(call handoff_set,FOLDER,VIEWS FOLDER,FILES,REVISION)
+# The manifest names the commit that the sets are taken from, and whether the
+# work tree held changes against it.
+define handoff_set
+	rm -rf $(1)
+	mkdir -p $(1)
+	cp $(addprefix $(2)/,$(3)) $(1)/
+	@commit=$$(git rev-parse HEAD) || exit 1; \
+	if [ -z "$$(git status --porcelain)" ]; then tree=clean; else tree=modified; fi; \
+	{ echo "# $(DESIGN) revision $(4) hand-off"; \
+	  echo "# commit $$commit"; \
+	  echo "# work tree $$tree"; \
+	  cd $(1) && sha256sum $(sort $(3)); } > $(1)/MANIFEST.txt
+	@head -n 3 $(1)/MANIFEST.txt
+endef
+
+HANDOFF_CHECK_BASE = $(call views_check,$(HANDOFF_BASE),$(BUILD),$(HANDOFF_SDC),$(notdir $(SDC_FUNC)),base,$(BUILD)/reports/12_clock_check.rpt) \
+    --manifest $(HANDOFF_BASE)/MANIFEST.txt
+HANDOFF_CHECK_B    = $(call views_check,$(HANDOFF_B),$(ECO_B),$(HANDOFF_SDC_B),$(notdir $(SDC_B_FUNC)),b,$(ECO_B)/reports/12_clock_check.rpt) \
+    --manifest $(HANDOFF_B)/MANIFEST.txt
+
+# Each step runs in a make of its own, so that revision B starts from a
+# finished base.
+.PHONY: handoff handoff_sets check_handoff check_handoff_bad
+handoff:
+	$(MAKE) --no-print-directory synth final gds
+	$(MAKE) --no-print-directory views
+	$(MAKE) --no-print-directory eco_b
+	$(MAKE) --no-print-directory views_b
+	$(MAKE) --no-print-directory handoff_sets
+	$(MAKE) --no-print-directory check_handoff
+	$(MAKE) --no-print-directory check_handoff_bad
+
+handoff_sets:
+	$(call handoff_set,$(HANDOFF_BASE),$(VIEWS_DIR),$(HANDOFF_VIEWS) $(HANDOFF_SDC),A)
+	$(call handoff_set,$(HANDOFF_B),$(ECO_B)/views,$(HANDOFF_VIEWS) $(HANDOFF_SDC_B),B)
+
+check_handoff:
+	$(HANDOFF_CHECK_BASE) > $(HANDOFF_DIR)/check_$(DESIGN).log 2>&1; \
+	    status=$$?; cat $(HANDOFF_DIR)/check_$(DESIGN).log; exit $$status
+	$(HANDOFF_CHECK_B) > $(HANDOFF_DIR)/check_$(DESIGN)_b.log 2>&1; \
+	    status=$$?; cat $(HANDOFF_DIR)/check_$(DESIGN)_b.log; exit $$status
+
+# ------------------------------------------------------------------------------
+# Bad sets
+# ------------------------------------------------------------------------------
+# Each case is a built set with one fault, made at test time. The check must
+# fail on it with exactly the lines that the case's file begins, one each.
+HANDOFF_BAD       := tests/cases/views_bad_handoff
+HANDOFF_BAD_WORK  := $(HANDOFF_DIR)/bad
+HANDOFF_TOPMETAL2 := $(shell awk '$$1 == "TopMetal2" { print $$3; exit }' $(VIEWS_LAYER_MAP) 2>/dev/null)
+
+# case, source set, pin rules, layout folder, mode file. The edges case is the
+# base set taken for revision B.
+HANDOFF_BAD_CASES := \
+    edges:$(HANDOFF_BASE):b:$(BUILD):$(SDC_FUNC) \
+    order:$(HANDOFF_B):b:$(ECO_B):$(SDC_B_FUNC) \
+    topmetal2:$(HANDOFF_BASE):base:$(BUILD):$(SDC_FUNC) \
+    budget:$(HANDOFF_BASE):base:$(BUILD):$(SDC_FUNC) \
+    insertion:$(HANDOFF_BASE):base:$(BUILD):$(SDC_FUNC) \
+    manifest:$(HANDOFF_BASE):base:$(BUILD):$(SDC_FUNC)
+
+define handoff_bad_case
+check_handoff_bad: check_handoff_bad_$(1)
+.PHONY: check_handoff_bad_$(1)
+check_handoff_bad_$(1):
+	@test -n "$(HANDOFF_TOPMETAL2)" || { echo "no TopMetal2 layer in $(VIEWS_LAYER_MAP)"; exit 1; }
+	@$(PYTHON) $(HANDOFF_BAD)/derive.py $(1) --source $(2) --clock-report $(4)/reports/12_clock_check.rpt \
+	    --output $(HANDOFF_BAD_WORK)/$(1) --design $(DESIGN) --layer $(HANDOFF_TOPMETAL2)
+	@if $$(call views_check,$(HANDOFF_BAD_WORK)/$(1)/views,$(4),$(if $(filter $(HANDOFF_B),$(2)),$(HANDOFF_SDC_B),$(HANDOFF_SDC)),$(notdir $(5)),$(3),$(HANDOFF_BAD_WORK)/$(1)/12_clock_check.rpt) \
+	        --manifest $(HANDOFF_BAD_WORK)/$(1)/views/MANIFEST.txt > $(HANDOFF_BAD_WORK)/$(1)/check.log 2>&1; then \
+	    echo "check_views passed the bad set $(1)"; cat $(HANDOFF_BAD_WORK)/$(1)/check.log; exit 1; \
+	fi
+	@grep "^FAIL" $(HANDOFF_BAD_WORK)/$(1)/check.log > $(HANDOFF_BAD_WORK)/$(1)/failures.txt || true
+	@while IFS= read -r line; do \
+	    test "$$$$(grep -cF -- "$$$$line" $(HANDOFF_BAD_WORK)/$(1)/failures.txt)" = 1 || \
+	        { echo "check_views on the bad set $(1) did not fail once with: $$$$line"; \
+	          cat $(HANDOFF_BAD_WORK)/$(1)/check.log; exit 1; }; \
+	done < $(HANDOFF_BAD)/$(1).txt
+	@test "$$$$(wc -l < $(HANDOFF_BAD_WORK)/$(1)/failures.txt)" = "$$$$(wc -l < $(HANDOFF_BAD)/$(1).txt)" || \
+	    { echo "check_views on the bad set $(1) failed for another reason too"; \
+	      cat $(HANDOFF_BAD_WORK)/$(1)/check.log; exit 1; }
+	@echo "check_views rejects the bad set $(1): $$$$(head -n 1 $(HANDOFF_BAD_WORK)/$(1)/failures.txt)"
+endef
+
+$(foreach case,$(HANDOFF_BAD_CASES),$(eval $(call handoff_bad_case,$(word 1,$(subst :, ,$(case))),$(word 2,$(subst :, ,$(case))),$(word 3,$(subst :, ,$(case))),$(word 4,$(subst :, ,$(case))),$(word 5,$(subst :, ,$(case))))))

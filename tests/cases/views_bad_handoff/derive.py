@@ -1,0 +1,149 @@
+#!/usr/bin/env python3
+# ==============================================================================
+# derive.py - bad hand-off sets made from a built one
+# ==============================================================================
+
+import argparse
+import hashlib
+import re
+import shutil
+import sys
+from pathlib import Path
+
+# Offsets that put each fault well past the check's tolerance
+SETUP_OFFSET_NS = 4.0
+INSERTION_OFFSET_NS = 0.2
+
+
+def sha256(path):
+    digest = hashlib.sha256()
+    with open(path, "rb") as handle:
+        for block in iter(lambda: handle.read(1 << 20), b""):
+            digest.update(block)
+    return digest.hexdigest()
+
+
+def shift_values(text, offset):
+    return re.sub(r"-?\d+\.\d+", lambda number: f"{float(number[0]) + offset:.5f}", text)
+
+
+# ------------------------------------------------------------------------------
+# Faults
+# ------------------------------------------------------------------------------
+def swap_pins(folder, design, first, second):
+    """Give two pins of the abstract each other's shapes."""
+    path = folder / f"{design}.lef"
+    text = path.read_text()
+    ports = {}
+    for name in (first, second):
+        found = re.search(rf"^  PIN {re.escape(name)}\n.*?^(    PORT\n.*?^    END\n)", text, re.M | re.S)
+        if not found:
+            sys.exit(f"derive: {path} has no PORT of {name}")
+        ports[name] = found
+    (low, high) = sorted(ports.values(), key=lambda found: found.start(1))
+    text = (text[:low.start(1)] + high[1] + text[low.end(1):high.start(1)] + low[1] + text[high.end(1):])
+    replace(path, text)
+
+
+def add_topmetal2(folder, design, cell_name, layer):
+    """One TopMetal2 strap over the whole height of a macro cell."""
+    import klayout.db as db
+    path = folder / f"{design}.gds"
+    layout = db.Layout()
+    layout.read(str(path))
+    cell = layout.cell(cell_name)
+    if cell is None:
+        sys.exit(f"derive: {path} has no cell {cell_name}")
+    box = cell.bbox()
+    width = int(round(2.0 / layout.dbu))
+    strap = db.Box(box.center().x - width // 2, box.bottom, box.center().x + width // 2, box.top)
+    cell.shapes(layout.layer(layer, 0)).insert(strap)
+    path.unlink()
+    layout.write(str(path))
+
+
+def raise_setup(folder, design, corner, pin_name):
+    """Add to every setup constraint of one input pin."""
+    path = folder / f"{design}_{corner}.lib"
+    text = path.read_text()
+    pin = re.search(rf'^    pin\("{re.escape(pin_name)}"\) \{{\n.*?^    \}}\n', text, re.M | re.S)
+    if not pin:
+        sys.exit(f"derive: {path} has no pin {pin_name}")
+    body = re.sub(r"(timing_type : setup_rising;.*?)(?=^      timing\(\)|\Z)",
+                  lambda found: re.sub(r'values\((.*?)\);',
+                                       lambda table: f"values({shift_values(table[1], SETUP_OFFSET_NS)});",
+                                       found[1], flags=re.S),
+                  pin[0], flags=re.M | re.S)
+    if body == pin[0]:
+        sys.exit(f"derive: pin {pin_name} of {path} has no setup arc")
+    replace(path, text[:pin.start()] + body + text[pin.end():])
+
+
+def raise_insertion(report, output):
+    text = Path(report).read_text()
+    text, count = re.subn(r"(^\s*insertion\s+)([\d.]+)",
+                          lambda found: f"{found[1]}{float(found[2]) + INSERTION_OFFSET_NS:.3f}", text, count=1,
+                          flags=re.M)
+    if count != 1:
+        sys.exit(f"derive: {report} has no insertion line")
+    Path(output).write_text(text)
+
+
+def edit_constraints(folder, name):
+    path = folder / name
+    replace(path, path.read_text() + "# Edited after the hand-off\n")
+
+
+def replace(path, text):
+    """Write over a linked file without touching its target."""
+    path.unlink()
+    path.write_text(text)
+
+
+# ------------------------------------------------------------------------------
+# Case folder
+# ------------------------------------------------------------------------------
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("case", choices=["edges", "order", "topmetal2", "budget", "insertion", "manifest"])
+    parser.add_argument("--source", required=True, help="built hand-off folder")
+    parser.add_argument("--clock-report", required=True)
+    parser.add_argument("--output", required=True, help="case folder, emptied first")
+    parser.add_argument("--design", default="marcy_syn")
+    parser.add_argument("--layer", type=int, default=134, help="GDS layer of TopMetal2")
+    args = parser.parse_args()
+
+    source = Path(args.source).resolve()
+    output = Path(args.output)
+    if output.exists():
+        shutil.rmtree(output)
+    views = output / "views"
+    views.mkdir(parents=True)
+    for path in sorted(source.iterdir()):
+        if path.is_file():
+            (views / path.name).symlink_to(path)
+    report = output / "12_clock_check.rpt"
+    shutil.copyfile(args.clock_report, report)
+
+    if args.case == "order":
+        swap_pins(views, args.design, "syn_data[0]", "syn_data[1]")
+    elif args.case == "topmetal2":
+        add_topmetal2(views, args.design, "RM_IHPSG13_1P_512x64_c2_bm_bist", args.layer)
+    elif args.case == "budget":
+        raise_setup(views, args.design, "slow", "ct_valid")
+    elif args.case == "insertion":
+        raise_insertion(args.clock_report, report)
+    elif args.case == "manifest":
+        edit_constraints(views, f"{args.design}_common.sdc")
+
+    # Every case but the manifest's gets sums of its own files.
+    if args.case != "manifest":
+        manifest = views / "MANIFEST.txt"
+        lines = [line for line in manifest.read_text().splitlines() if line.startswith("#")]
+        lines += [f"{sha256(path)}  {path.name}" for path in sorted(views.iterdir()) if path.name != manifest.name]
+        manifest.unlink()
+        manifest.write_text("\n".join(lines) + "\n")
+
+
+if __name__ == "__main__":
+    main()
