@@ -97,6 +97,7 @@ views_check = $(PYTHON) scripts/check_views.py --def $(2)/12_final.def \
     --liberty fast $(1)/$(DESIGN)_fast.lib $(PDK_LIB_FAST) \
     $(VIEWS_EDGES_$(5))
 
+# The views folder has no manifest. The hand-off sets are checked with theirs.
 VIEWS_CHECK = $(call views_check,$(VIEWS_DIR),$(BUILD),$(notdir $(VIEWS_SDC)),$(notdir $(VIEWS_SDC_FUNC)),$(VIEWS_REVISION),$(VIEWS_CLOCK_REPORT)) \
     --partial
 

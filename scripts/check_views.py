@@ -6,7 +6,6 @@
 import argparse
 import bisect
 import hashlib
-import os
 import re
 import shutil
 import subprocess
@@ -133,12 +132,9 @@ def read_clock_ports(paths):
     return ports
 
 
-def read_liberty(path, header_only=False):
-    """Groups as nested dicts: kind, name, attributes, tables and children."""
+def read_liberty(path):
+    """Groups as nested dicts: kind, name, simple and complex attributes, children."""
     text = Path(path).read_text(errors="replace")
-    if header_only:
-        cell = re.search(r"^\s*cell\s*\(", text, re.M)
-        text = text[:cell.start()] + "}" if cell else text
     text = re.sub(r"/\*.*?\*/", "", text, flags=re.S)
     text = re.sub(r"\\\n", " ", text)
     root = {"kind": "", "name": "", "attributes": {}, "complex": {}, "children": []}
