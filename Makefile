@@ -171,7 +171,8 @@ layers:
 SIGNOFF_FLAGS ?=
 
 OWN_CHECKS ?= model fourstate layers check-floorplan test_check_floorplan scan_shift scan_shift_bad \
-              clock_check clock_check_bad check_views check_views_bad
+              clock_check clock_check_bad check_views check_views_bad \
+              paths paths_bad exceptions_check exceptions_bad
 
 own-checks:
 	@failed=""; \
@@ -200,6 +201,7 @@ signoff:
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(THREADS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/marcy_syn || status=1; \
 	$(MAKE) own-checks || status=1; \
 	$(MAKE) eco_b eco_b_count_bad eco_b_equiv views_b || status=1; \
+	$(MAKE) handoff_sets check_handoff check_handoff_bad || status=1; \
 	$(SIGNOFF) run $(SIGNOFF_CONFIG_B) -j $(THREADS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/marcy_syn_b || status=1; \
 	exit $$status
 
