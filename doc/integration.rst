@@ -9,75 +9,191 @@ Marcy-SYN integration notes
 1. Block
 ========
 
-Marcy-SYN is a hard block of 2,736 x 1,833 um with two clock
-domains, one supply pair and no TopMetal2 metal. Its ports, their timing
-budgets and the protocol rules are given in the Marcy-SYN interface
-specification. This note gives what the top level needs in addition: the
-views, the pins and supplies, the clock entry and the budgets that the top
-must meet.
+Marcy-SYN is a hard block of 2,736 x 1,833 um with two clock domains, one
+supply pair and no shape on TopMetal2. It comes in two revisions with the
+same outline, function and clock tree: the base, with the syndrome stream
+on the east edge, and revision B, the second stepping, with the stream on
+the north edge (section 9). Its ports, their protocol rules and its
+registers are given in the Marcy-SYN interface specification. These notes
+give what the top level needs in addition.
+
+Every figure below comes from run 06, the sign-off run of both revisions
+recorded in the run records, unless its line names another run.
+
+The block is not signed off. Both revisions end SIGNOFF OPEN on the
+mutant check of the testbench alone (24 of 30 mutants caught, against 26),
+and every layout, timing, power and deck check passes. The run records of
+run 06 give the cause.
 
 2. Views
 ========
 
-``make views`` writes the hand-off views of the routed block into
-build/marcy_syn/views. The views are listed below.
+``make handoff`` builds both revisions from a clean checkout and copies
+their hand-off views into build/handoff/marcy_syn and
+build/handoff/marcy_syn_b. Each folder holds the files below and a
+MANIFEST.txt with the sha256 sum of every file, the commit that the set was
+built from and whether the work tree was clean (``sha256sum -c
+MANIFEST.txt`` checks a copy).
 
 .. list-table::
    :header-rows: 1
-   :widths: 30 70
+   :widths: 35 65
 
    * - File
      - Contents
    * - marcy_syn.gds
-     - layout, standard cells and SRAM macros merged
+     - layout, standard cells and SRAM macros merged, no fill
    * - marcy_syn.lef
      - abstract with pins, obstructions on Metal1 to TopMetal1
    * - marcy_syn_slow.lib, _typ.lib, _fast.lib
-     - timing models at slow_1p08V_125C, typ_1p20V_25C and
+     - timing models of mode func at slow_1p08V_125C, typ_1p20V_25C and
        fast_1p32V_m40C, each written in a session with one corner loaded
    * - marcy_syn.v
-     - final netlist with scan
-   * - marcy_syn_slow.spef, _fast.spef
-     - parasitics from the platform's single nominal rule set, with
-       capacitance scaled by 1.12 and 0.88 for the slow and fast corners,
-       the spread that sign-off applies to these rules
+     - final netlist with scan, without supply pins, for simulation
+   * - marcy_syn_pg.v
+     - final netlist with supply pins, for the top's LVS
+   * - marcy_syn_slow.spef, _typ.spef, _fast.spef
+     - parasitics at the three extraction corners of sign-off (the
+       platform's nominal rules, capacitance scaled by 1.12, 1 and 0.88)
    * - marcy_syn_func.sdc, marcy_syn_shift.sdc, marcy_syn_common.sdc
-     - constraints by mode, as signed off; they source the sign-off
-       helper for the port budgets (at_mean_arrival)
+     - constraints by mode, as signed off; revision B adds
+       marcy_syn_b_func.sdc and marcy_syn_b_shift.sdc, which replace the
+       mode files of the base
 
-Each timing model holds mode func only. The check ``make check_views``
-holds the views to each other and to the layout: size, pins and their
-directions, supplies, library names and corners, and clock pins.
+The views check runs on both sets in make handoff and make signoff. It
+holds the views to each other and to the layout, and checks the rules
+below. Each rule is seen to fail on a bad set made at test time.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 65
+
+   * - Rule
+     - Tolerance
+   * - pins on their edges (section 3), and revision B's stream pins in
+       the order of section 9.1
+     - exact
+   * - no TopMetal2 shape in any cell of the GDS, macros included
+     - none
+   * - setup and hold of every budgeted port from the timing models,
+       under the budgets of that revision's mode func file
+     - slack of -0.10 ns or better at every corner
+   * - core_clk insertion delay of the slow model against the clock check
+     - 0.05 ns
+   * - manifest sums against the files
+     - exact
+
+The timing models hold mode func only. Shift-mode budgets are not checked
+against them.
 
 3. Pins and supplies
 ====================
 
-The signal pins lie on Metal2 to Metal5 on their edges, as the design
-specification (section 6.4) gives them. The supply pins are the TopMetal1
-straps of VDD and VSS, vertical, at a pitch of 50.4 um. The top level
-joins them from TopMetal2 with vias only. TopMetal2 is free over the whole
-block. No signal of the block runs above Metal5.
+The signal pins lie on Metal2 to Metal5 on the edges given in the design
+specification (section 6.4): core_clk, core_rst_n, ct_* and seq_* on the
+west edge, wt_* on the north edge, syn_* on the east edge (north in
+revision B), and ring_*, test_mode and scan_* on the south edge. No signal
+of the block runs above Metal5.
 
-The static IR drop limit of 3% per rail is the block's share, measured
-from its TopMetal1 pins. The top's own drop down to those pins adds to it.
+The supply pins are the vertical TopMetal1 straps of VDD (56 shapes) and
+VSS (55 shapes) at a pitch of 50.4 um. The top joins them from TopMetal2
+with TopVia2 only. TopMetal2 is free over the whole block.
 
-4. Clocks and resets
-====================
+The static IR drop limit is 3% per rail. The block's own drop, measured
+by sign-off from its TopMetal1 pins held at the ideal supply, is 0.116% on
+VDD and 0.136% on VSS at the sustained workload (94.1 mW at the typical
+corner). The top's drop from its pads down to those pins adds to it, so
+the top's grid may take at most 2.86% of the rail at the block's pins.
 
-core_clk enters at the southwest corner of the west edge, ring_clk on the
-south edge. The insertion delay of core_clk is at most 3.0 ns from its pin
-at the slow corner, and the timing models give it for each corner. The two
-clocks are asynchronous in function and come from one source in the shift
-mode, where they are timed together. Both resets are asserted
-asynchronously and must be held for at least 4 cycles of their clock.
-test_mode and scan_en are static in each mode.
+4. Fill and keep-outs
+=====================
 
-5. Budgets
-==========
+The GDS carries no metal or active fill. The top's fill and its density
+check must cover the block area on every layer, at the spacing to existing
+shapes that the kit's fill rules give. The SRAM macros are complete as the
+kit delivers them, so the top places no fill inside their outlines. The top
+routes no signal over the block on Metal1 to TopMetal1, and uses TopMetal2
+above it for its own supply straps and signals.
 
-Port delays count from the mean arrival of the port's clock at the
-block's registers. The budgets that the top must meet are given below, as
-a share of the port's clock period.
+5. Clocks
+=========
+
+core_clk enters at the southwest corner of the west edge and ring_clk on
+the south edge. The figures that the top needs to balance its own tree
+against the block are given below, for core_clk at the slow corner.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - Item
+     - Value
+     - Source
+   * - insertion delay, pin to register clock pins, mean
+     - 2.698 ns
+     - clock check
+   * - skew between registers
+     - 0.429 ns
+     - clock check
+   * - insertion delay in the slow timing model
+     - 2.657 ns
+     - views check
+   * - clock latency and skew as sign-off reads them
+     - 2.384 ns, 0.258 ns
+     - sign-off
+
+The clock check extracts the routed layout in the place-and-route tool and
+reads the arrival at every register and macro clock pin. The limits are
+3.0 ns of insertion and 0.6 ns of skew. The two clocks are asynchronous in
+function and come from one source in mode shift, where they are timed
+together at 40 ns.
+
+6. Resets
+=========
+
+Each clock has its own reset, asserted asynchronously and released through
+a two-flop synchronizer, which test_mode bypasses. The Marcy-SYN interface
+specification (section 4) gives the full effect of each reset. The minimum
+length and what each reset clears are summarized below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 20 60
+
+   * - Reset
+     - Minimum low time
+     - Clears
+   * - core_rst_n
+     - 4 core_clk cycles
+     - both ciphertext buffers, the key valid flag, accepted starts, the
+       pipeline, the result store, the syndrome stream, ERR and DONE_CNT.
+       Memory contents are kept. The first transfer can take place at the
+       third rising edge of core_clk after release.
+   * - ring_rst_n
+     - 4 ring_clk cycles
+     - the ring node and the ring-domain registers, CTRL to 0x01. The
+       ring master waits 4 ring_clk cycles after release and keeps
+       ring_i_valid low for one more cycle before the first byte.
+
+7. Scan
+=======
+
+Scan is inserted in the layout. The eight chains run from scan_in[k] to
+scan_out[k] on the south edge, and each holds 747 flops. Chain 0 passes
+from one clock domain to the other twice and holds two lockup latches
+(sg13g2_dllrq_1) there. For shift, the tester holds test_mode and scan_en
+high and clocks core_clk and ring_clk from one source at 40 ns (25 MHz).
+In function, test_mode and scan_en are held low and scan_out is 0. The
+scan shift check shifts a pattern through every chain of the routed
+netlist in the simulator.
+
+8. Budgets and exceptions
+=========================
+
+Port delays count from the mean arrival of the port's clock at the block's
+registers. The budgets that the top must meet are given below, as a share
+of the port's clock period. Revision B changes the stream and ciphertext
+budgets (section 9.2).
 
 .. list-table::
    :header-rows: 1
@@ -105,7 +221,36 @@ a share of the port's clock period.
 Every port is buffered inside the block. Inputs are characterized with an
 sg13g2_buf_4 driver and outputs with a load of 20 fF.
 
-6. Revision B
+The constraints hold 14 timing exceptions with 1,042 excepted endpoints
+(run 05 and run 06 alike). The Marcy-SYN design specification, section
+5.1, lists each with its mode, endpoints and reason. They fall into four
+groups, which are the same in both revisions.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 45 20 35
+
+   * - Exception
+     - Modes
+     - Endpoints
+   * - test_mode and scan_en held by case analysis
+     - func, shift
+     - none
+   * - reset ports: 8.70 ns bound and no hold relation
+     - func, shift
+     - 6 in func, 479 in shift
+   * - synchronizer first stages: 8.70 ns bound and no hold relation
+     - func
+     - 2 for each clock
+   * - handshake data and lockup latches between the clocks: 8.70 ns
+       bound and no hold relation
+     - func
+     - 30 and 2
+
+Each bound and its hold cut are counted as two exceptions. No exception
+lies inside one clock.
+
+9. Revision B
 =============
 
 Revision B is the second stepping of Marcy-SYN. It differs from the base at
@@ -115,7 +260,7 @@ every other pin, the supply pins, the clock tree and the function are those
 of the base. Revision B has its own layout, netlist and timing views, which
 the top uses in the same way as those of the base.
 
-6.1 Stream pins
+9.1 Stream pins
 ---------------
 
 The stream pins lie on the north edge of the die between x 2,156 and
@@ -196,7 +341,7 @@ Position  Port            Layer   x (um)
 
 The east edge between y 1,230 and 1,730 um holds no pins in revision B.
 
-6.2 Budgets
+9.2 Budgets
 -----------
 
 The budgets of the stream and of the ciphertext intake are given below, as
@@ -214,14 +359,35 @@ syn_ready (input)                           40%       40%
 The budgets count from the mean clock arrival at the block's registers, as
 for the base.
 
-6.3 Drive and views
+9.3 Drive and views
 -------------------
 
 Every stream output is driven by an sg13g2_buf_4 below its pin, which is fed
 from the output register with no logic between them. A hold buffer that the
 base placed on such a path stays in it. syn_ready enters through the same
-cells as in the base. The layout, netlist and parasitics of revision B are
-written by make eco_b, its hand-off views, as listed in section 2, by
-make views_b into build/marcy_syn/eco_b/views, and make eco_b_signoff
-signs them off with the
-revision B constraints.
+cells as in the base. make eco_b writes the layout, netlist and parasitics
+of revision B, and make views_b its views, which make handoff copies into
+build/handoff/marcy_syn_b.
+
+9.4 Change from the base
+------------------------
+
+Revision B is an ECO on the routed base. Sign-off compares its layout with
+the base and holds the ports other than the stream, the outline, the clock
+tree, the logic and the placement of every base cell. The result of that
+comparison is given below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 50
+
+   * - Item
+     - Result
+   * - ports, outline, clock tree, logic, placement
+     - no change (all five kept)
+   * - cells added
+     - 54 sg13g2_buf_4, one under each stream output
+   * - cells resized, moved, removed
+     - 0, 0, 0
+   * - nets rerouted
+     - 109
