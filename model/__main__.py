@@ -9,7 +9,7 @@ import shutil
 import sys
 import time
 
-from . import cases, checks
+from . import cases, checks, inject
 from .design import DEFAULT
 from .gf import FIELD_BITS
 
@@ -139,6 +139,25 @@ def command_constants(arguments):
     return 0
 
 
+# ----------------------------------------------------------------------------
+# inject
+# ----------------------------------------------------------------------------
+def group_list(text):
+    if text == "half":
+        return inject.random_half()
+    try:
+        groups = frozenset(int(g) for g in text.split(","))
+    except ValueError:
+        raise argparse.ArgumentTypeError("expected 'half' or a comma-separated list of groups")
+    if not groups or min(groups) < 0 or max(groups) > 511:
+        raise argparse.ArgumentTypeError("groups are 0 to 511")
+    return groups
+
+
+def command_inject(arguments):
+    return inject.run(DEFAULT, arguments.layers_per_pass, arguments.jobs, arguments.groups)
+
+
 def main():
     parser = argparse.ArgumentParser(prog="python3 -m model")
     commands = parser.add_subparsers(dest="command", required=True)
@@ -148,12 +167,18 @@ def main():
     case_parser.add_argument("--out", type=pathlib.Path, default=cases.CASES_DIR)
     case_parser.add_argument("--verify", action="store_true")
     commands.add_parser("constants", help="print sigma_d and K[d][b]")
+    inject_parser = commands.add_parser("inject", help="syndrome change of a constant added after a butterfly")
+    inject_parser.add_argument("--layers-per-pass", type=int, choices=(2, 3), default=3)
+    inject_parser.add_argument("--jobs", type=int, default=4)
+    inject_parser.add_argument("--groups", type=group_list, default=None,
+                               help="inject into a random half ('half') or a list of groups only, which must fail")
     arguments = parser.parse_args()
     handler = {
         "check":     command_check,
         "selftest":  command_selftest,
         "cases":     command_cases,
         "constants": command_constants,
+        "inject":    command_inject,
     }[arguments.command]
     return handler(arguments)
 

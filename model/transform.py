@@ -102,7 +102,7 @@ def loader_read(key, ciphertext, group):
     return lanes
 
 
-def run_array(design, layers_per_pass, key, ciphertext, counts):
+def run_array(design, layers_per_pass, key, ciphertext, counts, after_layer=None):
     schedule = design.schedule(layers_per_pass)
     twiddles = design.twiddles(layers_per_pass)
     bank_map = design.bank_map
@@ -138,6 +138,8 @@ def run_array(design, layers_per_pass, key, ciphertext, counts):
                     counts.twiddle_add += 1
                     counts.array_mul += 1
                     counts.array_add += 2
+                if after_layer is not None:
+                    after_layer(plan, d, g, lanes)
 
             # Write back, or accumulate the coset sums in the last pass
             if plan.number == last:
@@ -184,8 +186,8 @@ def radix_conversion(recursion, cosets, counts):
     return values
 
 
-def fft_syndromes(design, layers_per_pass, key, ciphertext, counts=None):
+def fft_syndromes(design, layers_per_pass, key, ciphertext, counts=None, after_layer=None):
     if counts is None:
         counts = Counts()
-    cosets = run_array(design, layers_per_pass, key, ciphertext, counts)
+    cosets = run_array(design, layers_per_pass, key, ciphertext, counts, after_layer)
     return radix_conversion(design.recursion, cosets, counts)
