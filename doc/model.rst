@@ -37,6 +37,12 @@ Its commands are listed below. Each is run from the root of the checkout.
      - reads tests/cases back and compares it with the model
    * - ``python3 -m model constants``
      - prints sigma(d) and K(d, b)
+   * - ``python3 -m model inject``
+     - adds a constant after a butterfly and checks the syndrome change of
+       section 7, exits 1 if any check fails
+   * - ``python3 -m model inject --groups half``
+     - the same with the constant in a random half of the groups only,
+       which must exit 1
 
 2. Arithmetic
 =============
@@ -337,3 +343,124 @@ syndromes.hex in the port formats of the Marcy-SYN interface
 specification, section 3.1. The folder's README lists the cases and seeds.
 Every expected result is checked against the transform at L = 2 before it
 is written.
+
+7. Constant added after a butterfly
+===================================
+
+7.1 Injection
+-------------
+
+``python3 -m model inject`` adds a constant c to the upper lane of one
+butterfly unit after its layer, in chosen passes and groups, and compares
+the 256 syndromes with those of the same run without it. Unit k of a slot
+is the k-th butterfly of the slot's layer, the one whose lower lane is the
+k-th lane with the layer's lane bit clear. The multiplier of a unit feeds
+the upper lane only (y + t(x + y)), so a multiplier whose product bit b is
+inverted for every operand pair is exactly this injection with c = 2^b in
+every group of every pass. Mutant 14 of the sign-off is such a multiplier,
+in slot 1, unit 0, with b = 0, and the formal proof in tests/formal shows
+it. That unit sees the operands below at L = 3.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pass
+     - Layer
+     - Lanes
+     - Distinct twiddles over the 512 groups
+   * - 0
+     - 1
+     - 0 and 2
+     - 512
+   * - 1
+     - 4
+     - 0 and 4
+     - 128
+   * - 2
+     - 7
+     - 0 and 4
+     - 16
+
+7.2 Linearity
+-------------
+
+The change of the syndromes does not depend on the inputs, for the reasons
+below.
+
+1. Every operation after the injection is GF(2)-linear in the lane values.
+   A butterfly adds its two lanes and multiplies the sum by a twiddle that
+   depends only on the pass, group and lane. The banks move values, the
+   coset sums and the radix conversion add them, and the twist multiplies
+   by the constant sigma(d)^j.
+2. The syndromes with the injection are therefore the syndromes without it
+   plus the image of the injected vector alone. That image is the run on
+   zero weights and ciphertext, so it is the same for every key and
+   ciphertext. The model checks this on a random case (seed 14).
+3. The 13 single-bit constants span every constant, so a zero change for
+   each of them is a zero change for any c.
+
+7.3 Constant in every group
+---------------------------
+
+Let F(d, j, i) be the coefficient with which the value of index i after
+layer d enters syndrome j, so that the change of syndrome j is c times the
+sum of F(d, j, i) over the injected indices. The argument below shows that
+this sum is zero when the constant is added in every group.
+
+1. After layer 7, F(7, j, i) depends on i[7:0] only, because the coset sums
+   add over i[12:8] and the radix conversion and twist act on the sums.
+2. Across layer d, a butterfly on indices i and i + 2^d with twiddle t gives
+   F(d - 1, j, i) = F(d, j, i) + t F(d, j, i + 2^d), and
+   F(d - 1, j, i + 2^d) = F(d - 1, j, i) + F(d, j, i + 2^d).
+3. The twiddle is GF(2)-linear in the index bits above d. By induction from
+   step 1, F(d, j, i) is a function of algebraic degree at most 7 - d in the
+   index bits above d, for any fixed lower bits.
+4. A function of degree less than n sums to zero over n free bits, because
+   each of its monomials misses one of them.
+5. A constant added in every group of a pass leaves free every group bit of
+   that pass. A pass fixes four lane bits, at most three of them above d, so
+   at least 9 - d group bits above d are free, which is more than 7 - d.
+
+The change is therefore zero for every slot, unit, bit and pass, and for
+any key and ciphertext. The bound of step 3 is reached. A constant in the
+groups whose top n group bits are free and the rest zero changes the
+syndromes for n < 8 - d and not from n = 8 - d on, at each of the three
+layers of the table in section 7.1. A set of half the groups that keeps
+enough free bits, such as the even groups, also gives no change, whereas
+group 0 alone or a random half does.
+
+7.4 Results
+-----------
+
+The results of ``python3 -m model inject`` at L = 3, which took 27 s with
+four processes, are given below. Each count is the number of the 256
+syndromes that change.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 54 30
+
+   * - Check
+     - Injection
+     - Result
+   * - mutant_unit
+     - slot 1, unit 0, bits 0 to 12, in every pass and in each pass alone,
+       every group
+     - 0 for all 52
+   * - every_unit
+     - slots 0 to 2, units 0 to 7, the same 52 injections each
+     - 0 for all 1,248
+   * - partial
+     - slot 1, unit 0, bit 0, group 0 only, and a random half (seed 14)
+     - 254 and 244
+   * - subspaces
+     - slot 1, unit 0, bit 0, top n group bits free, passes 0, 1 and 2
+     - zero from n = 7, 4 and 1
+   * - inputs
+     - every group, and group 0, on a random case (seed 14)
+     - the same change as on zero inputs
+
+The run with ``--groups half`` failed the checks mutant_unit and
+every_unit, as it must, with 244 syndromes changed by each bit of the
+mutant's unit. The same run at L = 2 (``--layers-per-pass 2``) also passed,
+with slot 1 on layers 1, 3, 5 and 7.
