@@ -23,6 +23,8 @@ module marcy_syn_tb;
   // Constants
   // --------------------------------------------------------------------------
   localparam int          GUARD_CYCLES   = 8;
+  localparam int          COUNT_EDGES    = 2;
+  localparam int          GOAL_CYCLES    = 3300;
   localparam int          CT_SLOTS       = 16;
   localparam int          KEY_SLOTS      = 8;
   localparam int          BUFFER_SLOTS   = 4;
@@ -380,12 +382,14 @@ module marcy_syn_tb;
   // --------------------------------------------------------------------------
   // Starts and syndrome sink
   // --------------------------------------------------------------------------
-  int  syn_ready_pct;
-  bit  syn_stall;
-  bit  start_request;
+  int     syn_ready_pct;
+  bit     syn_stall;
+  bit     start_request;
+  longint start_at_cycle;
 
+  // start_at_cycle names the edge that samples the pulse
   always @(posedge core_clk) begin : start_driver
-    if (start_request) begin
+    if (start_request || core_cycle + 1 == start_at_cycle) begin
       seq_start     <= 1'b1;
       start_request  = 1'b0;
     end else if (seq_start) begin
@@ -401,9 +405,9 @@ module marcy_syn_tb;
   // Port-level prediction
   // --------------------------------------------------------------------------
   // Intake, key and start rules of the specification, applied to what
-  // crosses the ports. A start whose outcome depends on timing that the
-  // specification leaves open (within GUARD_CYCLES of a buffer or key
-  // completing, or of a CTRL change reaching the core) is a bench error.
+  // crosses the ports. A buffer or key counts for a start from the second
+  // edge after its last beat. While a CTRL change crosses, a start may see
+  // either START_EN, and its outcome stays undecided until ERR is read.
   logic [15:0] ct_capture [CT_BEATS];
   logic [15:0] ct_buffer  [BUFFER_SLOTS][CT_BEATS];
   int          ct_buffer_tag   [BUFFER_SLOTS];
@@ -413,6 +417,7 @@ module marcy_syn_tb;
   int          ct_count;
   bit          ct_dropping;
   int          ct_capture_tag;
+  longint      ct_first_time;
 
   logic [63:0] key_capture [KEY_BEATS];
   logic [63:0] key_current [KEY_BEATS];
@@ -422,9 +427,11 @@ module marcy_syn_tb;
   bit          wt_dropping;
   bit          key_complete;
   longint      key_complete_time;
+  longint      key_first_time;
+  longint      key_offer_time;
 
   bit          start_enable_core;
-  longint      ctrl_settle_time;
+  realtime     ctrl_crossing_end;
   logic [7:0]  err_model;
   int          done_model;
   int          accepted_starts;
@@ -432,6 +439,9 @@ module marcy_syn_tb;
   int          rejected_starts;
   int          last_start_outcome;
   longint      last_start_cycle;
+  bit          start_undecided;
+  int          undecided_outcome;
+  int          undecided_buffer;
 
   logic [51:0] expect_beats [$];
   int          expect_tag   [$];
@@ -449,46 +459,26 @@ module marcy_syn_tb;
     return -1;
   endfunction
 
-  task automatic predict_start();
+  function automatic bit ctrl_crossing();
+    return $realtime < ctrl_crossing_end && start_enable_may_0 && start_enable_may_1;
+  endfunction
+
+  function automatic bit key_counts();
+    return key_complete && !(wt_valid && wt_count == 0 && !wt_dropping)
+        && core_cycle >= key_complete_time + COUNT_EDGES;
+  endfunction
+
+  function automatic bit buffer_counts();
+    return ct_complete_q.size() > 0 && core_cycle >= ct_buffer_time[ct_complete_q[0]] + COUNT_EDGES;
+  endfunction
+
+  task automatic accept_start();
     int buffer;
     int case_index;
-    bit key_usable;
-    bit first_beat_offered;
-    last_start_cycle   = core_cycle;
-    first_beat_offered = wt_valid && wt_count == 0 && !wt_dropping;
-    key_usable         = key_complete && !first_beat_offered;
-    if (core_cycle < ctrl_settle_time) begin
-      fail("bench: start issued while a CTRL change may still be crossing");
-    end
-    if (key_usable && core_cycle < key_complete_time + GUARD_CYCLES) begin
-      fail("bench: start issued too close to key completion");
-    end
-    if (ct_complete_q.size() > 0 && core_cycle < ct_buffer_time[ct_complete_q[0]] + GUARD_CYCLES) begin
-      fail("bench: start issued too close to a ciphertext completing");
-    end
-    if (!start_enable_core) begin
-      last_start_outcome = START_DISABLED;
-      err_model[ERR_DISABLED] = 1'b1;
-    end else if (!key_usable) begin
-      last_start_outcome = START_NO_KEY;
-      err_model[ERR_NO_KEY] = 1'b1;
-    end else if (ct_complete_q.size() == 0) begin
-      last_start_outcome = START_NO_CT;
-      err_model[ERR_NO_CT] = 1'b1;
-    end else begin
-      last_start_outcome = START_ACCEPTED;
-    end
-    if (verbose) begin
-      $display("%0d: start, outcome %0d, key %0d, %0d buffers complete",
-               core_cycle, last_start_outcome, key_current_tag, ct_complete_q.size());
-    end
-    if (last_start_outcome != START_ACCEPTED) begin
-      rejected_starts++;
-      return;
-    end
     accepted_starts++;
     start_cycles.push_back(core_cycle);
     buffer = ct_complete_q.pop_front();
+    undecided_buffer = buffer;
     direct_sums(ct_buffer[buffer], key_current, syndromes_now);
     case_index = case_of_tags(ct_buffer_tag[buffer], key_current_tag);
     for (int k = 0; k < SYN_BEATS; k++) begin
@@ -498,6 +488,81 @@ module marcy_syn_tb;
       end
       expect_beats.push_back(stream_beat(syndromes_now, k));
       expect_tag.push_back(ct_buffer_tag[buffer]);
+    end
+  endtask
+
+  task automatic reject_start(input int outcome);
+    rejected_starts++;
+    case (outcome)
+      START_DISABLED: err_model[ERR_DISABLED] = 1'b1;
+      START_NO_KEY:   err_model[ERR_NO_KEY]   = 1'b1;
+      default:        err_model[ERR_NO_CT]    = 1'b1;
+    endcase
+  endtask
+
+  task automatic predict_start();
+    int outcome;
+    last_start_cycle = core_cycle;
+    if (start_undecided) begin
+      fail("bench: start issued while an earlier start is undecided");
+    end
+    if (!key_counts()) begin
+      outcome = START_NO_KEY;
+    end else if (!buffer_counts()) begin
+      outcome = START_NO_CT;
+    end else begin
+      outcome = START_ACCEPTED;
+    end
+
+    // An accepted start that may yet turn out disabled is entered now and
+    // taken back when ERR shows DISABLED.
+    if (ctrl_crossing()) begin
+      if (err_model[ERR_DISABLED]) begin
+        fail("bench: ERR.DISABLED must be clear before a start beside a CTRL change");
+      end
+      start_undecided   = 1'b1;
+      undecided_outcome = outcome;
+      if (outcome == START_ACCEPTED) begin
+        accept_start();
+      end
+    end else if (!start_enable_core) begin
+      outcome = START_DISABLED;
+      reject_start(outcome);
+    end else if (outcome == START_ACCEPTED) begin
+      accept_start();
+    end else begin
+      reject_start(outcome);
+    end
+    last_start_outcome = outcome;
+    if (verbose) begin
+      $display("%0d: start, outcome %0d%0s, key %0d, %0d buffers complete", core_cycle, outcome,
+               start_undecided ? " or disabled" : "", key_current_tag, ct_complete_q.size());
+    end
+  endtask
+
+  // Settles an undecided start from the ERR value read back
+  task automatic decide_start(input logic [7:0] err_read);
+    if (!start_undecided) begin
+      return;
+    end
+    start_undecided = 1'b0;
+    if (err_read[ERR_DISABLED]) begin
+      if (undecided_outcome == START_ACCEPTED) begin
+        accepted_starts--;
+        void'(start_cycles.pop_back());
+        repeat (SYN_BEATS) begin
+          void'(expect_beats.pop_back());
+          void'(expect_tag.pop_back());
+        end
+        ct_complete_q.push_front(undecided_buffer);
+      end
+      last_start_outcome = START_DISABLED;
+      reject_start(START_DISABLED);
+    end else if (undecided_outcome != START_ACCEPTED) begin
+      last_start_outcome = undecided_outcome;
+      reject_start(undecided_outcome);
+    end else begin
+      last_start_outcome = START_ACCEPTED;
     end
   endtask
 
@@ -511,6 +576,7 @@ module marcy_syn_tb;
     end
     if (ct_count == 0) begin
       ct_capture_tag = ct_slot_on_port;
+      ct_first_time  = core_cycle;
     end
     ct_capture[ct_count] = ct_data;
     ct_count++;
@@ -546,6 +612,7 @@ module marcy_syn_tb;
     end
     if (wt_count == 0) begin
       key_capture_tag = key_slot_on_port;
+      key_first_time  = core_cycle;
     end
     key_complete = 1'b0;
     key_capture[wt_count] = wt_data;
@@ -556,6 +623,7 @@ module marcy_syn_tb;
         key_current_tag   = key_capture_tag;
         key_complete      = 1'b1;
         key_complete_time = core_cycle;
+        key_offer_time    = -1;
         if (verbose) $display("%0d: key %0d complete", core_cycle, key_capture_tag);
       end else begin
         err_model[ERR_WT_FRAME] = 1'b1;
@@ -582,6 +650,9 @@ module marcy_syn_tb;
     expect_tag.delete();
     beat_in_result = 0;
     done_due       = 1'b0;
+    if (start_undecided) begin
+      fail("bench: core reset while a start is undecided");
+    end
   endtask
 
   // --------------------------------------------------------------------------
@@ -663,6 +734,17 @@ module marcy_syn_tb;
         predict_start();
       end
 
+      // A valid key holds wt_ready low until three edges after the next offer
+      if (key_complete && core_cycle > key_complete_time) begin
+        if (wt_valid && key_offer_time < 0) begin
+          key_offer_time = core_cycle;
+        end
+        if (wt_ready && (key_offer_time < 0 || core_cycle < key_offer_time + 3)) begin
+          fail($sformatf("wt_ready high with a valid key, %0s", key_offer_time < 0 ? "no new key offered"
+                         : $sformatf("%0d edges after the next key was offered", core_cycle - key_offer_time)));
+        end
+      end
+
       // Intake transfers
       if (ct_valid && ct_ready) begin
         predict_ct_beat();
@@ -728,11 +810,7 @@ module marcy_syn_tb;
   // Core-side test actions
   // --------------------------------------------------------------------------
   function automatic bit start_would_accept();
-    return start_enable_core && core_cycle >= ctrl_settle_time
-        && key_complete && core_cycle >= key_complete_time + GUARD_CYCLES
-        && !(wt_valid && wt_count == 0 && !wt_dropping) && key_source_idle()
-        && ct_complete_q.size() > 0
-        && core_cycle >= ct_buffer_time[ct_complete_q[0]] + GUARD_CYCLES;
+    return start_enable_core && !ctrl_crossing() && key_counts() && key_source_idle() && buffer_counts();
   endfunction
 
   task automatic pulse_start();
@@ -879,14 +957,9 @@ module marcy_syn_tb;
     end
   endtask
 
-  // CTRL reaches the core within 12 core cycles plus 4 ring cycles
   task automatic write_ctrl(input logic [7:0] value);
-    ctrl_settle_time = core_cycle + 1000000;
     ring_write(REG_CTRL, value);
-    ctrl_model        = value & 8'h01;
-    start_enable_core = ctrl_model[0];
-    ctrl_settle_time  = core_cycle + 12 + $rtoi(4.0 * ring_period_ns / core_period_ns) + 4;
-    `WAIT_CORE(core_cycle >= ctrl_settle_time, 100, "CTRL to settle")
+    `WAIT_CORE($realtime >= ctrl_crossing_end, 200, "CTRL to cross")
   endtask
 
   task automatic clear_errors(input logic [7:0] bits);
@@ -913,6 +986,36 @@ module marcy_syn_tb;
   logic [9:0] ring_model_out;
   int         ring_byte_index;
   logic [7:0] ring_frame_header;
+  logic [7:0] ring_frame_address;
+  bit         start_enable_may_0;
+  bit         start_enable_may_1;
+  realtime    ctrl_write_time;
+
+  function automatic realtime ring_and_core(input int ring, input int core);
+    return ring * ring_period_ns + core * core_period_ns;
+  endfunction
+
+  // Until the crossing ends the core may hold any value seen since it began
+  task automatic ctrl_change(input bit value, input realtime crossing_end);
+    if ($realtime >= ctrl_crossing_end) begin
+      start_enable_may_0 = !start_enable_core;
+      start_enable_may_1 = start_enable_core;
+    end
+    start_enable_core = value;
+    if (value) start_enable_may_1 = 1'b1;
+    else       start_enable_may_0 = 1'b1;
+    if (crossing_end > ctrl_crossing_end) ctrl_crossing_end = crossing_end;
+    ctrl_model = {7'd0, value};
+  endtask
+
+  // CTRL returns to 0x01 with the reset and crosses after release
+  always @(negedge ring_rst_n) begin
+    ctrl_change(1'b1, 1.0e15);
+  end
+
+  always @(posedge ring_rst_n) begin
+    ctrl_crossing_end = $realtime + ring_and_core(4, 12);
+  end
 
   always @(negedge ring_rst_n) begin
     ring_reset_seen    = 1'b1;
@@ -964,6 +1067,13 @@ module marcy_syn_tb;
         if (ring_byte_index == 0) begin
           ring_frame_header = ring_i_data;
         end
+        if (ring_byte_index == 1) begin
+          ring_frame_address = ring_i_data;
+        end
+        if (ring_byte_index == 2 && ring_frame_header == header(NODE_ID, 1'b1) && ring_frame_address == REG_CTRL) begin
+          ctrl_change(ring_i_data[0], $realtime + ring_and_core(8, 12));
+          ctrl_write_time = $realtime;
+        end
         if (ring_byte_index == 2 && ring_frame_header[7:4] == NODE_ID && !ring_frame_header[3]) begin
           incoming[8] = 1'b1;
         end
@@ -1003,23 +1113,14 @@ module marcy_syn_tb;
   // --------------------------------------------------------------------------
   int layers;
 
-  function automatic int ceiling_cycles(input int layers_per_pass);
-    case (layers_per_pass)
-      1:       return 7400;
-      2:       return 4200;
-      default: return 3300;
-    endcase
-  endfunction
-
   // Passes and boundary stalls, 520 cycles a pass, with 1% margin
   function automatic int interval_budget(input int layers_per_pass);
     return (520 * ((8 + layers_per_pass - 1) / layers_per_pass) * 101 + 99) / 100;
   endfunction
 
-  // From an idle engine to the first beat: 3,300 at two layers, else the
-  // interval and the tail with the same allowance
+  // From an idle engine to the first beat: the interval and the tail
   function automatic int latency_limit(input int layers_per_pass);
-    return (layers_per_pass == 2) ? 3300 : interval_budget(layers_per_pass) + TAIL_CYCLES + 200;
+    return interval_budget(layers_per_pass) + TAIL_CYCLES + 200;
   endfunction
 
   // Both CT_FULL bits count, since which buffer fills first is not stated
@@ -1143,11 +1244,8 @@ module marcy_syn_tb;
     $display("first result after %0d core cycles, steady intervals up to %0d",
              done_cycles[0] - start_cycles[0], figure);
     $display("FIGURE ciphertext_cycles %0d", figure);
-    if (figure > ceiling_cycles(layers)) begin
-      fail($sformatf("%0d cycles per ciphertext is over the limit of %0d", figure, ceiling_cycles(layers)));
-    end
-    if (figure > 4200) begin
-      fail($sformatf("%0d cycles per ciphertext is over the throughput goal of 4200", figure));
+    if (figure > GOAL_CYCLES) begin
+      fail($sformatf("%0d cycles per ciphertext is over the goal of %0d", figure, GOAL_CYCLES));
     end
     if (figure > interval_budget(layers)) begin
       fail($sformatf("%0d cycles per ciphertext is over the stated interval of %0d", figure, interval_budget(layers)));
@@ -1251,6 +1349,95 @@ module marcy_syn_tb;
     start_expect(START_NO_KEY, "start after a late wt_last");
     load_key(5);
     start_when_ready();
+    wait_results();
+    sweep_start_near_key();
+  endtask
+
+  // Starts from 8 edges before to 8 edges after the last beat of a key.
+  // Each key is offered with no gap, so the span from its first transfer to
+  // its last is learnt once and repeats.
+  task automatic sweep_start_near_key();
+    longint span;
+    int     starts_before;
+    int     key_slot;
+    int     ct_slot;
+    int     expected;
+    ct_slot = 8;
+    random_key(6);
+    random_key(7);
+    load_key(6);
+    span = key_complete_time - key_first_time;
+    for (int offset = -8; offset <= 8; offset++) begin
+      if (ct_complete_q.size() == 0) begin
+        random_ciphertext(ct_slot, 15);
+        queue_ciphertext(ct_slot);
+        ct_slot = (ct_slot == CT_SLOTS - 1) ? 8 : ct_slot + 1;
+        wait_ciphertext_complete(1);
+      end
+      key_slot      = (offset % 2 == 0) ? 7 : 6;
+      starts_before = starts_seen;
+      queue_key(key_slot);
+      `WAIT_CORE(wt_count > 0, 3000, "the first beat of a sweep key")
+      start_at_cycle = key_first_time + span + offset;
+      `WAIT_CORE(starts_seen != starts_before, 2200, "the start near the last key beat")
+      start_at_cycle = -1;
+      `WAIT_CORE(key_complete && key_current_tag == key_slot && key_source_idle(), 100, "a sweep key")
+      if (last_start_cycle - key_complete_time != offset) begin
+        fail($sformatf("bench: start %0d edges from the last key beat, meant %0d",
+                       last_start_cycle - key_complete_time, offset));
+      end
+      expected = (offset < COUNT_EDGES) ? START_NO_KEY : START_ACCEPTED;
+      if (last_start_outcome != expected) begin
+        fail($sformatf("bench: start at key offset %0d predicted outcome %0d", offset, last_start_outcome));
+      end
+      check_errors($sformatf("start %0d edges from the last key beat", offset));
+      if (expected != START_ACCEPTED) clear_errors(8'h04);
+    end
+    wait_results();
+  endtask
+
+  // Starts from 8 edges before to 8 edges after the last beat of a
+  // ciphertext, with no other buffer complete. Each buffer is claimed and
+  // freed before the next ciphertext ends, so its beats never wait.
+  task automatic sweep_start_near_buffer();
+    longint span;
+    int     starts_before;
+    int     ct_slot;
+    int     expected;
+    random_key(5);
+    load_key(5);
+    wait_results();
+    random_ciphertext(8, 50);
+    queue_ciphertext(8);
+    wait_ciphertext_complete(1);
+    span = ct_buffer_time[ct_complete_q[0]] - ct_first_time;
+    start_when_ready();
+    for (int offset = -8; offset <= 8; offset++) begin
+      ct_slot = 9 + (offset + 8) % 7;
+      random_ciphertext(ct_slot, 5 + 5 * ((offset + 8) % 4));
+      `WAIT_CORE(core_cycle >= start_cycles[start_cycles.size() - 1] + 1700, 4000, "the engine to free the buffer")
+      starts_before = starts_seen;
+      queue_ciphertext(ct_slot);
+      `WAIT_CORE(ct_count > 0, 100, "the first beat of a sweep ciphertext")
+      start_at_cycle = ct_first_time + span + offset;
+      `WAIT_CORE(starts_seen != starts_before, 600, "the start near the last ciphertext beat")
+      start_at_cycle = -1;
+      `WAIT_CORE(ct_source_idle() && ct_count == 0, 100, "a sweep ciphertext")
+      if (last_start_cycle - ct_buffer_time[(ct_next_slot + BUFFER_SLOTS - 1) % BUFFER_SLOTS] != offset) begin
+        fail($sformatf("bench: start %0d edges from the last ciphertext beat, meant %0d",
+                       last_start_cycle - ct_buffer_time[(ct_next_slot + BUFFER_SLOTS - 1) % BUFFER_SLOTS], offset));
+      end
+      expected = (offset < COUNT_EDGES) ? START_NO_CT : START_ACCEPTED;
+      if (last_start_outcome != expected) begin
+        fail($sformatf("bench: start at ciphertext offset %0d predicted outcome %0d", offset, last_start_outcome));
+      end
+      check_errors($sformatf("start %0d edges from the last ciphertext beat", offset));
+      if (expected != START_ACCEPTED) begin
+        clear_errors(8'h08);
+        start_when_ready();
+      end
+    end
+    wait_results();
   endtask
 
   task automatic test_single();
@@ -1360,7 +1547,6 @@ module marcy_syn_tb;
     queue_ciphertext(5);
     `WAIT_CORE(ct_count == 200, 2000, "200 beats")
     core_reset_pulse();
-    start_enable_core = 1'b1;
     queue_ciphertext(6);
     queue_ciphertext(7);
     load_key(1);
@@ -1369,6 +1555,7 @@ module marcy_syn_tb;
     start_when_ready();
     wait_results();
     check_errors("fragment after core reset");
+    sweep_start_near_buffer();
   endtask
 
   task automatic test_ring();
@@ -1462,9 +1649,6 @@ module marcy_syn_tb;
     ring_push(8'h01);
     ring_gap();
     ring_drain();
-    ctrl_settle_time = core_cycle + 12 + $rtoi(4.0 * ring_period_ns / core_period_ns) + 4;
-    start_enable_core = 1'b0;
-    ctrl_model        = 8'h00;
     ring_expect(REG_CTRL, 8'h00, "CTRL after a long write frame");
     write_ctrl(8'h01);
 
@@ -1498,13 +1682,88 @@ module marcy_syn_tb;
       #(ring_period_ns * 4);
       ring_rst_n = 1'b1;
       @(posedge ring_clk iff !ring_junk_mode);
-      ctrl_model = CTRL_RESET;
       ring_push(header(4'h3, 1'b1));
       ring_push(REG_CTRL);
       ring_push(8'h5A);
       ring_gap();
       ring_expect(REG_ID, ID_VALUE, "first read after a ring reset in mid-frame");
       ring_expect(REG_CTRL, CTRL_RESET, "CTRL after a ring reset in mid-frame");
+    end
+
+    sweep_start_near_ctrl_write();
+    ctrl_clear_with_queued_start();
+  endtask
+
+  // Starts at every other core cycle from about one ring cycle before the
+  // edge that takes a CTRL write of 0. With a key and no buffer the old
+  // START_EN gives ERR.NO_CT and the new one ERR.DISABLED. From every
+  // fourth start on a buffer waits until a start is accepted. The handshake repeats
+  // on its own, so where the new value lands differs from write to write.
+  task automatic sweep_start_near_ctrl_write();
+    logic [7:0] err_read;
+    realtime    delay;
+    realtime    last_old;
+    realtime    first_new;
+    int         ct_slot;
+    last_old  = -1.0e9;
+    first_new = 1.0e9;
+    ct_slot   = 0;
+    random_key(1);
+    load_key(1);
+    for (int offset = 0; offset < 72; offset += 2) begin
+      if (offset % 8 == 6 && ct_complete_q.size() == 0) begin
+        random_ciphertext(ct_slot, 10);
+        queue_ciphertext(ct_slot);
+        ct_slot = (ct_slot + 1) % CT_SLOTS;
+        wait_ciphertext_complete(1);
+      end
+      ring_push(header(NODE_ID, 1'b1));
+      ring_push(REG_CTRL);
+      ring_push(8'h00);
+      ring_gap();
+      @(posedge ring_clk iff ring_tx_q.size() == 1);
+      core_cycles(offset);
+      pulse_start();
+      delay = $realtime - ctrl_write_time;
+      settle_status();
+      ring_read(REG_ERR, err_read);
+      decide_start(err_read);
+      if (last_start_outcome == START_DISABLED) begin
+        if (delay < first_new) first_new = delay;
+      end else if (delay > last_old) begin
+        last_old = delay;
+      end
+      check_errors($sformatf("start %0d core cycles into a CTRL write", offset));
+      clear_errors(8'h18);
+      write_ctrl(8'h01);
+    end
+    $display("CTRL write of 0: old START_EN up to %0.1f ns after the data byte, new from %0.1f ns",
+             last_old, first_new);
+
+    // A disabled start leaves its buffer to the next one
+    if (ct_complete_q.size() > 0) start_when_ready();
+    wait_results();
+  endtask
+
+  // CTRL cleared while the second of two accepted starts waits for its run,
+  // which must still give its result
+  task automatic ctrl_clear_with_queued_start();
+    for (int trial = 0; trial < 3; trial++) begin
+      for (int k = 0; k < 2; k++) begin
+        random_ciphertext(k, 10);
+        queue_ciphertext(k);
+      end
+      wait_ciphertext_complete(1);
+      start_when_ready();
+      wait_ciphertext_complete(1);
+      start_when_ready();
+      core_cycles(1400 + 60 * trial);
+      write_ctrl(8'h00);
+      start_expect(START_DISABLED, "start with a queued run and START_EN at 0");
+      write_ctrl(8'h01);
+      wait_results();
+      check_errors("CTRL cleared with a queued start");
+      clear_errors(8'h10);
     end
   endtask
 
@@ -1602,7 +1861,6 @@ module marcy_syn_tb;
   task automatic ring_reset_with_junk();
     ring_reset_pulse();
     @(posedge ring_clk iff !ring_junk_mode);
-    ctrl_model = CTRL_RESET;
     ring_expect(REG_ID, ID_VALUE, "first frame after a ring reset");
     ring_expect(REG_CTRL, CTRL_RESET, "CTRL after a ring reset");
   endtask
@@ -1618,23 +1876,37 @@ module marcy_syn_tb;
     `WAIT_CORE(results_done == 5, 30000, "traffic through ring resets")
     auto_start = 1'b0;
 
-    // CTRL write in flight: the reset value must reach the core
-    for (int offset = 0; offset < 8; offset++) begin
-      ctrl_settle_time = core_cycle + 1000000;
-      ring_push(header(NODE_ID, 1'b1));
-      ring_push(REG_CTRL);
-      ring_push(8'h00);
-      ring_gap();
-      @(posedge ring_clk iff ring_tx_q.size() == 1);
-      ring_cycles(offset);
-      ring_reset_with_junk();
-      ring_cycles(8);
-      core_cycles(12);
-      ctrl_settle_time  = core_cycle;
-      start_enable_core = 1'b1;
-      start_expect(START_NO_CT, "start after CTRL was reset in flight");
-      check_errors("CTRL reset in flight");
-      clear_errors(8'h08);
+    // Ring reset at each ring cycle of a CTRL write in flight. The reset
+    // value must reach the core, and so must a write sent in the first
+    // frame allowed after release.
+    for (int offset = 0; offset < 10; offset++) begin
+      for (int early_write = 0; early_write < 2; early_write++) begin
+        ring_push(header(NODE_ID, 1'b1));
+        ring_push(REG_CTRL);
+        ring_push(8'h00);
+        ring_gap();
+        @(posedge ring_clk iff ring_tx_q.size() == 1);
+        ring_cycles(offset);
+        if (early_write == 0) begin
+          ring_reset_with_junk();
+          `WAIT_CORE($realtime >= ctrl_crossing_end, 200, "the reset CTRL to cross")
+          start_expect(START_NO_CT, "start after CTRL was reset in flight");
+          check_errors("CTRL reset in flight");
+          clear_errors(8'h08);
+        end else begin
+          ring_reset_pulse();
+          ring_push(header(NODE_ID, 1'b1));
+          ring_push(REG_CTRL);
+          ring_push(8'h00);
+          ring_gap();
+          ring_drain();
+          `WAIT_CORE($realtime >= ctrl_crossing_end, 200, "the first CTRL write to cross")
+          start_expect(START_DISABLED, "start after the first CTRL write after a ring reset");
+          check_errors("first CTRL write after a ring reset");
+          clear_errors(8'h10);
+          write_ctrl(8'h01);
+        end
+      end
     end
 
     // Traffic again
@@ -1737,8 +2009,11 @@ module marcy_syn_tb;
     syn_ready_pct      = 100;
     syn_stall          = 1'b0;
     start_enable_core  = 1'b1;
+    start_enable_may_0 = 1'b0;
+    start_enable_may_1 = 1'b1;
     ctrl_model         = CTRL_RESET;
-    ctrl_settle_time   = 0;
+    ctrl_crossing_end  = 0;
+    start_at_cycle     = -1;
     ct_next_slot       = 0;
     key_current_tag    = -1;
     clear_core_prediction();
@@ -1751,9 +2026,9 @@ module marcy_syn_tb;
       "workload":     watchdog_cycles = 60000;
       "cases":        watchdog_cycles = 60000;
       "backpressure": watchdog_cycles = 60000;
-      "keychange":    watchdog_cycles = 80000;
+      "keychange":    watchdog_cycles = 150000;
       "single":       watchdog_cycles = 20000;
-      "protocol":     watchdog_cycles = 60000;
+      "protocol":     watchdog_cycles = 120000;
       "ring":         watchdog_cycles = 60000;
       "reset_core":   watchdog_cycles = 90000;
       "reset_ring":   watchdog_cycles = 60000;
