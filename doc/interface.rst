@@ -278,7 +278,41 @@ applies gives the outcome.
 
 At most two starts are accepted at a time (one per buffer). Two starts for
 one complete buffer give one result and one ERR.NO_CT. Results leave in
-the order of the starts.
+the order of the starts. START_EN acts on starts only, so a start that was
+accepted gives its result even if START_EN is cleared before its passes
+begin.
+
+A buffer or a key counts for starts from the second rising edge of
+core_clk after its last beat is transferred. Let T be the edge that
+transfers beat 512 with ct_last, or beat 2,048 with wt_last. The outcome
+of a start taken near T is given below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 39 39
+
+   * - Start taken at
+     - Buffer completing at T
+     - Key completing at T
+   * - T or earlier
+     - not seen: ERR.NO_CT, unless an older complete buffer is unclaimed
+     - not seen: ERR.NO_KEY
+   * - T + 1
+     - not seen: ERR.NO_CT, unless an older complete buffer is unclaimed
+     - not seen: ERR.NO_KEY
+   * - T + 2 and later
+     - seen: the start may claim it
+     - seen: a start accepted then uses the new key
+
+A start never uses the key before the new one, because that key became
+invalid when the first beat of the new key was offered.
+
+A write to CTRL reaches the core by a handshake that repeats on its own.
+A start taken within 8 ring_clk cycles plus 12 core_clk cycles after the
+ring_clk edge that takes the data byte of the write is judged with either
+the old or the new START_EN. A start taken later is judged with the new
+value. A start in that time therefore gives either ERR.DISABLED or the
+outcome it would have with START_EN at 1.
 
 3.5 Syndromes
 -------------
@@ -289,8 +323,8 @@ may stay low for any time without loss. With three layers per pass, the
 first beat of a result leaves exactly 2,299 cycles after its start when
 the engine is idle with a valid key and a complete buffer, and syn_ready
 is high. In a back-to-back workload with
-syn_ready high, one result leaves every 1,560 cycles or less (the
-specification's limit is 4,200).
+syn_ready high, one result leaves every 1,560 cycles or less, and the
+limit is 3,300.
 
 4. Resets
 =========
@@ -328,7 +362,9 @@ The effect of each reset is given below.
 After releasing ring_rst_n, the ring master must wait 4 ring_clk cycles and
 then keep ring_i_valid low for one more cycle before the first byte of a
 frame. The low cycle ends any frame that was cut by the reset in every
-node downstream.
+node downstream. A write in that first frame acts as any
+other write, and a write to CTRL then crosses to the core as section 3.4
+gives.
 
 5. Register ring
 ================
