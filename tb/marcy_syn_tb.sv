@@ -1290,6 +1290,32 @@ module marcy_syn_tb;
     syn_stall = 1'b0;
     `WAIT_CORE(results_done == count, 30000, "the results after the stall")
     auto_start = 1'b0;
+    sweep_start_at_release();
+  endtask
+
+  // A second start at each cycle from 512 to 530 after a start on an idle
+  // engine, the stated time at which the first start frees its buffer
+  task automatic sweep_start_at_release();
+    int slot;
+    slot = 8;
+    syn_ready_pct = 100;
+    for (int offset = 512; offset <= 530; offset++) begin
+      for (int k = ct_complete_q.size(); k < 2; k++) begin
+        random_ciphertext(slot, 5);
+        queue_ciphertext(slot);
+        slot = (slot == CT_SLOTS - 1) ? 8 : slot + 1;
+      end
+      wait_ciphertext_complete(2, 8000);
+      `WAIT_CORE(core_cycle >= start_cycles[start_cycles.size() - 1] + 3300, 4000, "an idle engine")
+      start_expect(START_ACCEPTED, "first start of a release sweep");
+      start_at_cycle = last_start_cycle + offset;
+      `WAIT_CORE(core_cycle > start_at_cycle, 600, "the start near a release")
+      start_at_cycle = -1;
+      if (last_start_cycle != start_cycles[start_cycles.size() - 2] + offset || last_start_outcome != START_ACCEPTED) begin
+        fail($sformatf("bench: start %0d cycles after the first, outcome %0d", offset, last_start_outcome));
+      end
+    end
+    wait_results();
   endtask
 
   task automatic test_keychange();
@@ -2025,7 +2051,7 @@ module marcy_syn_tb;
     case (test_name)
       "workload":     watchdog_cycles = 60000;
       "cases":        watchdog_cycles = 60000;
-      "backpressure": watchdog_cycles = 60000;
+      "backpressure": watchdog_cycles = 120000;
       "keychange":    watchdog_cycles = 150000;
       "single":       watchdog_cycles = 20000;
       "protocol":     watchdog_cycles = 120000;
