@@ -183,7 +183,8 @@ scan_out[k] on the south edge, and each holds 747 flops. Chain 0 passes
 from one clock domain to the other twice and holds two lockup latches
 (sg13g2_dllrq_1) there. For shift, the tester holds test_mode and scan_en
 high and clocks core_clk and ring_clk from one source at 40 ns (25 MHz).
-In function, test_mode and scan_en are held low and scan_out is 0. The
+In function, test_mode and scan_en are held low, and each scan_out pin
+follows the last flop of its chain, which the top must ignore. The
 scan shift check shifts a pattern through every chain of the routed
 netlist in the simulator.
 

@@ -162,7 +162,8 @@ All outputs are driven directly by flip-flops. The table below lists the
      - out
      - 8
      - shift
-     - scan chain outputs, 0 in function
+     - scan chain outputs; in function each follows the last flop of its
+       chain and carries no meaning
 
 3. Transfers
 ============

@@ -35,7 +35,7 @@ The main figures are listed below.
    * - result
      - 256 syndromes of 13 bits, four per 52-bit beat
    * - cycles per ciphertext, back to back
-     - 1,536 at three layers per pass (limit 4,200)
+     - 1,536 at three layers per pass (limit 3,300)
    * - memories
      - 4 x 512x64 and 2 x 512x16 single-port, 8 x 512x32 two-port
    * - scan
