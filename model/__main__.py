@@ -10,7 +10,7 @@ import sys
 import time
 
 from . import cases, checks, inject
-from .design import DEFAULT
+from .design import DEFAULT, LAYERS_PER_PASS
 from .gf import FIELD_BITS
 
 BUILD_DIR = pathlib.Path(__file__).resolve().parent.parent / "build" / "model"
@@ -168,7 +168,8 @@ def main():
     case_parser.add_argument("--verify", action="store_true")
     commands.add_parser("constants", help="print sigma_d and K[d][b]")
     inject_parser = commands.add_parser("inject", help="syndrome change of a constant added after a butterfly")
-    inject_parser.add_argument("--layers-per-pass", type=int, choices=(2, 3), default=3)
+    inject_parser.add_argument("--layers-per-pass", type=int, choices=(2, 3), default=LAYERS_PER_PASS,
+                               help="layers per pass of the run (%(default)s, the design's setting)")
     inject_parser.add_argument("--jobs", type=int, default=4)
     inject_parser.add_argument("--groups", type=group_list, default=None,
                                help="inject into a random half ('half') or a list of groups only, which must fail")

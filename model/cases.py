@@ -5,7 +5,7 @@
 import pathlib
 import random
 
-from .design import DEFAULT
+from .design import DEFAULT, LAYERS_PER_PASS
 from .gf import FIELD_SIZE, inv, mul
 from .transform import (CT_BEATS, KEY_BEATS, SYNDROMES, ct_beats, direct_syndromes,
                         fft_syndromes, gated_values, key_beats)
@@ -134,7 +134,7 @@ def read_case(folder):
 # ----------------------------------------------------------------------------
 # Generation and verification
 # ----------------------------------------------------------------------------
-def expected_syndromes(key, ciphertext, design=DEFAULT, layers_per_pass=2):
+def expected_syndromes(key, ciphertext, design=DEFAULT, layers_per_pass=LAYERS_PER_PASS):
     direct = direct_syndromes(gated_values(key, ciphertext))
     fft = fft_syndromes(design, layers_per_pass, key, ciphertext)
     if fft != direct:

@@ -5,7 +5,7 @@
 import random
 
 from . import cases, gf, pipeline
-from .design import DEFAULT
+from .design import DEFAULT, LAYERS_PER_PASS
 from .gf import FIELD_SIZE
 from .schedule import BANKS, GROUPS, address_of, lane_of
 from .transform import (Counts, ct_beats, direct_syndromes, fft_syndromes, gated_values,
@@ -171,7 +171,7 @@ def expected_counts():
 def measured_counts(design):
     key, ciphertext = random_inputs(101)
     counts = Counts()
-    fft_syndromes(design, 2, key, ciphertext, counts)
+    fft_syndromes(design, LAYERS_PER_PASS, key, ciphertext, counts)
     return counts
 
 

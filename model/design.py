@@ -8,6 +8,9 @@ import functools
 from .basis import FIELD_BASIS, Recursion
 from .schedule import GROUPS, Schedule, Twiddles, bank_of, group_low_bit
 
+# Setting of the design, as the RTL and the build take it
+LAYERS_PER_PASS = 3
+
 
 def increasing_order(pass_number):
     return range(GROUPS)
