@@ -35,7 +35,7 @@ The main figures are listed below.
    * - result
      - 256 syndromes of 13 bits, four per 52-bit beat
    * - cycles per ciphertext, back to back
-     - 1,536 at three layers per pass (limit 3,300)
+     - 1,536 at three layers per pass in run 05 (limit 3,300)
    * - memories
      - 4 x 512x64 and 2 x 512x16 single-port, 8 x 512x32 two-port
    * - scan
@@ -54,10 +54,10 @@ the ciphertext bit and w(i) the weight of element i, the engine returns
     s(j) = sum over i of c(i) w(i) a(i)^j,   j = 0 to 255,
 
 with 0^0 = 1. The weights are the key's inverse-squared Goppa weights
-1/g(a(i))^2, zero for elements outside the support; the engine takes them
-as given. Index i is also the evaluation order of the transform: it is the
-transform's natural output index with its 13 bits reversed, so that the
-first transposed layer acts on i[0], layer d on i[d], and the broadcast
+1/g(a(i))^2, zero for elements outside the support, and the engine takes
+them as given. Index i is also the evaluation order of the transform. It
+is the transform's natural output index with its 13 bits reversed, so that
+the first transposed layer acts on i[0], layer d on i[d], and the broadcast
 cosets are i[12:8].
 
 2.2 Field basis and constants
@@ -181,8 +181,8 @@ index bit first, and groups are issued in increasing order.
 3.3 Passes and layers per pass
 ------------------------------
 
-The array runs L layers per pass (parameter LAYERS_PER_PASS, 1 to 3). The
-passes are listed below.
+The array runs L layers per pass (parameter LAYERS_PER_PASS, 1 to 3), and
+the design is built at L = 3. The passes at each setting are listed below.
 
 .. list-table::
    :header-rows: 1
@@ -211,8 +211,9 @@ nothing back.
 3.4 Pipeline
 ------------
 
-The pipeline at L = 2 is given below. Bank read to write-back takes at
-most 8 cycles, from the banks and from the loader alike.
+The pipeline at L = 3 is given below. Bank read to write-back takes 8
+cycles, from the banks and from the loader alike, and one cycle less for
+each layer fewer, so the bound of 8 cycles holds at L = 1 and 2 as well.
 
 .. list-table::
    :header-rows: 1
@@ -231,8 +232,10 @@ most 8 cycles, from the banks and from the loader alike.
    * - 4
      - layer b
    * - 5
-     - write crossbar, registered at the bank write pins
+     - layer c
    * - 6
+     - write crossbar, registered at the bank write pins
+   * - 7
      - SRAM write
 
 Every macro output goes straight into a register. The slow-corner clock to
@@ -270,11 +273,11 @@ tail overlaps the next ciphertext's passes and ends within 1,000 cycles.
 
 Entry p of the store lies in bank p[1], row p[5:2] and slot
 {p[7], p[6], p[0]}, so the store is two banks of 16 rows of eight entries
-(3,328 flip-flops). At two and three layers per pass, the last pass's
-group g touches exactly row g[4:1] of bank g[0], and each slot takes the
-sum of the two lanes that differ in index bit 8. The first group that
-touches an entry in a pass overwrites it, so no clearing cycles are
-spent between ciphertexts. Each bank is a ring of 16 rows that turns by
+(3,328 flip-flops). At L = 3, as at L = 2, the last pass's group g
+touches exactly row g[4:1] of bank g[0], and each slot takes the sum of
+the two lanes that differ in index bit 8. The first group that touches an
+entry in a pass overwrites it, so no clearing cycles are spent between
+ciphertexts. Each bank is a ring of 16 rows that turns by
 one row per cycle. A partner row 2^k rows behind the head then sits at a
 fixed place, so a 4:1 tap serves every radix step, and each step takes one
 turn of 16 cycles. Four multipliers, two per bank, apply the twist while
@@ -314,8 +317,10 @@ The cycle budget per ciphertext is given below, for eight array layers.
      - at most 1,000
      - 3,300
 
-Throughput is measured as the interval between seq_done pulses in a
-back-to-back workload with the syndrome stream always ready.
+The design runs at L = 3, so its interval is at most 1,560 cycles against
+the ceiling of 3,300. Throughput is measured as the interval between
+seq_done pulses in a back-to-back workload with the syndrome stream always
+ready. Run 05 measured 1,536 cycles.
 
 4. Memories
 ===========
@@ -538,14 +543,16 @@ and ring_clk in func, and the reset bound starts at a port with no clock.
 -----------
 
 The die is 2,736 x 1,833 um, long side east-west, with a core of
-2,716 x 1,811 um inset by about 10 um, rounded to whole sites and rows. The outline was fixed at RTL freeze from the
-routed cell area. The first full layout, on the plan's core of
-2,630 x 1,750 um, routed 709,318 um^2 of standard cells (run 03) beside
-1,896,229 um^2 of macros, which is 56.7% utilization. At 53%, taken as
-standard cell and macro area over core area, the same areas need
-4,916,000 um^2 of core, which at 1.5 to 1 is 2,716 x 1,811 um. The macros
-keep the plan's positions from the core's southwest corner, so the extra
-width widens the east region and the extra height lies above the weight
+2,716 x 1,811 um inset by about 10 um, rounded to whole sites and rows.
+
+The outline was derived at RTL freeze from the routed area of the first
+whole sign-off (run 03), which placed 709,318 um^2 of standard cells beside
+1,896,229 um^2 of macros. At 53% utilization, taken as standard cell and
+macro area over core area, these need 4,916,000 um^2 of core, which at an
+aspect ratio of 1.5 to 1 is 2,716 x 1,811 um. On this outline, run 05
+reached 53.0% with 711,561 um^2 of cells. The macros are placed from the
+core's southwest corner (section 6.2), so the width east of the bank
+columns forms the east region, and 81 um of core remain above the weight
 memories.
 
 6.2 Macros and regions
@@ -646,14 +653,15 @@ The north edge east of x 2,146 is kept free of pins for revision B.
 ---------
 
 core_clk enters at the southwest corner. The farthest sinks, in the
-northeast corner of the east region, lie 4.4 mm away by Manhattan
-distance, and stock root buffering over that length costs about 3.2 ns.
-The trunk is therefore placed by the flow, with sg13g2_buf_16 every 400 to
-600 um along a route from the pin to the array column, the band and the
-east region, and only its tap nets go to the tree builder. The budget is
-1.5 ns for the trunk and 1.0 ns for the tree, against an insertion delay of
-at most 3.0 ns and a skew of at most 0.6 ns at the slow corner, measured
-over every register and macro clock pin.
+northeast corner of the east region, lie about 4.5 mm away by Manhattan
+distance, and stock root buffering over that length costs more than
+3.2 ns. The trunk is therefore placed by the flow, with sg13g2_buf_16
+every 400 to 600 um along a route from the pin to the array column, the
+band and the east region, and only its tap nets go to the tree builder.
+The budget is 1.5 ns for the trunk and 1.0 ns for the tree, against an
+insertion delay of at most 3.0 ns and a skew of at most 0.6 ns at the slow
+corner, measured over every register and macro clock pin. Run 05 measured
+2.682 ns and 0.417 ns.
 
 6.6 Power
 ---------
@@ -714,7 +722,7 @@ The whole RTL was synthesized at the slow corner at each setting of L
 The plan's 31,000 cells are nearest at L = 3, which is the design's
 setting. The array takes 13,278 cells at L = 3, the folding unit 8,743,
 the crossbars 2,267 and the bank ports 2,330. With scan, the clock tree
-and repair, the routed block holds about 39,800 cells.
+and repair, the routed block of run 05 holds about 39,800 cells.
 
 The RTL is frozen at commit 7d06a15. Later changes to it need a reason
 from a report, a review or a failing test, recorded in the run records or
