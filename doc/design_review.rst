@@ -42,10 +42,10 @@ The faults found in the architecture plan are listed below.
      - Covered by
    * - DR-1
      - A key takes 2,048 beats, but the weight memories are free for less
-       than 1,600 cycles between two first passes at L = 2 (1,100 at
-       L = 3). A key written during traffic spans a first pass, which then
-       reads new weights at low addresses and old ones above, and nothing
-       flags it.
+       than 1,600 cycles between two first passes at the plan's L = 2
+       (1,100 at L = 3). A key written during traffic spans a first pass,
+       which then reads new weights at low addresses and old ones above,
+       and nothing flags it.
      - high
      - The key is one unit. It is invalid from its first beat until
        wt_last on beat 2,048, no first pass starts on an invalid key, and
@@ -65,9 +65,9 @@ The faults found in the architecture plan are listed below.
    * - DR-3
      - One result store of 256 entries serves the radix conversion and
        the output. With syn_ready low for longer than the time between two
-       last passes less the tail (about 650 cycles at L = 2 and 135 at
-       L = 3), the next ciphertext's coset sums overwrite syndromes that
-       have not been sent.
+       last passes less the tail (about 650 cycles at the plan's L = 2 and
+       135 at L = 3), the next ciphertext's coset sums overwrite syndromes
+       that have not been sent.
      - high
      - The next ciphertext's last pass waits until the store is empty,
        which is when the previous result's last beat is transferred.
@@ -102,14 +102,17 @@ The faults found in the architecture plan are listed below.
      - placement and global routing (congestion map, no overflow), CI
        floorplan check (channel widths and blockages)
    * - DR-6
-     - The farthest sinks, at the northeast corner, lie 4.4 mm from the
-       clock pin by Manhattan distance, not 3.5 mm. Stock root buffering
-       every 200 um over that length gives about 3.2 ns of trunk and 3.7
-       to 4.1 ns of insertion delay, against the limit of 3.0 ns.
+     - On the plan's outline the farthest sinks, at the northeast corner,
+       lie 4.4 mm from the clock pin by Manhattan distance, not 3.5 mm.
+       Stock root buffering every 200 um over that length gives about
+       3.2 ns of trunk and 3.7 to 4.1 ns of insertion delay, against the
+       limit of 3.0 ns.
      - high
      - A trunk of sg13g2_buf_16 is placed by the script every 400 to
        600 um, and only its tap nets are left to the tree builder. The
-       budget is 1.5 ns for the trunk and 1.0 ns for the tree.
+       budget is 1.5 ns for the trunk and 1.0 ns for the tree. On the
+       frozen outline the farthest sinks lie about 4.5 mm away, and run 05
+       measured 2.682 ns of insertion delay.
      - clock tree stage, insertion delay and skew script at the slow
        corner
    * - DR-7
@@ -120,7 +123,8 @@ The faults found in the architecture plan are listed below.
      - medium
      - Every twiddle is a group term, stepped with the group counter,
        plus a constant for its lane in that pass.
-     - model checks twiddles and transform, test=cases at L = 1, 2 and 3
+     - model checks twiddles and transform at L = 1, 2 and 3, test=cases,
+       layer bench at L = 1 and 3
    * - DR-8
      - If the array's clock gate closes when the pass stops issuing
        reads, the groups still in the pipeline freeze. The next pass then
@@ -164,8 +168,9 @@ The faults found in the architecture plan are listed below.
        at 57% density before the clock tree and repair, and 65 to 68%
        after, in a block planned at 53%.
      - medium
-     - Both macro columns move 240 um west, so the east region is 485 um
-       wide at about 35% local density.
+     - Both macro columns move 240 um west, which makes the east region
+       485 um wide on the plan's outline, at about 35% local density. On
+       the frozen outline it is 570 um wide (x 2,146 to 2,716 um).
      - placement (density map of the first placed run)
    * - DR-13
      - The north pin window lay mostly over the weight memories, which
@@ -265,15 +270,16 @@ below.
        Its assertions were shown to fire on a scratch copy of the scheduler
        that reverses the group order of alternate passes, with and without
        the interlock.
-     - model check boundaries; scheduler assertions in every bench run
+     - model check boundaries, scheduler assertions in every bench run
    * - DR-18
-     - At the plan's outline of 2,630 x 1,750 um the routed block reached
+     - On the plan's core of 2,630 x 1,750 um the routed block reached
        56.7% utilization (run 03), against 53%.
      - medium
-     - The outline is set at RTL freeze from the routed cell area: 709,318
-       um^2 of cells and 1,896,229 um^2 of macros give a core of 2,716 x
-       1,811 um.
-     - CI floorplan check; sign-off placement figures
+     - The outline is set at RTL freeze from the routed area of run 03.
+       Its 709,318 um^2 of cells and 1,896,229 um^2 of macros give a core
+       of 2,716 x 1,811 um and a die of 2,736 x 1,833 um, on which run 05
+       reached 53.0%.
+     - CI floorplan check, sign-off placement figures
    * - DR-19
      - The syndrome output registers were placed 400 to 700 um from the
        east pins, and farther from the revision B pins, because nothing held
@@ -281,4 +287,4 @@ below.
      - medium
      - The output stage of the folding unit is held in a region at the
        northeast corner of the core, within 300 um of both pin sets.
-     - CI floorplan check; revision B sign-off
+     - CI floorplan check, revision B sign-off
