@@ -176,14 +176,14 @@ reported as failed. The checks are listed below with the fault that
      - one fold multiplier, which gives a tail of 1,658 cycles
    * - cases
      - every case in tests/cases has the stated formats, and its
-       syndromes equal both the direct sums and the transform at L = 2
+       syndromes equal both the direct sums and the transform at L = 3
      - one syndrome bit flipped in a copy of case single_bit_8191
 
-Both commands were run on the model as it stands. ``python3 -m model check``
-printed ``model check: 10 passed, 0 failed`` in under 5 s.
-``python3 -m model selftest`` caught every planted fault and printed
-``model selftest: 10 checks failed on a planted fault, 0 missed`` in about 3 s.
-Its lines include the following.
+Both commands were run on the model of commit 317f5fa.
+``python3 -m model check`` printed ``model check: 10 passed, 0 failed`` in
+under 5 s. ``python3 -m model selftest`` caught every planted fault and
+printed ``model selftest: 10 checks failed on a planted fault, 0 missed`` in
+about 3 s. Its lines include the following.
 
 .. code-block:: text
 
@@ -200,7 +200,7 @@ part of the model.
 4. Operation counts
 ===================
 
-The counts of one run at L = 2 are given below. They are the same at every
+The counts of one run at L = 3 are given below. They are the same at every
 L and for every input, because the hardware runs every butterfly.
 
 .. list-table::
@@ -328,11 +328,12 @@ not exceed. The figures are given below.
      - 2,425
      - 3,300
 
-The interval leaves out pipeline fill and the start handshake, which the
-bench throughput figure includes. With three fold multipliers the tail is
-634 cycles, and with one it is 1,658, over the limit at every L. The tail
-figure rests on the assumed datapath above and is an estimate until the
-folding unit is simulated.
+The design runs at L = 3, where the gap of 1,024 cycles holds the tail of
+889. The interval leaves out pipeline fill and the start handshake, which
+the bench throughput figure includes. With three fold multipliers the tail
+is 634 cycles, and with one it is 1,658, over the limit at every L. The
+tail figure rests on the assumed datapath above. The folding unit as built
+takes 817 cycles (Marcy-SYN design specification, section 3.6).
 
 6. Test cases
 =============
@@ -341,8 +342,8 @@ folding unit is simulated.
 tests/cases, one folder each, with the files weights.hex, ct.hex and
 syndromes.hex in the port formats of the Marcy-SYN interface
 specification, section 3.1. The folder's README lists the cases and seeds.
-Every expected result is checked against the transform at L = 2 before it
-is written.
+Every expected result is checked against the transform at L = 3, the
+design's setting, before it is written.
 
 7. Constant added after a butterfly
 ===================================
@@ -432,9 +433,9 @@ group 0 alone or a random half does.
 7.4 Results
 -----------
 
-The results of ``python3 -m model inject`` at L = 3, which took 27 s with
-four processes, are given below. Each count is the number of the 256
-syndromes that change.
+The results of ``python3 -m model inject --jobs 2`` at L = 3 on the model
+of commit 317f5fa, which took about 44 s, are given below. Each count is
+the number of the 256 syndromes that change.
 
 .. list-table::
    :header-rows: 1
@@ -462,5 +463,6 @@ syndromes that change.
 
 The run with ``--groups half`` failed the checks mutant_unit and
 every_unit, as it must, with 244 syndromes changed by each bit of the
-mutant's unit. The same run at L = 2 (``--layers-per-pass 2``) also passed,
-with slot 1 on layers 1, 3, 5 and 7.
+mutant's unit. To test the argument on a second pass structure, the run
+was repeated with ``--layers-per-pass 2``, where slot 1 lies on layers 1,
+3, 5 and 7, and it passed as well.
