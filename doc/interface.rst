@@ -12,11 +12,10 @@ Marcy-SYN interface specification
 Marcy-SYN takes a ciphertext of 8,192 bits and a key of 8,192 weights, and
 returns 256 power-sum syndromes of 13 bits. It has one core clock domain
 (core_clk) that holds all data ports, and one ring clock domain (ring_clk)
-for the configuration ring. This document gives everything that can be
-observed at the ports: the port list, the transfer rules, the outcome of
-every request that arrives in a state that cannot take it, the resets, and
-the ring registers. The arithmetic is given in the design specification,
-section 2.
+for the configuration ring. Everything that can be observed at the ports
+is given here, including the outcome of every request that arrives in a
+state that cannot take it. The arithmetic is given in the Marcy-SYN design
+specification, section 2.
 
 2. Ports
 ========
@@ -147,12 +146,12 @@ All outputs are driven directly by flip-flops. The table below lists the
      - in
      - 1
      - static
-     - 0 in function; 1 bypasses the reset synchronizers
+     - 0 in function, 1 to bypass the reset synchronizers
    * - scan_en
      - in
      - 1
      - static
-     - 0 in function; 1 shifts the scan chains
+     - 0 in function, 1 to shift the scan chains
    * - scan_in
      - in
      - 8
@@ -162,8 +161,8 @@ All outputs are driven directly by flip-flops. The table below lists the
      - out
      - 8
      - shift
-     - scan chain outputs; in function each follows the last flop of its
-       chain and carries no meaning
+     - scan chain outputs. In function each follows the last flop of its
+       chain and carries no meaning.
 
 3. Transfers
 ============
@@ -188,8 +187,8 @@ Element index i runs from 0 to 8,191 and names the field element whose
    * - ct_data
      - bit k is the ciphertext bit of element 16n + k
    * - wt_data
-     - bits 16q+12 to 16q are the weight of element 4n + q (q = 0 to 3);
-       bits 16q+15 to 16q+13 are ignored
+     - bits 16q+12 to 16q are the weight of element 4n + q (q = 0 to 3),
+       and bits 16q+15 to 16q+13 are ignored
    * - syn_data
      - bits 13q+12 to 13q are syndrome s(4n + q) (q = 0 to 3)
 
@@ -211,15 +210,16 @@ ERR.CT_FRAME is set, and no complete buffer results.
    * - Case
      - Outcome
    * - ct_last on beat 1 to 511
-     - the beats so far are discarded; the next beat is beat 1
+     - the beats so far are discarded, and the next beat is beat 1
    * - beat 512 without ct_last
      - the 512 beats are discarded, and every later beat up to and
-       including the next ct_last is accepted and dropped; the beat after
-       that is beat 1
+       including the next ct_last is accepted and dropped. The beat after
+       that is beat 1.
    * - core reset during a ciphertext
-     - the beats so far are lost; counting restarts at beat 1 after the
-       reset, so a source that goes on with the rest of the old ciphertext
-       triggers one of the two cases above and the fragment is discarded
+     - the beats so far are lost, and counting restarts at beat 1 after
+       the reset. A source that goes on with the rest of the old
+       ciphertext triggers one of the two cases above, and the fragment is
+       discarded.
 
 A buffer is freed when the first pass that reads it ends, which is 512 to
 530 cycles after its start is accepted and the key is free.
@@ -245,13 +245,14 @@ the new key is offered.
    * - Case
      - Outcome
    * - wt_last on beat 1 to 2,047
-     - key invalid, ERR.WT_FRAME set; the next beat is beat 1
+     - key invalid and ERR.WT_FRAME set. The next beat is beat 1.
    * - beat 2,048 without wt_last
-     - key invalid, ERR.WT_FRAME set; later beats up to and including the
-       next wt_last are accepted and dropped; the beat after that is beat 1
+     - key invalid and ERR.WT_FRAME set. Later beats up to and including
+       the next wt_last are accepted and dropped, and the beat after that
+       is beat 1.
    * - core reset
-     - key invalid; the weight memories keep their contents but the key
-       must be loaded again
+     - key invalid. The weight memories keep their contents, but the key
+       must be loaded again.
 
 3.4 Starts
 ----------
@@ -348,12 +349,12 @@ The effect of each reset is given below.
        starts, the pipeline, the result store and the syndrome stream, and
        ERR and DONE_CNT. ct_ready, wt_ready, syn_valid and seq_done are 0
        from the assertion until the second rising edge of core_clk after
-       release; the first transfer can take place at the third rising edge
+       release. The first transfer can take place at the third rising edge
        after core_rst_n rises, and no later than the fourth. The ring
        keeps working, and STATUS, ERR and DONE_CNT read as 0 while the core
        is in reset. Memory contents are kept.
    * - ring_rst_n
-     - resets the ring node and the registers of the ring domain; CTRL
+     - resets the ring node and the registers of the ring domain, and CTRL
        returns to 0x01. The core keeps running with its last CTRL setting
        until the reset value has crossed (within 12 core_clk cycles plus 4
        ring_clk cycles of release). ring_o_valid is 0 during the reset and
@@ -397,7 +398,8 @@ The frame bytes are listed below.
      - write: data. Read: any value, replaced by the register value
 
 The node id of Marcy-SYN is 0x5. A frame for another id, a frame shorter
-than three bytes, and every byte after the third are forwarded unchanged and have no effect here.
+than three bytes, and every byte after the third are forwarded unchanged
+and have no effect here.
 
 5.2 Registers
 -------------
@@ -424,7 +426,7 @@ below.
      - CTRL
      - rw
      - 0x01
-     - bit 0 START_EN (starts accepted); bits 7 to 1 read 0
+     - bit 0 START_EN (starts accepted), bits 7 to 1 read 0
    * - 0x02
      - STATUS
      - ro
@@ -442,7 +444,7 @@ below.
      - ERR_CLR
      - wo
      - \-
-     - writing 1 to bit n clears ERR bit n; reads 0x00
+     - writing 1 to bit n clears ERR bit n, and a read returns 0x00
    * - 0x05
      - DONE_CNT
      - ro
