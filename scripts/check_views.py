@@ -18,11 +18,13 @@ SIZE_TOLERANCE_UM = 0.001
 # A budget counts from the mean clock arrival at the registers, which the
 # timing model gives only as its early and late tree delays. Their midpoint
 # stood 0.06 ns above the sign-off mean at the slow corner of the base layout
-# (2.441 against 2.384 ns), so a port may read this far below zero and pass.
+# of run 05 (2.441 against 2.384 ns), so a port may read this far below zero
+# and pass.
 BUDGET_TOLERANCE_NS = 0.10
 
 # The late tree delay of the model plus the boundary driver, against the
-# insertion delay of the clock check (2.657 against 2.682 ns on the base)
+# insertion delay of the clock check (2.657 against 2.682 ns on the base of
+# run 05)
 INSERTION_TOLERANCE_NS = 0.05
 
 DIRECTIONS = {"input": "input", "output": "output", "inout": "inout", "feedthru": "inout"}
