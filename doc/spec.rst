@@ -660,8 +660,8 @@ every 400 to 600 um along a route from the pin to the array column, the
 band and the east region, and only its tap nets go to the tree builder.
 The budget is 1.5 ns for the trunk and 1.0 ns for the tree, against an
 insertion delay of at most 3.0 ns and a skew of at most 0.6 ns at the slow
-corner, measured over every register and macro clock pin. Run 05 measured
-2.682 ns and 0.417 ns.
+corner, measured over every register and macro clock pin. Run 06 measured
+2.698 ns and 0.429 ns.
 
 6.6 Power
 ---------

@@ -23,8 +23,8 @@ SIZE_TOLERANCE_UM = 0.001
 BUDGET_TOLERANCE_NS = 0.10
 
 # The late tree delay of the model plus the boundary driver, against the
-# insertion delay of the clock check (2.657 against 2.682 ns on the base of
-# run 05)
+# insertion delay of the clock check (2.657 against 2.698 ns on the base of
+# run 06)
 INSERTION_TOLERANCE_NS = 0.05
 
 DIRECTIONS = {"input": "input", "output": "output", "inout": "inout", "feedthru": "inout"}
