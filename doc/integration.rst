@@ -20,10 +20,13 @@ give what the top level needs in addition.
 Every figure below comes from run 06, the sign-off run of both revisions
 recorded in the run records, unless its line names another run.
 
-The block is not signed off. Both revisions end SIGNOFF OPEN on the
-mutant check of the testbench alone (24 of 30 mutants caught, against 26),
-and every layout, timing, power and deck check passes. The run records of
-run 06 give the cause.
+Release 1.0 of the block is not signed off. Both revisions end SIGNOFF
+OPEN on the mutant check of the testbench alone (24 of 30 mutants caught,
+against 26), and SIGNOFF FAIL on the same item in the release runs, which
+accept no pending item. Every layout, timing, power and deck check passes.
+The six surviving mutants change no output under any legal input
+sequence, so the views are those of the final routed databases. The run
+record of run 06 gives the cause.
 
 2. Views
 ========

@@ -406,7 +406,19 @@ drawn (``make readme_picture``). The full-layer picture stays in runs/img.
 6. Release runs
 ===============
 
-RELEASE_RESULTS
+``signoff run --release`` ran on both configurations at commit f910a71,
+on the build of the sign-off run above, in a clone beside the project's
+locked limits, so the lock check ran too. In a release run nothing may stay
+pending, and the record check compares the figures with runs/signoff.csv.
+The last lines were::
+
+    SIGNOFF FAIL marcy_syn (not signed off): 29 passed; failed: mutants; not applicable: frozen, rebuilt, levels, faults
+    SIGNOFF FAIL marcy_syn-b (not signed off): 30 passed; failed: mutants; not applicable: rebuilt, levels, faults
+
+Both runs passed the lock and record checks. The mutant check gave the same
+24 of 30, with the same seven survivors, and fails here because a release
+does not accept the pending row. Release 1.0 goes out from these routed
+databases as not signed off.
 
 7. Hand-off
 ===========

@@ -86,3 +86,21 @@ without macros.
      - 0 over raw tracks
      - 0
      - 712,344
+   * - 06 base, whole sign-off and release
+     - f910a71
+     - GDS, sign-off OPEN
+     - +0.931
+     - 0
+     - +0.109
+     - 0 over raw tracks
+     - 0
+     - 711,561
+   * - 06 revision B by ECO
+     - f910a71
+     - GDS, sign-off OPEN
+     - +0.931
+     - 0
+     - +0.109
+     - 0 over raw tracks
+     - 0
+     - 712,344
