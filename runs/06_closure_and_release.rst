@@ -423,7 +423,97 @@ databases as not signed off.
 7. Hand-off
 ===========
 
-HANDOFF_RESULTS
+``make handoff THREADS=8`` ran from a fresh clone of commit 1807724 with an
+empty build folder and an empty HOME, and took 3 min 28 s to rebuild both
+revisions, write their views, copy the two sets, check them and run the six
+bad sets. Its routed DEF files of both revisions, its LEF, slow timing
+model and netlist are byte-identical to those of the sign-off run above.
+The heads of the two manifests were::
+
+    # marcy_syn revision A hand-off
+    # commit 18077245f61041cbc635dcf0da8f93af37cec8e0
+    # work tree clean
+
+    # marcy_syn revision B hand-off
+    # commit 18077245f61041cbc635dcf0da8f93af37cec8e0
+    # work tree clean
+
+The files of each set and the first digits of their sha256 sums are given
+below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - Base
+     - Revision B
+   * - marcy_syn.gds
+     - 6f4b9e9a22c9
+     - 55143dd222e2
+   * - marcy_syn.lef
+     - 16783b3ecb68
+     - 517f71a488fd
+   * - marcy_syn.v
+     - d5bb2e9c56d1
+     - e6d85308782f
+   * - marcy_syn_pg.v
+     - a6c9342b9bdf
+     - 35ae58b73637
+   * - marcy_syn_slow.lib
+     - 698e1e12138d
+     - fe9dd824af21
+   * - marcy_syn_typ.lib
+     - ddb5f872bac2
+     - be2a740733f9
+   * - marcy_syn_fast.lib
+     - 95936cadab5d
+     - f199a57777be
+   * - marcy_syn_slow.spef
+     - 7f244eb3b137
+     - a3c0a3398606
+   * - marcy_syn_typ.spef
+     - ef573bec20f9
+     - 93c6a5d7f6ff
+   * - marcy_syn_fast.spef
+     - 38bba484d484
+     - 404185341f3a
+   * - marcy_syn_func.sdc
+     - 5689d6b956e7
+     - 5689d6b956e7
+   * - marcy_syn_shift.sdc
+     - 3ca4d0e3059a
+     - 3ca4d0e3059a
+   * - marcy_syn_common.sdc
+     - 5b3339af95bd
+     - 5b3339af95bd
+   * - marcy_syn_b_func.sdc
+     - \-
+     - 3259e0d66e46
+   * - marcy_syn_b_shift.sdc
+     - \-
+     - f49e883db793
+
+The views check passed on both sets. Its closing lines on revision B
+were::
+
+    insertion slow: model 2.657 ns (driver 0.127 + tree 2.530), clock check 2.698 ns, tolerance 0.050 ns
+    pin order: 55 pins on the north edge, syn_valid to syn_data[51]
+    stream: 378 cells, 395098 shapes, 0 on TopMetal2 (layer 134)
+    manifest: 15 files, clean work tree
+    marcy_syn: die 2736 x 1833.3 um, 183 signal ports, 2 supplies, clocks core_clk ring_clk, 3 timing models, 3 parasitics files
+    views: checks passed
+
+The worst port budget slack at the slow corner was +1.123 ns (syn_ready,
+base) and +1.335 ns (syn_ready, revision B). Each bad set failed with its
+own line, for example::
+
+    check_views rejects the bad set order: FAIL marcy_syn.lef: pin order on the north edge breaks at position 5: syn_data[1] at 2185.44 is not past syn_data[0] at 2194.08
+    check_views rejects the bad set topmetal2: FAIL marcy_syn.gds: cell RM_IHPSG13_1P_512x64_c2_bm_bist holds 1 shape on TopMetal2
+    check_views rejects the bad set budget: FAIL marcy_syn_slow.lib: input ct_valid misses its setup budget of 3.480 ns by 0.457 ns
+
+A fresh clone of the same commit also ran .ci/run with an empty
+environment and HOME, and ended with ``ci: 12 passed, 0 failed`` after
+4 min 39 s.
 
 8. Not checked
 ==============
