@@ -30,16 +30,20 @@ two sign-off runs were::
     SIGNOFF OPEN marcy_syn (not signed off): 27 passed; open: mutants; not applicable: lock, frozen, rebuilt, levels, faults, record
     SIGNOFF OPEN marcy_syn-b (not signed off): 28 passed; open: mutants; not applicable: lock, rebuilt, levels, faults, record
 
-The lock check is not applicable in a clone outside the project's own
-folder, and the record check is not applicable with ``--record``, which
-wrote runs/signoff.csv. The file came out identical to the one committed
+The lock check needs the locked limits beside the checkout, which this
+clone did not have, and passed in the release runs of section 6. The
+record check is not applicable with ``--record``, which wrote
+runs/signoff.csv. The file came out identical to the one committed
 after run 05, so every recorded figure repeated. Every own check passed::
 
     OWN CHECKS PASSED: model fourstate layers check-floorplan test_check_floorplan scan_shift scan_shift_bad clock_check clock_check_bad check_views check_views_bad paths paths_bad exceptions_check exceptions_bad proof_mutant14
 
 The revision B ECO, its change count and bad records, its equivalence
 proof, its views and both hand-off sets with their six bad sets passed in
-the same run. The release runs of section 6 followed on the same build.
+the same run. The release runs of section 6 followed on the same build. The commits
+after f910a71 change documents, the model's cross-check setting and the
+run records only, and the hand-off run of section 7 at 1807724 rebuilt
+both layouts byte for byte.
 
 The main figures of both revisions are listed below.
 
@@ -62,8 +66,8 @@ The main figures of both revisions are listed below.
      - 1,536
      - 1,536
    * - die area (limit 5,020,000 um^2)
-     - 5,015,900 um^2
-     - 5,015,900 um^2
+     - 5,015,909 um^2
+     - 5,015,909 um^2
    * - power, sustained workload, typical
      - 94.13 mW
      - 94.13 mW
