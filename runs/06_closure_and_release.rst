@@ -102,7 +102,7 @@ start in each cycle from 512 to 530 after a start on an idle engine, and a
 check that wt_ready stays low while a key is valid. The interface
 specification (section 3.4) now states the outcome of a start at each
 edge after a buffer or key completes, and the window in which a CTRL write
-gives either outcome. All twelve runs take 5.9 s of simulation together.
+gives either outcome.
 
 The figures before and after are compared below.
 
@@ -124,9 +124,9 @@ The figures before and after are compared below.
    * - branch coverage
      - 97.9% (281 of 287)
      - 98.6% (283 of 287)
-   * - bench stage of sign-off
-     - 63 s
-     - 68 s
+   * - simulation time of the twelve runs
+     - 3.3 s (commit 6072208)
+     - 5.9 s (commit bb3af6a)
 
 The surviving lines of mutants/mutants.csv are the same in both runs::
 
