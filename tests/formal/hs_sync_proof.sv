@@ -221,7 +221,8 @@ module hs_sync_transfer_proof #(
       load_not_pending : assert (!pending_q);
     end
     if (capture_edge) begin
-      capture_stable : assert (!write && !written_q && !written_before_q);
+      no_write_at_capture : assert (!write);
+      capture_stable : assert (!written_q && !written_before_q);
     end
   end
 

@@ -36,9 +36,9 @@ failed=0
 for task in stable:PASS: transfer:PASS: status:PASS: \
             stable_cover:PASS: transfer_cover:PASS: \
             mutant0:PASS: mutant0_cover:PASS: \
-            status_core_reset:FAIL:capture_stable \
-            stable_bad:FAIL:'load_not_pending|capture_stable' \
-            handshake_bad:FAIL:'load_not_pending|capture_stable' \
+            status_core_reset:FAIL:no_write_at_capture \
+            stable_bad:FAIL:'load_not_pending|no_write_at_capture|capture_stable' \
+            handshake_bad:FAIL:'load_not_pending|no_write_at_capture|capture_stable' \
             transfer_bad:FAIL:g_transfer.no_doubled_word \
             mutant0_settle_bad:FAIL:same_load \
             mutant0_ack_bad:FAIL:same_load; do
