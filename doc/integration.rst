@@ -178,6 +178,14 @@ length and what each reset clears are summarized below.
        ring master waits 4 ring_clk cycles after release and keeps
        ring_i_valid low for one more cycle before the first byte.
 
+A core reset alone can cut a status snapshot that the ring domain has
+already sampled, so a ring read of STATUS, ERR or DONE_CNT in the first 16
+ring_clk cycles after core_rst_n rises may return bits from before and
+after the reset (Marcy-SYN interface specification, section 5.2). Software
+on the ring should read these registers after that window. A formal proof
+of the handshake shows this case, and it is a known limitation of
+release 1.0.
+
 7. Scan
 =======
 

@@ -462,6 +462,14 @@ continuously, so a read returns a value at most 8 ring_clk cycles plus 8
 core_clk cycles old. CTRL and ERR_CLR reach the core by a second
 handshake. An ERR bit that is set in the same cycle as its clear stays set.
 
+A core reset alone can cut a snapshot that the ring domain has already
+sampled. The ring can then take the snapshot register while the core
+writes its first value after the reset, so a read of STATUS, ERR or
+DONE_CNT in the first 16 ring_clk cycles after core_rst_n rises may return
+bits from before and after the reset. Reads after that window return the
+current value. A ring reset, alone or with the core reset, does not have
+this effect.
+
 6. Order where requests meet
 ============================
 

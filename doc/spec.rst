@@ -536,6 +536,30 @@ where the constant on test_mode ends the path. No exception has its launch
 and capture on the same clock. Every bounded crossing is between core_clk
 and ring_clk in func, and the reset bound starts at a port with no clock.
 
+5.2 Handshake crossings
+-----------------------
+
+Each handshake loads its hold register only at a source edge where the
+destination cannot capture without a new request, and the register is then
+stable over the two destination cycles before every capture. The data path
+from the hold register to the capture register therefore takes the
+crossing bound with no hold relation (section 5.1). Formal proofs
+(``make proof_hs_sync``) show this for any clock ratio while neither reset
+is asserted again after the first, and show that each launch then gives
+exactly one captured word, equal to the launched one. For the ring-to-core
+handshake of CTRL the property also holds with either reset asserted alone
+at any time, given at least two core_clk edges between ring_clk edges (the
+specified clocks give five).
+
+The core-to-ring handshake of the status snapshot keeps the property
+through ring resets, but not through a core reset alone. Such a reset can
+cut a request that the ring has already sampled, and the core reloads the
+hold register two edges after release, which can coincide with the ring's
+capture. The snapshot taken there may mix the values before and after the
+reset, and the Marcy-SYN interface specification (section 5.2) states the
+read window that this affects. The proof task of that case is kept and is
+expected to fail.
+
 6. Floorplan
 ============
 
