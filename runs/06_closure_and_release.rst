@@ -519,14 +519,44 @@ A fresh clone of the same commit also ran .ci/run with an empty
 environment and HOME, and ended with ``ci: 12 passed, 0 failed`` after
 4 min 39 s.
 
-8. Not checked
+8. Formal proofs of the survivors
+=================================
+
+After the sign-off run, formal proofs were added for the survivors that a
+proof can reach, and run in the own checks and in continuous integration.
+They change no input of the sign-off run.
+
+``make proof_hs_sync`` (17 s) proves by property-directed reachability
+that mutant 0 has the same src_load, dst_valid and dst_data as the design
+at every step once both resets have been applied, for any clock ratio and
+any later resets. The acknowledge synchronizer is reset to 1 and needs two
+source edges to fall, the same two edges that the settle counter counts.
+A copy with a settle count of 3, and one with the synchronizer reset to 0,
+each fail the proof. The same target proves that each hold register is
+loaded only where the destination cannot capture and gives exactly one
+word per launch, which backs the bound with no hold relation on the 30
+handshake endpoints of section 4.
+
+The proof also found a case that the bench could not show: a core reset
+alone can cut a status snapshot that the ring domain has already sampled,
+and the core reloads the hold register two edges after release, in the
+same step as the ring's capture. The task of that case fails as expected
+on ``no_write_at_capture``. The interface specification (section 5.2) now
+gives the read window that it affects (16 ring_clk cycles after
+core_rst_n rises, a bound taken from the handshake's period, not
+measured), and the README and the integration notes list it as a known
+limitation of release 1.0. The RTL of the frozen base is not changed.
+
+PASS_SCHED_RESULTS
+
+9. Not checked
 ==============
 
 Metal density and the kit's extra DRC rules were not run, as sign-off
 leaves them out of runs at this size. The SRAM macros are black boxes to
 DRC and LVS. The timing models hold mode func only, so shift-mode budgets
-are not checked against them. The 30 handshake endpoints of the CTRL and
-status crossings rely on the data being stable while the request is up;
-sign-off's crossings check leaves that to the bench, and the bench has no
-assertion for it. The spec's CTRL crossing window is checked by the ring
-run at the phases it happens to give, not at every phase.
+are not checked against them. The stability of the handshake data is
+proved in section 8 except through a core reset alone, and the proofs
+order clock edges without delays. The CTRL crossing window of the
+interface specification is checked by the ring run at the phases it
+happens to give, not at every phase.
