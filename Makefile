@@ -20,6 +20,7 @@ export BUILD DESIGN LAYERS_PER_PASS SDC_FUNC SDC_SHIFT RTL_FILES
 include tools/tools.mk
 include tests/formal/formal.mk
 include tests/formal/hs_sync.mk
+include tests/formal/pass_sched.mk
 
 .DELETE_ON_ERROR:
 .PHONY: FORCE
@@ -124,7 +125,7 @@ model:
 # ------------------------------------------------------------------------------
 # Each step runs in order and the first failure stops the run. The last line
 # counts the steps that ran, and a failure gives a non-zero exit.
-CI_STEPS := tools-check model proof_mutant14 proof_hs_sync bench synth place equiv early check-floorplan test_check_floorplan \
+CI_STEPS := tools-check model proof_mutant14 proof_hs_sync proof_pass_sched bench synth place equiv early check-floorplan test_check_floorplan \
             scan_shift_place scan_shift_bad
 
 .PHONY: ci scan_shift_place
@@ -174,7 +175,7 @@ SIGNOFF_FLAGS ?=
 
 OWN_CHECKS ?= model fourstate layers check-floorplan test_check_floorplan scan_shift scan_shift_bad \
               clock_check clock_check_bad check_views check_views_bad \
-              paths paths_bad exceptions_check exceptions_bad proof_mutant14 proof_hs_sync
+              paths paths_bad exceptions_check exceptions_bad proof_mutant14 proof_hs_sync proof_pass_sched
 
 own-checks:
 	@failed=""; \
