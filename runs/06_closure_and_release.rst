@@ -547,7 +547,21 @@ core_rst_n rises, a bound taken from the handshake's period, not
 measured), and the README and the integration notes list it as a known
 limitation of release 1.0. The RTL of the frozen base is not changed.
 
-PASS_SCHED_RESULTS
+``make proof_pass_sched`` (28 s) joins the scheduler and the weight
+intake as at the top level, with every other input free and the weight
+macros replaced by a stub, and proves by k-induction at depth 8 that the
+weight grant is high whenever the run counters are active in pass 0
+(mutant 1), and that stage 3 holds pass 0, group 511 only with its valid
+flag (mutant 28), together with six supporting invariants. A weight intake
+whose grant comes one cycle late fails the first proof at cycle 9. A
+scheduler whose store hold can stop pass 0 fails the induction step of the
+second, and a bounded search from reset (``make proof_pass_sched_deep``,
+17 min, run once) finds the violation at cycle 524.
+
+With these, four of the six survivors (0, 1, 14 and 28) are proved to
+change no output, and 8 and 21, which need the macro's behaviour and the
+loader's read order, stand on the traces of section 2. The pending rows of
+both revisions say so.
 
 9. Not checked
 ==============
