@@ -73,6 +73,7 @@ include flow/views.mk
 include eco/rev_b.mk
 include flow/handoff.mk
 include flow/reports.mk
+include flow/drc_extra.mk
 
 # ------------------------------------------------------------------------------
 # Equivalence
@@ -175,7 +176,8 @@ SIGNOFF_FLAGS ?=
 
 OWN_CHECKS ?= model fourstate layers check-floorplan test_check_floorplan scan_shift scan_shift_bad \
               clock_check clock_check_bad check_views check_views_bad \
-              paths paths_bad exceptions_check exceptions_bad proof_mutant14 proof_hs_sync proof_pass_sched
+              paths paths_bad exceptions_check exceptions_bad proof_mutant14 proof_hs_sync proof_pass_sched \
+              drc_extra_bad
 
 own-checks:
 	@failed=""; \
