@@ -118,6 +118,12 @@ kit delivers them, so the top places no fill inside their outlines. The top
 routes no signal over the block on Metal1 to TopMetal1, and uses TopMetal2
 above it for its own supply straps and signals.
 
+The kit's full DRC deck with its extra rules reports 4,608 Metal1 pin
+off-grid markers and 6 M2.c1 markers inside the SRAM macros as the kit
+delivers them, and none elsewhere in the block (run 06, ``make
+drc_extra``). A top that runs the extra rules meets the same markers in
+every instance of these macros.
+
 5. Clocks
 =========
 

@@ -563,11 +563,27 @@ change no output, and 8 and 21, which need the macro's behaviour and the
 loader's read order, stand on the traces of section 2. The pending rows of
 both revisions say so.
 
+The kit's full DRC deck with its extra rules, which sign-off leaves out at
+this size, was run by hand on the final GDS of run 06 with the command that
+``make drc_extra`` now holds (4 parts, density left out, 95 min). The deck
+reported 4,614 markers, and all of them lie inside the kit's SRAM macros::
+
+    rule                      in macros  outside
+    M2.c1                             6        0
+    metal1_pin_Offgrid             4608        0
+    markers: 4614 inside 14 macros, 0 outside
+
+The off-grid markers are the Metal1 pin shapes of the macros' bit-line
+drivers (cell RM_IHPSG13_1P_BLDRV, a box starting at x = 0.001 um), and
+the six M2.c1 markers lie in the row decoder of the two-port macro
+(RM_IHPSG13_2P_ROWDEC7). None lies in the block's own cells or wiring. The
+make target itself has not yet run end to end.
+
 9. Not checked
 ==============
 
-Metal density and the kit's extra DRC rules were not run, as sign-off
-leaves them out of runs at this size. The SRAM macros are black boxes to
+Metal density was not checked, since the block carries no fill. The
+kit's extra DRC rules were run outside sign-off only (section 8). The SRAM macros are black boxes to
 DRC and LVS. The timing models hold mode func only, so shift-mode budgets
 are not checked against them. The stability of the handshake data is
 proved in section 8 except through a core reset alone, and the proofs
