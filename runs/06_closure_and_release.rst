@@ -563,6 +563,9 @@ change no output, and 8 and 21, which need the macro's behaviour and the
 loader's read order, stand on the traces of section 2. The pending rows of
 both revisions say so.
 
+9. Extra DRC rules
+==================
+
 The kit's full DRC deck with its extra rules, which sign-off leaves out at
 this size, was run by hand on the final GDS of run 06 with the command that
 ``make drc_extra`` now holds (4 parts, density left out, 95 min). The deck
@@ -579,11 +582,11 @@ the six M2.c1 markers lie in the row decoder of the two-port macro
 (RM_IHPSG13_2P_ROWDEC7). None lies in the block's own cells or wiring. The
 make target itself has not yet run end to end.
 
-9. Not checked
-==============
+10. Not checked
+===============
 
 Metal density was not checked, since the block carries no fill. The
-kit's extra DRC rules were run outside sign-off only (section 8). The SRAM macros are black boxes to
+kit's extra DRC rules were run outside sign-off only (section 9). The SRAM macros are black boxes to
 DRC and LVS. The timing models hold mode func only, so shift-mode budgets
 are not checked against them. The stability of the handshake data is
 proved in section 8 except through a core reset alone, and the proofs
