@@ -275,7 +275,7 @@ below.
      - On the plan's core of 2,630 x 1,750 um the routed block reached
        56.7% utilization (run 03), against 53%.
      - medium
-     - The outline is set at RTL freeze from the routed area of run 03.
+     - The outline is set after RTL freeze from the routed area of run 03.
        Its 709,318 um^2 of cells and 1,896,229 um^2 of macros give a core
        of 2,716 x 1,811 um and a die of 2,736 x 1,833 um, on which run 05
        reached 53.0%.

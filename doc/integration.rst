@@ -23,9 +23,10 @@ recorded in the run records, unless its line names another run.
 Release 1.0 of the block is not signed off. Both revisions end SIGNOFF
 OPEN on the mutant check of the testbench alone (24 of 30 mutants caught,
 against 26), and SIGNOFF FAIL on the same item in the release runs, which
-accept no pending item. Every layout, timing, power and deck check passes.
-The six surviving mutants change no output under any legal input
-sequence, so the views are those of the final routed databases. The run
+accept no pending item. Every other sign-off check passes. Four of the six
+surviving mutants are proved to change no output, and the bench found no
+legal input sequence that reaches the other two, so the views are those
+of the final routed databases. The run
 record of run 06 gives the cause.
 
 2. Views
@@ -147,12 +148,15 @@ against the block are given below, for core_clk at the slow corner.
    * - insertion delay in the slow timing model
      - 2.657 ns
      - views check
-   * - clock latency and skew as sign-off reads them
-     - 2.384 ns, 0.258 ns
+   * - mean clock arrival at the registers as sign-off reads it
+     - 2.384 ns
      - sign-off
 
 The clock check extracts the routed layout in the place-and-route tool and
-reads the arrival at every register and macro clock pin. The limits are
+reads the arrival at every register and macro clock pin. It scales
+resistance and capacitance by 1.12 at the slow corner, where the views and
+sign-off scale capacitance alone, so its insertion reads about 0.04 ns
+above the timing model's. The limits are
 3.0 ns of insertion and 0.6 ns of skew. The two clocks are asynchronous in
 function and come from one source in mode shift, where they are timed
 together at 40 ns.

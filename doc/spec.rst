@@ -569,8 +569,8 @@ expected to fail.
 The die is 2,736 x 1,833 um, long side east-west, with a core of
 2,716 x 1,811 um inset by about 10 um, rounded to whole sites and rows.
 
-The outline was derived at RTL freeze from the routed area of the first
-whole sign-off (run 03), which placed 709,318 um^2 of standard cells beside
+The outline was derived after RTL freeze from the routed area of the
+first whole sign-off (run 03), and frozen at commit 43cb54c, which placed 709,318 um^2 of standard cells beside
 1,896,229 um^2 of macros. At 53% utilization, taken as standard cell and
 macro area over core area, these need 4,916,000 um^2 of core, which at an
 aspect ratio of 1.5 to 1 is 2,716 x 1,811 um. On this outline, run 05

@@ -2,9 +2,9 @@
 .. 04_outline_and_closure.rst - electrical fixes, outline freeze, mutants
 .. ===========================================================================
 
-=============================================
+===============================================
 Run 04: electrical fixes and the frozen outline
-=============================================
+===============================================
 
 Two more whole sign-off runs followed run 03, each from a clean build
 folder with ``make signoff``. Run 04a (commit bd546ef) took the fixes of

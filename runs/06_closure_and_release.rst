@@ -41,9 +41,11 @@ after run 05, so every recorded figure repeated. Every own check passed::
 The revision B ECO, its change count and bad records, its equivalence
 proof, its views and both hand-off sets with their six bad sets passed in
 the same run. The release runs of section 6 followed on the same build. The commits
-after f910a71 change documents, the model's cross-check setting and the
-run records only, and the hand-off run of section 7 at 1807724 rebuilt
-both layouts byte for byte.
+after f910a71 change documents, the model's cross-check setting, the
+pending text and the run records, and add the formal proofs of section 8
+and the extra DRC check of section 9 with their make lines. None changes
+the RTL, the bench, the constraints or the layout scripts, and the
+hand-off run of section 7 at 1807724 rebuilt both layouts byte for byte.
 
 The main figures of both revisions are listed below.
 
@@ -125,8 +127,8 @@ The figures before and after are compared below.
      - 97.9% (281 of 287)
      - 98.6% (283 of 287)
    * - simulation time of the twelve runs
-     - 3.3 s (commit 6072208)
-     - 5.9 s (commit bb3af6a)
+     - 3.3 s (run 05's bench, at 6072208)
+     - 5.9 s (run 06's bench, at bb3af6a)
 
 The surviving lines of mutants/mutants.csv are the same in both runs::
 
@@ -198,8 +200,10 @@ formal tasks (54 s). Its closing lines were::
     model inject rejects an injection into a random half of the groups
     formal mutant14: 4 passed, 0 failed
 
-The mutant bar is therefore missed by two with six survivors that no test
-can catch under this draw. The RTL and the draw stay as they are, so the
+The mutant bar is therefore missed by two. Under this draw, four
+survivors are proved to change no output (section 8 and the proofs above),
+and for the other two no legal input sequence that reaches them was
+found. The RTL and the draw stay as they are, so the
 mutant check stays in signoff/pending with the figure of 24 of 30 and the
 cause above, for both revisions, and the design is not signed off.
 
@@ -420,7 +424,7 @@ The last lines were::
     SIGNOFF FAIL marcy_syn-b (not signed off): 30 passed; failed: mutants; not applicable: rebuilt, levels, faults
 
 Both runs passed the lock and record checks. The mutant check gave the same
-24 of 30, with the same seven survivors, and fails here because a release
+24 of 30, with the same six survivors (and control survivor 101), and fails here because a release
 does not accept the pending row. Release 1.0 goes out from these routed
 databases as not signed off.
 
@@ -507,8 +511,9 @@ were::
     marcy_syn: die 2736 x 1833.3 um, 183 signal ports, 2 supplies, clocks core_clk ring_clk, 3 timing models, 3 parasitics files
     views: checks passed
 
-The worst port budget slack at the slow corner was +1.123 ns (syn_ready,
-base) and +1.335 ns (syn_ready, revision B). Each bad set failed with its
+The worst port budget slack that the check read from the slow timing
+models was +1.123 ns (syn_ready, base) and +1.335 ns (syn_ready, revision
+B). Each bad set failed with its
 own line, for example::
 
     check_views rejects the bad set order: FAIL marcy_syn.lef: pin order on the north edge breaks at position 5: syn_data[1] at 2185.44 is not past syn_data[0] at 2194.08
@@ -535,7 +540,7 @@ A copy with a settle count of 3, and one with the synchronizer reset to 0,
 each fail the proof. The same target proves that each hold register is
 loaded only where the destination cannot capture and gives exactly one
 word per launch, which backs the bound with no hold relation on the 30
-handshake endpoints of section 4.
+handshake endpoints (design specification, section 5.1).
 
 The proof also found a case that the bench could not show: a core reset
 alone can cut a status snapshot that the ring domain has already sampled,
@@ -543,8 +548,8 @@ and the core reloads the hold register two edges after release, in the
 same step as the ring's capture. The task of that case fails as expected
 on ``no_write_at_capture``. The interface specification (section 5.2) now
 gives the read window that it affects (16 ring_clk cycles after
-core_rst_n rises, a bound taken from the handshake's period, not
-measured), and the README and the integration notes list it as a known
+core_rst_n rises, about twice the handshake's round trip of some 8 ring
+cycles after the cut capture, derived and not measured), and the README and the integration notes list it as a known
 limitation of release 1.0. The RTL of the frozen base is not changed.
 
 ``make proof_pass_sched`` (28 s) joins the scheduler and the weight

@@ -23,8 +23,8 @@ CIPHER_CHANNEL = 70.0
 # Interface, edge, begin, end, port patterns
 PIN_WINDOWS = [
     ("core clock", "left", 0.0, 100.0, ["core_clk", "core_rst_n"]),
-    ("ciphertext", "left", 0.0, 1750.0, ["ct_*"]),
-    ("sequencer", "left", 0.0, 1750.0, ["seq_*"]),
+    ("ciphertext", "left", 0.0, 1811.0, ["ct_*"]),
+    ("sequencer", "left", 0.0, 1811.0, ["seq_*"]),
     ("key setup", "top", 40.0, 380.0, ["wt_*"]),
     ("syndromes", "right", 1230.0, 1730.0, ["syn_*"]),
     ("ring", "bottom", 20.0, 290.0, ["ring_*"]),
