@@ -84,6 +84,11 @@ below. Each rule is seen to fail on a bad set made at test time.
      - slack of -0.10 ns or better at every corner
    * - core_clk insertion delay of the slow model against the clock check
      - 0.05 ns
+   * - corner order: the fast model's tree delays and clock-to-output of
+       every output below the typical model's, and the typical model's below
+       the slow model's, so that no model carries another corner's delays
+     - at most 0.90 times the next slower corner's (0.61 to 0.68 in
+       run 07)
    * - manifest sums against the files
      - exact
 

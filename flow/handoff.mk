@@ -74,6 +74,7 @@ HANDOFF_BAD_CASES := \
     topmetal2:$(HANDOFF_BASE):base:$(BUILD):$(SDC_FUNC) \
     budget:$(HANDOFF_BASE):base:$(BUILD):$(SDC_FUNC) \
     insertion:$(HANDOFF_BASE):base:$(BUILD):$(SDC_FUNC) \
+    corners:$(HANDOFF_BASE):base:$(BUILD):$(SDC_FUNC) \
     manifest:$(HANDOFF_BASE):base:$(BUILD):$(SDC_FUNC)
 
 define handoff_bad_case

@@ -27,6 +27,15 @@ BUDGET_TOLERANCE_NS = 0.10
 # run 06)
 INSERTION_TOLERANCE_NS = 0.05
 
+# Each timing model is written in a session with only its own corner loaded.
+# With several corners loaded, the fast model would get the slow corner's
+# clock-to-output and hide hold misses at the top. The models of the base of
+# run 06 stand at ratios of 0.62 to 0.67 from one corner to the next slower
+# (syn_valid: 1.40, 2.10 and 3.39 ns), so a faster model must stay below this
+# share of the next slower one in its tree delays and at every output.
+CORNER_ORDER = ("fast", "typ", "slow")
+CORNER_RATIO = 0.90
+
 DIRECTIONS = {"input": "input", "output": "output", "inout": "inout", "feedthru": "inout"}
 EDGES = ("west", "east", "south", "north")
 
@@ -505,6 +514,7 @@ def port_slacks(library, cell_pins, mode, driver_library, fail, view):
     templates = templates_of(library)
     drivers = {}
     results = []
+    arrivals = {}
 
     def driver_at(name):
         cell, pin = mode["driver"].get(name, (None, None))
@@ -570,10 +580,11 @@ def port_slacks(library, cell_pins, mode, driver_library, fail, view):
                 if not late or not early:
                     fail(view, f"output {name} is budgeted against {clock} but has no early and late arcs")
                     continue
+                arrivals[(name, clock)] = max(late)
                 setup = entry["period"] - setup_margin - budget + entry["mean"] - max(late)
                 hold = min(early) - entry["mean"] + floor - hold_margin
             results.append((direction, name, clock, budget, setup, hold))
-    return clocks, results
+    return clocks, results, arrivals
 
 
 def interface(name):
@@ -824,6 +835,7 @@ def main():
 
     # Port timing against the budgets
     clock_trees = {}
+    output_arrivals = {}
     if args.mode_sdc:
         inputs = {name for name, direction in signals.items() if direction == "input"}
         outputs = {name for name, direction in signals.items() if direction == "output"}
@@ -835,8 +847,9 @@ def main():
                 pins = cells_by_corner[corner]
                 if set(signals) - set(pins):
                     continue
-                clocks, results = port_slacks(library, pins, mode, kit, fail, view)
+                clocks, results, arrivals = port_slacks(library, pins, mode, kit, fail, view)
                 clock_trees[corner] = clocks
+                output_arrivals[corner] = arrivals
                 worst = {}
                 for direction, name, clock, budget, setup, hold in results:
                     period = mode["clocks"][clock]["period"]
@@ -862,6 +875,37 @@ def main():
         except CheckError as error:
             print(f"FAIL: cannot check the budgets: {error}")
             return 1
+
+    # Corner order
+    if args.mode_sdc:
+        views = {name: view for name, view, *_ in libraries}
+        present = [corner for corner in CORNER_ORDER if corner in clock_trees]
+        missing = [corner for corner in CORNER_ORDER if corner in views and corner not in clock_trees]
+        if missing:
+            fail(views[missing[0]], f"no tree delays or clock-to-output to order the {' '.join(missing)} "
+                                    f"model{'s' if len(missing) > 1 else ''} by")
+        for faster, slower in zip(present, present[1:]):
+            view = views[faster]
+            for clock in sorted(set(clock_trees[faster]) & set(clock_trees[slower])):
+                ours, theirs = clock_trees[faster][clock]["late"], clock_trees[slower][clock]["late"]
+                if ours > CORNER_RATIO * theirs:
+                    fail(view, f"{clock} tree delay of {ours:.3f} ns is not below {CORNER_RATIO:.2f} times "
+                               f"the {slower} model's {theirs:.3f} ns")
+            shared = sorted(set(output_arrivals[faster]) & set(output_arrivals[slower]))
+            late = [name for name, clock in shared
+                    if output_arrivals[faster][(name, clock)] > CORNER_RATIO * output_arrivals[slower][(name, clock)]]
+            if late:
+                fail(view, f"{len(late)} outputs have a clock-to-output not below {CORNER_RATIO:.2f} times "
+                           f"the {slower} model's: {' '.join(late[:4])}{' ...' if len(late) > 4 else ''}")
+            if not shared:
+                fail(view, f"no output has a clock-to-output in both the {faster} and the {slower} model")
+            else:
+                ratios = [output_arrivals[faster][key] / output_arrivals[slower][key] for key in shared]
+                trees = " ".join(f"{clock} {clock_trees[faster][clock]['late']:.3f}/"
+                                 f"{clock_trees[slower][clock]['late']:.3f} ns"
+                                 for clock in sorted(set(clock_trees[faster]) & set(clock_trees[slower])))
+                notes.append(f"corners {faster} against {slower}: late tree {trees}, clock-to-output ratio "
+                             f"{min(ratios):.2f} to {max(ratios):.2f} over {len(shared)} outputs")
 
     # Insertion delay
     if args.clock_report:

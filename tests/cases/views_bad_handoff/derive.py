@@ -89,6 +89,26 @@ def raise_insertion(report, output):
     Path(output).write_text(text)
 
 
+def slow_as_fast(folder, design):
+    """The slow model under the fast model's name, voltage and temperature,
+    as a session with both corners loaded would write the fast view."""
+    fast = folder / f"{design}_fast.lib"
+    fast_text = fast.read_text()
+    text = (folder / f"{design}_slow.lib").read_text()
+    text, count = re.subn(rf"^library \({re.escape(design)}_slow\)", f"library ({design}_fast)", text,
+                          count=1, flags=re.M)
+    if count != 1:
+        sys.exit(f"derive: the slow model of {design} has no library line")
+    for pattern in (r"^  nom_temperature : [^;]*;", r"^  nom_voltage : [^;]*;", r'^  voltage_map\("VDD", [^)]*\);'):
+        ours = re.search(pattern, fast_text, re.M)
+        if not ours:
+            sys.exit(f"derive: {fast} has no line matching {pattern}")
+        text, count = re.subn(pattern, lambda found: ours[0], text, count=1, flags=re.M)
+        if count != 1:
+            sys.exit(f"derive: the slow model has no line matching {pattern}")
+    replace(fast, text)
+
+
 def edit_constraints(folder, name):
     path = folder / name
     replace(path, path.read_text() + "# Edited after the hand-off\n")
@@ -105,7 +125,8 @@ def replace(path, text):
 # ------------------------------------------------------------------------------
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("case", choices=["edges", "order", "topmetal2", "budget", "insertion", "manifest"])
+    parser.add_argument("case", choices=["edges", "order", "topmetal2", "budget", "insertion", "corners",
+                                           "manifest"])
     parser.add_argument("--source", required=True, help="built hand-off folder")
     parser.add_argument("--clock-report", required=True)
     parser.add_argument("--output", required=True, help="case folder, emptied first")
@@ -133,6 +154,8 @@ def main():
         raise_setup(views, args.design, "slow", "ct_valid")
     elif args.case == "insertion":
         raise_insertion(args.clock_report, report)
+    elif args.case == "corners":
+        slow_as_fast(views, args.design)
     elif args.case == "manifest":
         edit_constraints(views, f"{args.design}_common.sdc")
 
