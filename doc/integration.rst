@@ -18,7 +18,8 @@ registers are given in the Marcy-SYN interface specification. These notes
 give what the top level needs in addition.
 
 Every figure below comes from run 06, the sign-off run of both revisions
-recorded in the run records, unless its line names another run.
+recorded in the run records, unless its line names another run. Run 07
+repeated the sign-off on the same layouts with the same recorded figures.
 
 Release 1.0 of the block is not signed off. Both revisions end SIGNOFF
 OPEN on the mutant check of the testbench alone (24 of 30 mutants caught,
@@ -126,8 +127,8 @@ above it for its own supply straps and signals.
 
 The kit's full DRC deck with its extra rules reports 4,608 Metal1 pin
 off-grid markers and 6 M2.c1 markers inside the SRAM macros as the kit
-delivers them, and none elsewhere in the block (run 06, ``make
-drc_extra``). A top that runs the extra rules meets the same markers in
+delivers them, and none elsewhere in the block (run 06 by hand, and
+run 07 through ``make drc_extra``). A top that runs the extra rules meets the same markers in
 every instance of these macros.
 
 5. Clocks

@@ -585,7 +585,7 @@ The off-grid markers are the Metal1 pin shapes of the macros' bit-line
 drivers (cell RM_IHPSG13_1P_BLDRV, a box starting at x = 0.001 um), and
 the six M2.c1 markers lie in the row decoder of the two-port macro
 (RM_IHPSG13_2P_ROWDEC7). None lies in the block's own cells or wiring. The
-make target itself has not yet run end to end.
+make target itself ran end to end in run 07, with the same markers.
 
 10. Not checked
 ===============

@@ -104,3 +104,21 @@ without macros.
      - 0 over raw tracks
      - 0
      - 712,344
+   * - 07 base, sign-off repeat, views order, extra DRC
+     - 8077515
+     - GDS, sign-off OPEN
+     - +0.931
+     - 0
+     - +0.109
+     - 0 over raw tracks
+     - 0
+     - 711,561
+   * - 07 revision B by ECO
+     - 8077515
+     - GDS, sign-off OPEN
+     - +0.931
+     - 0
+     - +0.109
+     - 0 over raw tracks
+     - 0
+     - 712,344
