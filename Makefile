@@ -71,6 +71,7 @@ include flow/flow.mk
 include flow/backend.mk
 include flow/views.mk
 include eco/rev_b.mk
+include eco/rev_c.mk
 include flow/handoff.mk
 include flow/reports.mk
 include flow/drc_extra.mk
