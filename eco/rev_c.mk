@@ -170,3 +170,16 @@ BENCH_CHECKS_C ?= design,bench
 .PHONY: bench_c
 bench_c: $(ECO_C_SRC)/applied
 	$(SIGNOFF) run $(SIGNOFF_CONFIG_C) -j $(THREADS) --only $(BENCH_CHECKS_C) --out $(SIGNOFF_OUT)/bench_c
+
+# ------------------------------------------------------------------------------
+# Picture
+# ------------------------------------------------------------------------------
+# Units as for the other revisions, with the fix's cells and the spares marked
+$(ECO_C)/reports/12_final_units.png: $(ECO_C)/12_final.def scripts/unit_picture.py
+	@mkdir -p $(dir $@)
+	$(UNIT_PICTURE) --def $< --title "marcy_syn revision C: fix cells and spares marked" \
+	    --mark "ECO fix cells" d00000 '^(eco_c_|u_status_reset\.)' \
+	    --mark "spare cells" 00a0ff '^spare_' --output $@
+
+.PHONY: eco_c_picture
+eco_c_picture: $(ECO_C)/reports/12_final_units.png

@@ -170,6 +170,7 @@ set cell_names [dict create]
 set touched_nets {}
 set tie_count 0
 set peers [dict create]
+set port_nets {}
 
 proc edit_net {id} {
     if {![dict exists $::new_nets $id]} {
@@ -198,7 +199,22 @@ proc source_net {kind args} {
                 check_fail "no port [lindex $args 0] for the patch"
                 exit 1
             }
-            return [$bterm getNet]
+            # Every input port meets its buffer first, so a new load joins
+            # the net behind the buffer.
+            set net [$bterm getNet]
+            set loads [$net getITerms]
+            while {[llength $loads] == 1 &&
+                    [string match sg13g2_buf_* [[[[lindex $loads 0] getInst] getMaster] getName]]} {
+                set buffer [[lindex $loads 0] getInst]
+                set net [[$buffer findITerm X] getNet]
+                set loads [$net getITerms]
+                set loads [lmap iterm $loads {
+                    if {[$iterm isOutputSignal]} continue
+                    set iterm
+                }]
+            }
+            lappend ::port_nets [$net getName]
+            return $net
         }
         register {
             lassign $args name pin
@@ -302,7 +318,7 @@ proc cell_places {inst with_ports} {
         if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} {
             continue
         }
-        if {!$with_ports && [llength [$net getBTerms]] > 0} {
+        if {!$with_ports && ([llength [$net getBTerms]] > 0 || [$net getName] in $::port_nets)} {
             continue
         }
         foreach other [$net getITerms] {
@@ -528,7 +544,7 @@ foreach target $targets {
     set ties {}
     foreach side {0 1} {
         set tie [odb::dbInst_create $block $tie_master ${tag}_tie_$side]
-        set net [odb::dbNet_create $block ${tag}_tie_$side]
+        set net [odb::dbNet_create $block ${tag}_low_$side]
         [$tie findITerm L_LO] connect $net
         lappend ties $net
         lappend spare_cells $tie

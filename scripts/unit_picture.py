@@ -229,7 +229,7 @@ def text_region(text, x, y, height, anchor="left"):
     return region.moved(int(x * 1000) + dx - box.left, int(y * 1000) - box.bottom - box.height() // 2)
 
 
-def draw(design, masters, unit_of, stream, title, pixels_per_um):
+def draw(design, masters, unit_of, stream, title, pixels_per_um, marks=()):
     picture = db.Layout()
     picture.dbu = 0.001
     top = picture.create_cell("picture")
@@ -286,6 +286,20 @@ def draw(design, masters, unit_of, stream, title, pixels_per_um):
         shapes = pin_shapes if name in stream else other_pin_shapes
         shapes.insert(db.DBox(x - pin_size, y - pin_size, x + pin_size, y + pin_size))
 
+    # Marked cells, drawn larger than their size so that single cells show
+    mark_shapes = []
+    mark_size = 3.0 / pixels_per_um
+    for label, colour, pattern in marks:
+        shapes = layer(label, colour)
+        mark_shapes.append((label, shapes))
+        for name, (master, x, y, orient) in design["components"].items():
+            if re.match(pattern, name):
+                width, height = masters[master]["size"]
+                centre_x, centre_y = x + width / 2, y + height / 2
+                shapes.insert(db.DBox(centre_x - mark_size, centre_y - mark_size,
+                                      centre_x + mark_size, centre_y + mark_size))
+                counts[label] += 1
+
     # Die outline
     die = db.DBox(*design["die"])
     outline_shapes = layer("outline", 0x000000)
@@ -299,6 +313,7 @@ def draw(design, masters, unit_of, stream, title, pixels_per_um):
     if counts[None]:
         legend.append((OTHER[0], other_shapes, "fill"))
     legend.append(("SRAM macro", macro_shapes, "fill"))
+    legend.extend((label, shapes, "fill") for label, shapes in mark_shapes)
     legend.append(("syndrome stream", stream_shapes, "wire"))
     legend.append(("other pins", other_pin_shapes, "pin"))
     rows = (len(legend) + 2) // 3
@@ -359,6 +374,8 @@ def main():
     parser.add_argument("--output", required=True)
     parser.add_argument("--title", default="")
     parser.add_argument("--stream-pins", default=r"syn_")
+    parser.add_argument("--mark", nargs=3, action="append", default=[], metavar=("LABEL", "COLOUR", "PATTERN"),
+                        help="cells whose names match PATTERN, drawn as markers in COLOUR (hex)")
     parser.add_argument("--width", type=int, default=960,
                         help="pixels; text and lines are sized for a display 480 pixels wide")
     arguments = parser.parse_args()
@@ -379,11 +396,16 @@ def main():
     # and the image is scaled to --width when it is saved.
     die = design["die"]
     pixels_per_um = 464.0 / (die[2] - die[0])
+    marks = [(label, int(colour, 16), pattern) for label, colour, pattern in arguments.mark]
     picture, styles, extent, counts = draw(design, masters, unit_of, set(stream), arguments.title,
-                                           pixels_per_um)
+                                           pixels_per_um, marks)
     for index, (label, _, _) in enumerate(UNITS):
         print(f"{label:22s} {counts[index]:7d} cells")
     print(f"{OTHER[0]:22s} {counts[None]:7d} cells")
+    for label, _, pattern in marks:
+        if counts[label] == 0:
+            sys.exit(f"unit_picture: no cell matches {pattern}")
+        print(f"{label:22s} {counts[label]:7d} cells marked")
     print(f"stream nets {len(stream)}, routed {len(wired)}")
     save(picture, styles, extent, arguments.output, arguments.width, pixels_per_um)
     print(f"wrote {arguments.output}")

@@ -18,10 +18,16 @@ gds   = "build/marcy_syn/eco_c/12_final.gds"
 # ------------------------------------------------------------------------------
 # Frozen revision B
 # ------------------------------------------------------------------------------
+# The clock tree keeps every cell, place and sink of revision B. The two
+# registers of the new status reset synchronizer are sinks added on the leaf
+# net of the registers that they reset, and the spare scan flops are added
+# with their clock pins tied low, so neither adds, removes, sizes or moves a
+# clock buffer or gate.
 [frozen]
 start  = "build/marcy_syn/eco_b/12_final.def"
 keep   = ["ports", "pin_order", "outline", "placement", "clock_tree"]
-reason = "revision C is a functional ECO on the routed revision B that adds the status reset synchronizer and a spare set in free sites, and moves no cell of revision B"
+except = ["u_status_reset.*", "spare_*_flop_*"]
+reason = "revision C is a functional ECO on the routed revision B that adds the status reset synchronizer, whose two registers join an existing leaf net, and a spare set with tied clock pins in free sites, and moves or removes no cell of revision B"
 
 # ------------------------------------------------------------------------------
 # Modes
