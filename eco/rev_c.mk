@@ -183,3 +183,4 @@ $(ECO_C)/reports/12_final_units.png: $(ECO_C)/12_final.def scripts/unit_picture.
 
 .PHONY: eco_c_picture
 eco_c_picture: $(ECO_C)/reports/12_final_units.png
+include eco/rev_c/proof.mk
