@@ -1,5 +1,5 @@
 # ==============================================================================
-# handoff.mk - hand-off sets of both revisions
+# handoff.mk - hand-off sets of every revision
 # ==============================================================================
 
 HANDOFF_DIR    ?= $(dir $(BUILD))handoff
@@ -46,6 +46,10 @@ handoff:
 	$(MAKE) --no-print-directory handoff_sets
 	$(MAKE) --no-print-directory check_handoff
 	$(MAKE) --no-print-directory check_handoff_bad
+	$(MAKE) --no-print-directory views_c
+	$(MAKE) --no-print-directory handoff_c
+	$(MAKE) --no-print-directory check_handoff_c
+	$(MAKE) --no-print-directory check_handoff_bad_c
 
 handoff_sets:
 	$(call handoff_set,$(HANDOFF_BASE),$(VIEWS_DIR),$(HANDOFF_VIEWS) $(HANDOFF_SDC),A)

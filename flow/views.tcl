@@ -83,8 +83,12 @@ if {$view eq "layout"} {
     report_worst_slack -max
     report_worst_slack -min
 
-    write_timing_model -library_name ${design}_$view -cell_name $design \
-        [file join $views_dir ${design}_$view.lib]
+    # A mode other than the functional one names its model by VIEWS_MODEL.
+    set model ${design}_$view
+    if {[info exists ::env(VIEWS_MODEL)] && $::env(VIEWS_MODEL) ne ""} {
+        set model $::env(VIEWS_MODEL)
+    }
+    write_timing_model -library_name $model -cell_name $design [file join $views_dir $model.lib]
 } else {
     check_fail "VIEW is $view, not layout, slow, typ or fast"
 }

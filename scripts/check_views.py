@@ -445,6 +445,28 @@ def table_value(table, templates, point):
     return interpolate(first, rows, first_point)
 
 
+def arc_tables(library, macro):
+    """Every table of the cell with its axes, by pin, arc and kind."""
+    templates = templates_of(library)
+    cells = [group for group in library["children"] if group["kind"] == "cell" and group["name"] == macro]
+    found = {}
+    if not cells:
+        return found
+    for name, pin in liberty_pins(cells[0], library).items():
+        for timing in pin["group"]["children"]:
+            if timing["kind"] != "timing":
+                continue
+            attributes = timing["attributes"]
+            for table in timing["children"]:
+                template = templates.get(table["name"], {"complex": {}})
+                axes = tuple(tuple(numbers(table["complex"].get(key) or template["complex"].get(key, "")))
+                             for key in ("index_1", "index_2"))
+                key = (name, attributes.get("related_pin"), attributes.get("timing_type"),
+                       attributes.get("sdf_cond"), table["kind"])
+                found.setdefault(key, []).append((axes, tuple(numbers(table["complex"].get("values", "")))))
+    return found
+
+
 def templates_of(library):
     found = {}
     for group in library["children"]:
@@ -660,6 +682,119 @@ def sha256(path):
 
 
 # ------------------------------------------------------------------------------
+# Timing models of one mode
+# ------------------------------------------------------------------------------
+# The functional models are named DESIGN_CORNER and those of another mode
+# DESIGN_MODE_CORNER, all with the one cell DESIGN. Returns the tree delays of
+# each corner, for the insertion check.
+def check_models(mode_name, libraries, mode_sdc, macro, signals, supplies, clock_ports, fail, notes):
+    prefix = macro if mode_name == "func" else f"{macro}_{mode_name}"
+    label = "" if mode_name == "func" else f"{mode_name} "
+
+    # Pins, clocks and supplies
+    cells_by_corner = {}
+    for corner, view, library, kit in libraries:
+        if library["name"] != f"{prefix}_{corner}":
+            fail(view, f"library is {library['name']}, not {prefix}_{corner}")
+        for key in ("nom_voltage", "nom_temperature"):
+            ours, theirs = library["attributes"].get(key), kit["attributes"].get(key)
+            if ours is None or theirs is None or float(ours) != float(theirs):
+                fail(view, f"{key} is {ours}, the {corner} cell library has {theirs}")
+        cells = [group for group in library["children"] if group["kind"] == "cell"]
+        if [cell["name"] for cell in cells] != [macro]:
+            fail(view, f"cells are {[cell['name'] for cell in cells]}, not only {macro}")
+            continue
+        pins = liberty_pins(cells[0], library)
+        cells_by_corner[corner] = pins
+        for name, direction in sorted(signals.items()):
+            if name not in pins:
+                fail(view, f"port {name} has no pin")
+            elif pins[name]["direction"] != direction:
+                fail(view, f"port {name} is {pins[name]['direction']}, the layout has {direction}")
+        for name in sorted(set(pins) - set(signals)):
+            fail(view, f"pin {name} is no signal port of the layout")
+        clocked = {name for name, pin in pins.items() if pin["clock"]}
+        for name in sorted(clock_ports - clocked):
+            fail(view, f"clock {name} is no clock pin")
+        for name in sorted(clocked - clock_ports):
+            fail(view, f"pin {name} is a clock pin, but no clock is created on it")
+        pg_pins = {group["name"] for group in cells[0]["children"] if group["kind"] == "pg_pin"}
+        for name in sorted(supplies - pg_pins):
+            fail(view, f"supply {name} has no pg_pin")
+
+    # Port timing against the budgets
+    clock_trees = {}
+    output_arrivals = {}
+    if not mode_sdc:
+        return clock_trees
+    inputs = {name for name, direction in signals.items() if direction == "input"}
+    outputs = {name for name, direction in signals.items() if direction == "output"}
+    mode = read_budgets(mode_sdc, inputs, outputs)
+    for corner, view, library, kit in libraries:
+        if corner not in cells_by_corner:
+            continue
+        pins = cells_by_corner[corner]
+        if set(signals) - set(pins):
+            continue
+        clocks, results, arrivals = port_slacks(library, pins, mode, kit, fail, view)
+        clock_trees[corner] = clocks
+        output_arrivals[corner] = arrivals
+        worst = {}
+        for direction, name, clock, budget, setup, hold in results:
+            period = mode["clocks"][clock]["period"]
+            key = (interface(name), direction, clock, round(100 * budget / period))
+            low = worst.setdefault(key, [setup, hold, name, name])
+            if setup < low[0]:
+                low[0], low[2] = setup, name
+            if hold < low[1]:
+                low[1], low[3] = hold, name
+            if setup < -BUDGET_TOLERANCE_NS:
+                fail(view, f"{direction} {name} misses its setup budget of {budget:.3f} ns by {-setup:.3f} ns")
+            if hold < -BUDGET_TOLERANCE_NS:
+                fail(view, f"{direction} {name} misses its hold budget by {-hold:.3f} ns")
+        budgeted = {name for _, name, *_ in results}
+        print(f"budgets {label}{corner}: {len(budgeted)} ports against {Path(mode_sdc).name}, "
+              f"tolerance {BUDGET_TOLERANCE_NS:.3f} ns")
+        for (group, direction, clock, share), (setup, hold, _, _) in sorted(worst.items()):
+            print(f"  {group:<14} {direction:<7} {clock:<9} {share:>3}%   "
+                  f"setup slack {setup:+7.3f} ns   hold slack {hold:+7.3f} ns")
+    for path in mode["skipped"]:
+        notes.append(f"budgets {label}".rstrip() + f": {Path(path).name} not read, at_mean_arrival taken as the "
+                     f"clock alone")
+
+    # Corner order
+    views = {name: view for name, view, *_ in libraries}
+    present = [corner for corner in CORNER_ORDER if corner in clock_trees]
+    missing = [corner for corner in CORNER_ORDER if corner in views and corner not in clock_trees]
+    if missing:
+        fail(views[missing[0]], f"no tree delays or clock-to-output to order the {' '.join(missing)} "
+                                f"model{'s' if len(missing) > 1 else ''} by")
+    for faster, slower in zip(present, present[1:]):
+        view = views[faster]
+        for clock in sorted(set(clock_trees[faster]) & set(clock_trees[slower])):
+            ours, theirs = clock_trees[faster][clock]["late"], clock_trees[slower][clock]["late"]
+            if ours > CORNER_RATIO * theirs:
+                fail(view, f"{clock} tree delay of {ours:.3f} ns is not below {CORNER_RATIO:.2f} times "
+                           f"the {slower} model's {theirs:.3f} ns")
+        shared = sorted(set(output_arrivals[faster]) & set(output_arrivals[slower]))
+        late = [name for name, clock in shared
+                if output_arrivals[faster][(name, clock)] > CORNER_RATIO * output_arrivals[slower][(name, clock)]]
+        if late:
+            fail(view, f"{len(late)} outputs have a clock-to-output not below {CORNER_RATIO:.2f} times "
+                       f"the {slower} model's: {' '.join(late[:4])}{' ...' if len(late) > 4 else ''}")
+        if not shared:
+            fail(view, f"no output has a clock-to-output in both the {faster} and the {slower} model")
+        else:
+            ratios = [output_arrivals[faster][key] / output_arrivals[slower][key] for key in shared]
+            trees = " ".join(f"{clock} {clock_trees[faster][clock]['late']:.3f}/"
+                             f"{clock_trees[slower][clock]['late']:.3f} ns"
+                             for clock in sorted(set(clock_trees[faster]) & set(clock_trees[slower])))
+            notes.append(f"corners {label}{faster} against {slower}: late tree {trees}, clock-to-output ratio "
+                         f"{min(ratios):.2f} to {max(ratios):.2f} over {len(shared)} outputs")
+    return clock_trees
+
+
+# ------------------------------------------------------------------------------
 # Checks
 # ------------------------------------------------------------------------------
 def main():
@@ -679,6 +814,9 @@ def main():
     parser.add_argument("--gds")
     parser.add_argument("--layer-map", help="the kit's layer map, for the TopMetal2 layer")
     parser.add_argument("--mode-sdc", help="the mode file of the timing models")
+    parser.add_argument("--shift-liberty", nargs=3, action="append", default=[],
+                        metavar=("CORNER", "VIEW", "KIT"), help="timing model of mode shift")
+    parser.add_argument("--shift-sdc", help="the mode file of the shift models")
     parser.add_argument("--clock-report", help="report of the clock check")
     parser.add_argument("--clock", default="core_clk")
     parser.add_argument("--manifest")
@@ -694,9 +832,19 @@ def main():
     groups = {"supply netlist": [args.verilog_pg], "pin edges": [args.edge or None],
               "stream": [args.gds, args.layer_map], "budgets": [args.mode_sdc],
               "insertion": [args.mode_sdc, args.clock_report], "manifest": [args.manifest]}
+    if args.shift_liberty:
+        groups["shift budgets"] = [args.shift_sdc]
     left_out = [name for name, inputs in groups.items() if None in inputs]
+    if args.shift_sdc and not args.shift_liberty:
+        print("FAIL: a shift mode file without shift timing models")
+        return 1
     if left_out and not args.partial:
         print(f"FAIL: no inputs for the checks: {', '.join(left_out)}")
+        return 1
+
+    absent = [view for _, view, _ in args.liberty + args.shift_liberty if not Path(view).is_file()]
+    if absent:
+        print(f"FAIL: cannot read the views: no timing model {' '.join(Path(view).name for view in absent)}")
         return 1
 
     try:
@@ -705,6 +853,8 @@ def main():
         netlist_ports = read_verilog(args.verilog, macro)
         clock_ports = read_clock_ports(args.sdc)
         libraries = [(corner, view, read_liberty(view), read_liberty(kit)) for corner, view, kit in args.liberty]
+        shift_libraries = [(corner, view, read_liberty(view), read_liberty(kit))
+                           for corner, view, kit in args.shift_liberty]
         spef_designs = [(path, read_spef_design(path)) for path in args.spef]
         pg_ports = read_verilog(args.verilog_pg, macro) if args.verilog_pg else None
     except (OSError, ValueError, IndexError) as error:
@@ -800,112 +950,29 @@ def main():
             fail(args.verilog_pg, f"{len(unpowered)} instances have no supply connection: {' '.join(unpowered[:4])}")
         notes.append(f"supply netlist: {pg_count} instances, {len(unpowered)} without supplies")
 
-    # Timing models
+    # Timing models of each mode
     if not clock_ports:
         fail(args.sdc[0], "no create_clock on a port")
-    cells_by_corner = {}
-    for corner, view, library, kit in libraries:
-        if library["name"] != f"{macro}_{corner}":
-            fail(view, f"library is {library['name']}, not {macro}_{corner}")
-        for key in ("nom_voltage", "nom_temperature"):
-            ours, theirs = library["attributes"].get(key), kit["attributes"].get(key)
-            if ours is None or theirs is None or float(ours) != float(theirs):
-                fail(view, f"{key} is {ours}, the {corner} cell library has {theirs}")
-        cells = [group for group in library["children"] if group["kind"] == "cell"]
-        if [cell["name"] for cell in cells] != [macro]:
-            fail(view, f"cells are {[cell['name'] for cell in cells]}, not only {macro}")
-            continue
-        pins = liberty_pins(cells[0], library)
-        cells_by_corner[corner] = pins
-        for name, direction in sorted(signals.items()):
-            if name not in pins:
-                fail(view, f"port {name} has no pin")
-            elif pins[name]["direction"] != direction:
-                fail(view, f"port {name} is {pins[name]['direction']}, the layout has {direction}")
-        for name in sorted(set(pins) - set(signals)):
-            fail(view, f"pin {name} is no signal port of the layout")
-        clocked = {name for name, pin in pins.items() if pin["clock"]}
-        for name in sorted(clock_ports - clocked):
-            fail(view, f"clock {name} is no clock pin")
-        for name in sorted(clocked - clock_ports):
-            fail(view, f"pin {name} is a clock pin, but no clock is created on it")
-        pg_pins = {group["name"] for group in cells[0]["children"] if group["kind"] == "pg_pin"}
-        for name in sorted(supplies - pg_pins):
-            fail(view, f"supply {name} has no pg_pin")
+    try:
+        clock_trees = check_models("func", libraries, args.mode_sdc, macro, signals, supplies, clock_ports,
+                                   fail, notes)
+        if shift_libraries:
+            check_models("shift", shift_libraries, args.shift_sdc, macro, signals, supplies, clock_ports,
+                         fail, notes)
+    except CheckError as error:
+        print(f"FAIL: cannot check the budgets: {error}")
+        return 1
 
-    # Port timing against the budgets
-    clock_trees = {}
-    output_arrivals = {}
-    if args.mode_sdc:
-        inputs = {name for name, direction in signals.items() if direction == "input"}
-        outputs = {name for name, direction in signals.items() if direction == "output"}
-        try:
-            mode = read_budgets(args.mode_sdc, inputs, outputs)
-            for corner, view, library, kit in libraries:
-                if corner not in cells_by_corner:
-                    continue
-                pins = cells_by_corner[corner]
-                if set(signals) - set(pins):
-                    continue
-                clocks, results, arrivals = port_slacks(library, pins, mode, kit, fail, view)
-                clock_trees[corner] = clocks
-                output_arrivals[corner] = arrivals
-                worst = {}
-                for direction, name, clock, budget, setup, hold in results:
-                    period = mode["clocks"][clock]["period"]
-                    key = (interface(name), direction, clock, round(100 * budget / period))
-                    low = worst.setdefault(key, [setup, hold, name, name])
-                    if setup < low[0]:
-                        low[0], low[2] = setup, name
-                    if hold < low[1]:
-                        low[1], low[3] = hold, name
-                    if setup < -BUDGET_TOLERANCE_NS:
-                        fail(view, f"{direction} {name} misses its setup budget of {budget:.3f} ns "
-                                   f"by {-setup:.3f} ns")
-                    if hold < -BUDGET_TOLERANCE_NS:
-                        fail(view, f"{direction} {name} misses its hold budget by {-hold:.3f} ns")
-                budgeted = {name for _, name, *_ in results}
-                print(f"budgets {corner}: {len(budgeted)} ports against {Path(args.mode_sdc).name}, "
-                      f"tolerance {BUDGET_TOLERANCE_NS:.3f} ns")
-                for (group, direction, clock, share), (setup, hold, _, _) in sorted(worst.items()):
-                    print(f"  {group:<14} {direction:<7} {clock:<9} {share:>3}%   "
-                          f"setup slack {setup:+7.3f} ns   hold slack {hold:+7.3f} ns")
-            for path in mode["skipped"]:
-                notes.append(f"budgets: {Path(path).name} not read, at_mean_arrival taken as the clock alone")
-        except CheckError as error:
-            print(f"FAIL: cannot check the budgets: {error}")
-            return 1
-
-    # Corner order
-    if args.mode_sdc:
-        views = {name: view for name, view, *_ in libraries}
-        present = [corner for corner in CORNER_ORDER if corner in clock_trees]
-        missing = [corner for corner in CORNER_ORDER if corner in views and corner not in clock_trees]
-        if missing:
-            fail(views[missing[0]], f"no tree delays or clock-to-output to order the {' '.join(missing)} "
-                                    f"model{'s' if len(missing) > 1 else ''} by")
-        for faster, slower in zip(present, present[1:]):
-            view = views[faster]
-            for clock in sorted(set(clock_trees[faster]) & set(clock_trees[slower])):
-                ours, theirs = clock_trees[faster][clock]["late"], clock_trees[slower][clock]["late"]
-                if ours > CORNER_RATIO * theirs:
-                    fail(view, f"{clock} tree delay of {ours:.3f} ns is not below {CORNER_RATIO:.2f} times "
-                               f"the {slower} model's {theirs:.3f} ns")
-            shared = sorted(set(output_arrivals[faster]) & set(output_arrivals[slower]))
-            late = [name for name, clock in shared
-                    if output_arrivals[faster][(name, clock)] > CORNER_RATIO * output_arrivals[slower][(name, clock)]]
-            if late:
-                fail(view, f"{len(late)} outputs have a clock-to-output not below {CORNER_RATIO:.2f} times "
-                           f"the {slower} model's: {' '.join(late[:4])}{' ...' if len(late) > 4 else ''}")
-            if not shared:
-                fail(view, f"no output has a clock-to-output in both the {faster} and the {slower} model")
-            else:
-                ratios = [output_arrivals[faster][key] / output_arrivals[slower][key] for key in shared]
-                trees = " ".join(f"{clock} {clock_trees[faster][clock]['late']:.3f}/"
-                                 f"{clock_trees[slower][clock]['late']:.3f} ns"
-                                 for clock in sorted(set(clock_trees[faster]) & set(clock_trees[slower])))
-                notes.append(f"corners {faster} against {slower}: late tree {trees}, clock-to-output ratio "
-                             f"{min(ratios):.2f} to {max(ratios):.2f} over {len(shared)} outputs")
+    # Shift models against the functional ones. Shift bypasses the reset
+    # synchronizers, so at least the reset recovery arcs differ between the
+    # modes, and a shift model equal to the func model of its corner was
+    # written from the functional mode file.
+    functional = {corner: library for corner, _, library, _ in libraries}
+    for corner, view, library, _ in shift_libraries:
+        if corner in functional:
+            tables_of_shift = arc_tables(library, macro)
+            if tables_of_shift and tables_of_shift == arc_tables(functional[corner], macro):
+                fail(view, f"every arc equals the {corner} func model's")
 
     # Insertion delay
     if args.clock_report:
@@ -984,9 +1051,10 @@ def main():
         print(line)
     if left_out:
         print(f"not run: {', '.join(left_out)}")
+    models_of_shift = f" and {len(shift_libraries)} of mode shift" if shift_libraries else ""
     print(f"{macro}: die {die[0]:g} x {die[1]:g} um, {len(signals)} signal ports, "
           f"{len(supplies)} supplies, clocks {' '.join(sorted(clock_ports))}, "
-          f"{len(libraries)} timing models, {len(spef_designs)} parasitics files")
+          f"{len(libraries)} timing models{models_of_shift}, {len(spef_designs)} parasitics files")
     if failures:
         print(f"views: {len(failures)} check(s) failed")
         return 1

@@ -14,6 +14,10 @@ from pathlib import Path
 SETUP_OFFSET_NS = 4.0
 INSERTION_OFFSET_NS = 0.2
 
+# scan_out is given 16 ns of the 40 ns shift period and keeps about 22 ns of
+# slack at the slow corner
+OUTPUT_OFFSET_NS = 30.0
+
 
 def sha256(path):
     digest = hashlib.sha256()
@@ -79,6 +83,27 @@ def raise_setup(folder, design, corner, pin_name):
     replace(path, text[:pin.start()] + body + text[pin.end():])
 
 
+def raise_output(folder, model, pin_name):
+    """Add to the late clock-to-output of one output pin."""
+    path = folder / f"{model}.lib"
+    text = path.read_text()
+    pin = re.search(rf'^    pin\("{re.escape(pin_name)}"\) \{{\n.*?^    \}}\n', text, re.M | re.S)
+    if not pin:
+        sys.exit(f"derive: {path} has no pin {pin_name}")
+
+    def late(timing):
+        if "sdf_cond" in timing[0] or "timing_type : rising_edge;" not in timing[0]:
+            return timing[0]
+        return re.sub(r"((?:cell_rise|cell_fall)\(\w+\) \{\s*values\()(.*?)(\);)",
+                      lambda table: table[1] + shift_values(table[2], OUTPUT_OFFSET_NS) + table[3],
+                      timing[0], flags=re.S)
+
+    body = re.sub(r"^      timing\(\) \{\n.*?^      \}\n", late, pin[0], flags=re.M | re.S)
+    if body == pin[0]:
+        sys.exit(f"derive: pin {pin_name} of {path} has no late clock-to-output arc")
+    replace(path, text[:pin.start()] + body + text[pin.end():])
+
+
 def raise_insertion(report, output):
     text = Path(report).read_text()
     text, count = re.subn(r"(^\s*insertion\s+)([\d.]+)",
@@ -89,16 +114,16 @@ def raise_insertion(report, output):
     Path(output).write_text(text)
 
 
-def slow_as_fast(folder, design):
+def slow_as_fast(folder, model):
     """The slow model under the fast model's name, voltage and temperature,
     as a session with both corners loaded would write the fast view."""
-    fast = folder / f"{design}_fast.lib"
+    fast = folder / f"{model}_fast.lib"
     fast_text = fast.read_text()
-    text = (folder / f"{design}_slow.lib").read_text()
-    text, count = re.subn(rf"^library \({re.escape(design)}_slow\)", f"library ({design}_fast)", text,
+    text = (folder / f"{model}_slow.lib").read_text()
+    text, count = re.subn(rf"^library \({re.escape(model)}_slow\)", f"library ({model}_fast)", text,
                           count=1, flags=re.M)
     if count != 1:
-        sys.exit(f"derive: the slow model of {design} has no library line")
+        sys.exit(f"derive: the slow model of {model} has no library line")
     for pattern in (r"^  nom_temperature : [^;]*;", r"^  nom_voltage : [^;]*;", r'^  voltage_map\("VDD", [^)]*\);'):
         ours = re.search(pattern, fast_text, re.M)
         if not ours:
@@ -107,6 +132,17 @@ def slow_as_fast(folder, design):
         if count != 1:
             sys.exit(f"derive: the slow model has no line matching {pattern}")
     replace(fast, text)
+
+
+def func_as_shift(folder, design, corner):
+    """The functional model under the shift model's name, as a session given
+    the functional mode file would write it."""
+    text = (folder / f"{design}_{corner}.lib").read_text()
+    text, count = re.subn(rf"^library \({re.escape(design)}_{corner}\)", f"library ({design}_shift_{corner})",
+                          text, count=1, flags=re.M)
+    if count != 1:
+        sys.exit(f"derive: the {corner} model of {design} has no library line")
+    replace(folder / f"{design}_shift_{corner}.lib", text)
 
 
 def edit_constraints(folder, name):
@@ -126,7 +162,8 @@ def replace(path, text):
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("case", choices=["edges", "order", "topmetal2", "budget", "insertion", "corners",
-                                           "manifest"])
+                                           "manifest", "shift_budget", "shift_corners", "shift_missing",
+                                           "shift_func"])
     parser.add_argument("--source", required=True, help="built hand-off folder")
     parser.add_argument("--clock-report", required=True)
     parser.add_argument("--output", required=True, help="case folder, emptied first")
@@ -158,6 +195,14 @@ def main():
         slow_as_fast(views, args.design)
     elif args.case == "manifest":
         edit_constraints(views, f"{args.design}_common.sdc")
+    elif args.case == "shift_budget":
+        raise_output(views, f"{args.design}_shift_slow", "scan_out[0]")
+    elif args.case == "shift_corners":
+        slow_as_fast(views, f"{args.design}_shift")
+    elif args.case == "shift_missing":
+        (views / f"{args.design}_shift_typ.lib").unlink()
+    elif args.case == "shift_func":
+        func_as_shift(views, args.design, "slow")
 
     # Every case but the manifest's gets sums of its own files.
     if args.case != "manifest":
