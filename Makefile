@@ -73,6 +73,7 @@ include flow/views.mk
 include eco/rev_b.mk
 include eco/rev_c.mk
 include flow/handoff.mk
+include eco/rev_c_views.mk
 include flow/reports.mk
 include flow/drc_extra.mk
 
@@ -128,7 +129,7 @@ model:
 # Each step runs in order and the first failure stops the run. The last line
 # counts the steps that ran, and a failure gives a non-zero exit.
 CI_STEPS := tools-check model proof_mutant14 proof_hs_sync proof_pass_sched bench synth place equiv early check-floorplan test_check_floorplan \
-            scan_shift_place scan_shift_bad
+            scan_shift_place scan_shift_bad bench_c proof_hs_sync_c
 
 .PHONY: ci scan_shift_place
 ci:
@@ -178,7 +179,7 @@ SIGNOFF_FLAGS ?=
 OWN_CHECKS ?= model fourstate layers check-floorplan test_check_floorplan scan_shift scan_shift_bad \
               clock_check clock_check_bad check_views check_views_bad \
               paths paths_bad exceptions_check exceptions_bad proof_mutant14 proof_hs_sync proof_pass_sched \
-              drc_extra_bad
+              drc_extra_bad proof_hs_sync_c
 
 own-checks:
 	@failed=""; \
@@ -193,8 +194,9 @@ own-checks:
 # ------------------------------------------------------------------------------
 # Rebuilds from nothing, then runs the sign-off command and the project's own
 # checks of what the command does not measure, then the revision B ECO on the
-# routed base and its own sign-off. Every part is run even when an earlier
-# one fails, and the target fails if any does.
+# routed base, the revision C ECO on revision B, and their own sign-offs.
+# Every part is run even when an earlier one fails, and the target fails if
+# any does.
 .PHONY: signoff clean
 signoff:
 	rm -rf $(BUILD)
@@ -207,8 +209,12 @@ signoff:
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(THREADS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/marcy_syn || status=1; \
 	$(MAKE) own-checks || status=1; \
 	$(MAKE) eco_b eco_b_count_bad eco_b_equiv views_b || status=1; \
+	$(MAKE) synth_c eco_c eco_c_count_bad eco_c_equiv eco_c_picture || status=1; \
+	$(MAKE) views_c || status=1; \
 	$(MAKE) handoff_sets check_handoff check_handoff_bad || status=1; \
+	$(MAKE) handoff_c check_handoff_c check_handoff_bad_c || status=1; \
 	$(SIGNOFF) run $(SIGNOFF_CONFIG_B) -j $(THREADS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/marcy_syn_b || status=1; \
+	$(SIGNOFF) run $(SIGNOFF_CONFIG_C) -j $(THREADS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/marcy_syn_c || status=1; \
 	exit $$status
 
 clean:
