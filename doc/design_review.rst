@@ -288,3 +288,21 @@ below.
      - The output stage of the folding unit is held in a region at the
        northeast corner of the core, within 300 um of both pin sets.
      - CI floorplan check, revision B sign-off
+   * - DR-20
+     - A core reset alone cuts a status snapshot that the ring domain has
+       already sampled, and the core writes the snapshot register again in
+       the ring_clk cycle in which the ring domain captures it. A read of
+       STATUS, ERR or DONE_CNT can then return bits from before and after
+       the reset, and the register can be caught while it changes. The
+       handshake proof of run 06 fails its core reset task on
+       no_write_at_capture.
+     - medium
+     - Revision C resets the core side of the status handshake from
+       ring_rst_n through a new reset synchronizer of core_clk, so that a
+       core reset never cuts a snapshot (interface specification, section
+       5.2). It is made by functional ECO on revision B in run 08. A core
+       reset that asserts at the edge that takes a snapshot can still mix
+       that one snapshot, and stays open.
+     - make proof_hs_sync_c (passes on revision C and fails on the frozen
+       RTL), the core reset sweep of revision C's bench in
+       test=reset_core, revision C sign-off (run 08)

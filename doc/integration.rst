@@ -33,9 +33,10 @@ record of run 06 gives the cause.
 2. Views
 ========
 
-``make handoff`` builds both revisions from a clean checkout and copies
-their hand-off views into build/handoff/marcy_syn and
-build/handoff/marcy_syn_b. Each folder holds the files below and a
+``make handoff`` builds the three revisions from a clean checkout and
+copies their hand-off views into build/handoff/marcy_syn,
+build/handoff/marcy_syn_b and build/handoff/marcy_syn_c. Each folder holds
+the files below and a
 MANIFEST.txt with the sha256 sum of every file, the commit that the set was
 built from and whether the work tree was clean (``sha256sum -c
 MANIFEST.txt`` checks a copy).
@@ -53,6 +54,10 @@ MANIFEST.txt`` checks a copy).
    * - marcy_syn_slow.lib, _typ.lib, _fast.lib
      - timing models of mode func at slow_1p08V_125C, typ_1p20V_25C and
        fast_1p32V_m40C, each written in a session with one corner loaded
+   * - marcy_syn_shift_slow.lib, _typ.lib, _fast.lib
+     - revision C only: timing models of mode shift at the same corners,
+       library marcy_syn_shift_CORNER and cell marcy_syn, each written in a
+       session of its own from the shift mode file
    * - marcy_syn.v
      - final netlist with scan, without supply pins, for simulation
    * - marcy_syn_pg.v
@@ -61,11 +66,11 @@ MANIFEST.txt`` checks a copy).
      - parasitics at the three extraction corners of sign-off (the
        platform's nominal rules, capacitance scaled by 1.12, 1 and 0.88)
    * - marcy_syn_func.sdc, marcy_syn_shift.sdc, marcy_syn_common.sdc
-     - constraints by mode, as signed off; revision B adds
+     - constraints by mode, as signed off; revisions B and C add
        marcy_syn_b_func.sdc and marcy_syn_b_shift.sdc, which replace the
        mode files of the base
 
-The views check runs on both sets in make handoff and make signoff. It
+The views check runs on every set in make handoff and make signoff. It
 holds the views to each other and to the layout, and checks the rules
 below. Each rule is seen to fail on a bad set made at test time.
 
@@ -75,8 +80,8 @@ below. Each rule is seen to fail on a bad set made at test time.
 
    * - Rule
      - Tolerance
-   * - pins on their edges (section 3), and revision B's stream pins in
-       the order of section 9.1
+   * - pins on their edges (section 3), and the stream pins of revisions
+       B and C in the order of section 9.1
      - exact
    * - no TopMetal2 shape in any cell of the GDS, macros included
      - none
@@ -90,11 +95,20 @@ below. Each rule is seen to fail on a bad set made at test time.
        the slow model's, so that no model carries another corner's delays
      - at most 0.90 times the next slower corner's (0.61 to 0.68 in
        run 07)
+   * - revision C: setup and hold of every budgeted port from the shift
+       models, under the budgets of the shift mode file
+     - slack of -0.10 ns or better at every corner
+   * - revision C: corner order of the shift models, as for the func models
+     - at most 0.90 times the next slower corner's
+   * - revision C: each shift model differs from the func model of its
+       corner in some arc, so that no func model stands under a shift name
+     - any difference
    * - manifest sums against the files
      - exact
 
-The timing models hold mode func only. Shift-mode budgets are not checked
-against them.
+The sets of the base and of revision B are those of release 1.0 and hold
+timing models of mode func only, so a top times their scan shift from its
+own constraints. Revision C's set adds the models of mode shift.
 
 3. Pins and supplies
 ====================
@@ -194,13 +208,14 @@ length and what each reset clears are summarized below.
        ring master waits 4 ring_clk cycles after release and keeps
        ring_i_valid low for one more cycle before the first byte.
 
-A core reset alone can cut a status snapshot that the ring domain has
-already sampled, so a ring read of STATUS, ERR or DONE_CNT in the first 16
-ring_clk cycles after core_rst_n rises may return bits from before and
-after the reset (Marcy-SYN interface specification, section 5.2). Software
-on the ring should read these registers after that window. A formal proof
-of the handshake shows this case, and it is a known limitation of
-release 1.0.
+In the base and in revision B, a core reset alone can cut a status
+snapshot that the ring domain has already sampled, so a ring read of
+STATUS, ERR or DONE_CNT in the first 16 ring_clk cycles after core_rst_n
+rises may return bits from before and after the reset (Marcy-SYN interface
+specification, section 5.2). Software on the ring should read these
+registers after that window. A formal proof of the handshake shows this
+case, and it is a known limitation of release 1.0. Revision C removes it
+(section 10).
 
 7. Scan
 =======
@@ -419,3 +434,159 @@ comparison is given below.
      - 0, 0, 0
    * - nets rerouted
      - 109
+
+10. Revision C
+==============
+
+Revision C is the third stepping of Marcy-SYN and is released as 1.1. It has
+the pins, budgets, outline, supply pins and clock tree of revision B, and
+differs from it in the status snapshot crossing and in a set of spare
+cells. Its views are those of section 2 with the shift-mode timing models
+added, and make eco_c and make views_c write them.
+
+10.1 Change
+-----------
+
+In the base and in revision B the core reset also resets the core side of
+the handshake that carries STATUS, ERR and DONE_CNT to the ring domain. In
+revision C that side is reset by ring_rst_n through a reset synchronizer of
+core_clk, with the same test_mode bypass as the other two, and the core
+reset does not act on it. A core reset can then no longer cut a snapshot,
+and the snapshot register is never written in a ring_clk cycle in which the
+ring domain may capture it. Every read of the three registers returns the
+value that they held together at one core_clk edge, or 0x00. The
+snapshots go on during a core reset and carry the reset values, and a core
+reset of the minimum 4 core_clk cycles can fall between two snapshots and
+go unseen at the ring. The Marcy-SYN interface specification, section 5.2,
+gives the read behaviour in full. A core reset that asserts within the
+setup and hold window of the core_clk edge at which a snapshot is taken can
+still mix that one snapshot, and this case is open.
+
+For the top, ring_rst_n now also resets the two new registers
+(u_status_reset) and the handshake's core side, and its minimum low time
+and release are unchanged. In mode shift the new registers' reset follows
+ring_rst_n directly. The new registers are not on a scan chain, so the
+chains keep 747 flops each.
+
+10.2 Change from revision B
+---------------------------
+
+Revision C is a functional ECO on the routed revision B. Sign-off compares
+its layout with revision B and holds the ports, the pin order, the outline,
+the placement of every revision B cell and the clock tree. The result of
+that comparison is given below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 50
+
+   * - Item
+     - Result
+   * - ports, pin order, outline, placement
+     - no change
+   * - clock tree
+     - no clock buffer or gate added, removed, resized or moved. The two
+       new registers are sinks of the existing leaf net
+       clknet_leaf_5_clock_trunk_west_1_out, beside the registers that they
+       reset, and the 40 spare flops have their clock pins tied low. Both
+       are listed as exceptions of the comparison.
+   * - cells added by the fix
+     - 4: two sg13g2_dfrbpq_1, one sg13g2_mux2_1 (the test_mode bypass)
+       and one sg13g2_tiehi
+   * - spare cells added
+     - 440 (section 10.3)
+   * - cells resized, moved, removed
+     - 0, 0, 0
+   * - share of revision B's 39,882 cells added, resized or moved
+     - 0.01% for the fix alone, 1.11% with the spares
+
+10.3 Spare cells
+----------------
+
+The block holds 440 spare cells for later metal-only changes, in 40
+clusters of eleven. Each cluster holds the cells below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 40
+
+   * - Cell
+     - Count
+     - Name
+   * - sg13g2_inv_1
+     - 2
+     - spare_NN_inv_0, spare_NN_inv_1
+   * - sg13g2_buf_1
+     - 1
+     - spare_NN_buf_2
+   * - sg13g2_nand2_1
+     - 1
+     - spare_NN_nand2_3
+   * - sg13g2_nor2_1
+     - 1
+     - spare_NN_nor2_4
+   * - sg13g2_a21oi_1
+     - 1
+     - spare_NN_ao21_5
+   * - sg13g2_xor2_1
+     - 1
+     - spare_NN_xor2_6
+   * - sg13g2_mux2_1
+     - 1
+     - spare_NN_mux2_7
+   * - sg13g2_sdfrbpq_1 (scan flop with reset)
+     - 1
+     - spare_NN_flop_8
+   * - sg13g2_tielo
+     - 2
+     - spare_NN_tie_0, spare_NN_tie_1, driving the nets spare_NN_low_0
+       and spare_NN_low_1
+
+Every input of a spare, the flop's CLK, RESET_B, D, SCD and SCE pins
+included, is tied low, and every output is open, so the spare flops hold
+reset and are no sinks of the clock tree. The spares keep these names in
+the netlist, the DEF and the GDS.
+
+Clusters 0 to 23 lie on a grid of six columns and four rows over the core,
+each moved onto the nearest cell row. Clusters 24 to 39 lie closer
+together where a late fix is most likely, as the table below gives. The
+run record of run 08 shows them on the layout.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 40 40
+
+   * - Clusters
+     - Place (um from the die corner)
+     - Near
+   * - 0 to 5
+     - y 215 to 291, x 237 to 2,520
+     - grid row 1
+   * - 6 to 11
+     - y 680 to 847, x 245 to 2,530
+     - grid row 2
+   * - 12 to 17
+     - y 1,100 to 1,168, x 283 to 2,522
+     - grid row 3
+   * - 18 to 23
+     - y 1,508 to 1,599, x 372 to 2,523
+     - grid row 4
+   * - 24 to 29
+     - x 200 to 287, y 185 to 257
+     - the crossings, status and control by the ring pins
+   * - 30 to 34
+     - x 765 to 887, y 820 to 869
+     - the pass scheduler
+   * - 35 to 39
+     - x 2,513 to 2,597, y 1,561 to 1,625
+     - the syndrome stream stage by the stream pins
+
+A metal-only change disconnects the spare's inputs from its tie net and
+connects them and its output to the nets of the fix. A spare flop is
+clocked from the leaf net of the nearest clock leaf buffer of its domain
+(the clkbuf_leaf_* cells, whose output nets are named clknet_leaf_*), which
+adds one sink to that net and leaves every clock buffer in place. Its reset
+pin then joins the reset net of the registers beside it. The clock check
+and the hold slack of the new paths must be read again after such a change,
+and the flop stays off the scan chains unless the chains are stitched
+again.

@@ -359,7 +359,8 @@ The effect of each reset is given below.
        until the reset value has crossed (within 12 core_clk cycles plus 4
        ring_clk cycles of release). ring_o_valid is 0 during the reset and
        for 3 ring_clk cycles after release. Bytes that arrive in that time
-       are dropped and not forwarded.
+       are dropped and not forwarded. In revision C it also resets the
+       core side of the status snapshot handshake (section 5.2).
 
 After releasing ring_rst_n, the ring master must wait 4 ring_clk cycles and
 then keep ring_i_valid low for one more cycle before the first byte of a
@@ -462,13 +463,36 @@ continuously, so a read returns a value at most 8 ring_clk cycles plus 8
 core_clk cycles old. CTRL and ERR_CLR reach the core by a second
 handshake. An ERR bit that is set in the same cycle as its clear stays set.
 
-A core reset alone can cut a snapshot that the ring domain has already
-sampled. The ring can then take the snapshot register while the core
-writes its first value after the reset, so a read of STATUS, ERR or
-DONE_CNT in the first 16 ring_clk cycles after core_rst_n rises may return
-bits from before and after the reset. Reads after that window return the
-current value. A ring reset, alone or with the core reset, does not have
-this effect.
+In the base and in revision B, a core reset alone can cut a snapshot that
+the ring domain has already sampled. The ring can then take the snapshot
+register while the core writes its first value after the reset, so a read
+of STATUS, ERR or DONE_CNT in the first 16 ring_clk cycles after core_rst_n
+rises may return bits from before and after the reset. Reads after that
+window return the current value. A ring reset, alone or with the core
+reset, does not have this effect.
+
+In revision C the core side of the snapshot handshake is reset by
+ring_rst_n, through a synchronizer of core_clk, and core_rst_n does not act
+on it. A core reset therefore never cuts a snapshot, and the snapshot
+register is never written in a ring_clk cycle in which the ring domain may
+capture it. A read of STATUS, ERR or DONE_CNT returns the value that all
+three registers held at one core_clk edge, at most 8 ring_clk cycles plus 8
+core_clk cycles old, or 0x00. The snapshots go on while the core is in
+reset and carry the reset values, so the three registers read 0x00 once a
+snapshot taken in the reset has crossed, within 8 ring_clk cycles plus 8
+core_clk cycles of the assertion. A core reset of the minimum 4 core_clk
+cycles is shorter than one ring_clk cycle and can fall between two
+snapshots. No read then returns 0x00 for it, and the reads pass from a
+snapshot taken before the reset to one taken after it. If core_clk stops,
+no snapshot arrives, and after 15 ring_clk cycles the three registers read
+0x00.
+
+A core reset that asserts within the setup and hold window of the core_clk
+edge at which a snapshot is taken can still give that snapshot some bits
+from before the reset and some after it, because the reset clears the
+registers that the snapshot reads at any time and the snapshot register
+itself has no reset. The next snapshot, within 8 ring_clk cycles plus 8
+core_clk cycles, is whole. This case is open in revision C.
 
 6. Order where requests meet
 ============================
