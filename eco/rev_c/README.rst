@@ -103,7 +103,7 @@ eco_c_equiv         equivalence of the ECO netlist to revision C's RTL
 eco_c_picture       unit picture with the fix cells and spares marked
 views_c             hand-off views with func and shift models
 bench_c             revision C's bench in the sign-off command
-proof_hs_sync_c     handshake proof of revision C, and of the frozen RTL
+proof_hs_sync_c     handshake proofs of revision C, of mutant 91 and of the frozen RTL
 eco_c_signoff       sign-off of revision C
 ==================  =========================================================
 

@@ -26,7 +26,7 @@ fi
 
 # RTL sets and their wiring
 rm -rf "$work"
-mkdir -p "$work/rev_c" "$work/frozen" "$work/bad"
+mkdir -p "$work/rev_c" "$work/frozen" "$work/bad" "$work/mutant91" "$work/mutant91_bad"
 for file in sync_2ff.sv reset_sync.sv hs_sync.sv; do
   cp "$source_c/rtl/$file" "$work/rev_c/" ||
     { echo "formal hs_sync_c: FAIL, $source_c/rtl/$file was not copied"; exit 1; }
@@ -36,6 +36,18 @@ done
   { echo "formal hs_sync_c: FAIL, the wiring was not written"; cat "$work"/*/wiring.log; exit 1; }
 sed 's/^status_wiring:/rev C/' "$work/rev_c/wiring.log"
 sed 's/^status_wiring:/frozen/' "$work/frozen/wiring.log"
+
+# Mutant 91 and its bad copy, sync_q1 of u_status_reset stuck at 1 and at 0
+mutant=eco/rev_c/mutant91_copy.py
+"$python" $wiring "$source_c/rtl/marcy_syn.sv" "$work/mutant91/status_wiring_mutant91.sv" \
+    --module status_wiring_mutant91 --cell u_status_reset=reset_sync_mutant91 --no-package \
+    > "$work/mutant91/wiring.log" 2>&1 &&
+  "$python" $mutant "$work/rev_c/reset_sync.sv" "$work/mutant91/reset_sync_mutant91.sv" \
+    --stage sync_q1 --value 1 &&
+  "$python" $mutant "$work/rev_c/reset_sync.sv" "$work/mutant91_bad/reset_sync_mutant91.sv" \
+    --stage sync_q1 --value 0 ||
+  { echo "formal hs_sync_c: FAIL, the mutant 91 copies were not written"; cat "$work/mutant91/wiring.log"; exit 1; }
+diff "$work/rev_c/reset_sync.sv" "$work/mutant91/reset_sync_mutant91.sv" | grep '^[<>]' | sed 's/^/mutant 91 /'
 
 passed=0
 failed=0
@@ -63,7 +75,9 @@ fi
 # Tasks, expected status and the property a failing task must fail on
 for task in status_c:PASS: status_c_cover:PASS: \
             status_frozen:FAIL:'load_not_pending|no_write_at_capture|capture_stable' \
-            status_frozen_capture:FAIL:no_write_at_capture; do
+            status_frozen_capture:FAIL:no_write_at_capture \
+            mutant91:PASS: mutant91_cover:PASS: \
+            mutant91_bad:FAIL:'same_valid|same_data'; do
   IFS=: read -r name expected property <<< "$task"
   log="$work/$name.log"
   timeout 600 "$sby" -f --prefix "$work/run" eco/rev_c/hs_sync_c.sby "$name" > "$log" 2>&1
@@ -76,7 +90,7 @@ for task in status_c:PASS: status_c_cover:PASS: \
   fi
 
   # A failing task counts only where the named property fails
-  if [ -n "$property" ] && ! grep -qE "failed assertion hs_sync_c_proof\.($property) at" "$log"; then
+  if [ -n "$property" ] && ! grep -qE "failed assertion hs_sync_c_(mutant91_)?proof\.($property) at" "$log"; then
     echo "FAIL $verdict, but not on $property; see $log"
     failed=$((failed + 1))
     continue
@@ -84,12 +98,19 @@ for task in status_c:PASS: status_c_cover:PASS: \
 
   # Every cover must be reached by name
   missing=""
-  if [ "$name" = status_c_cover ]; then
-    for cover in delivered capture_in_core_reset delivered_after_core_cut \
-                 delivered_after_ring_cut; do
-      grep -q "reached cover statement hs_sync_c_proof\.$cover at" "$log" || missing="$missing $cover"
-    done
-  fi
+  case "$name" in
+    status_c_cover)
+      covers="hs_sync_c_proof.delivered hs_sync_c_proof.capture_in_core_reset
+              hs_sync_c_proof.delivered_after_core_cut hs_sync_c_proof.delivered_after_ring_cut" ;;
+    mutant91_cover)
+      covers="hs_sync_c_mutant91_proof.early_release
+              hs_sync_c_mutant91_proof.delivered_after_ring_reset" ;;
+    *)
+      covers="" ;;
+  esac
+  for cover in $covers; do
+    grep -q "reached cover statement ${cover//./\\.} at" "$log" || missing="$missing ${cover#*.}"
+  done
   if [ -n "$missing" ]; then
     echo "FAIL $verdict, but not reached:$missing; see $log"
     failed=$((failed + 1))
