@@ -28,3 +28,18 @@ marcy_syn-b,setup_slack_ns,0.93118
 marcy_syn-b,synth_cells,30281
 marcy_syn-b,timed_endpoints,26492
 marcy_syn-b,wire_length_um,3.55633e+06
+marcy_syn-c,bench_ciphertext_cycles,1536
+marcy_syn-c,cell_area_um2,718564
+marcy_syn-c,core_area_um2,4.91735e+06
+marcy_syn-c,die_area_um2,5.01591e+06
+marcy_syn-c,eco_changed_pct,1.11368
+marcy_syn-c,excepted_endpoints,1052
+marcy_syn-c,exceptions,14
+marcy_syn-c,hold_slack_ns,0.075919
+marcy_syn-c,max_delays_ns,8.7
+marcy_syn-c,period_ns,8.7
+marcy_syn-c,power_mw,94.1485
+marcy_syn-c,setup_slack_ns,0.931078
+marcy_syn-c,synth_cells,30274
+marcy_syn-c,timed_endpoints,26499
+marcy_syn-c,wire_length_um,3.56282e+06
