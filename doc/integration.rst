@@ -10,25 +10,28 @@ Marcy-SYN integration notes
 ========
 
 Marcy-SYN is a hard block of 2,736 x 1,833 um with two clock domains, one
-supply pair and no shape on TopMetal2. It comes in two revisions with the
-same outline, function and clock tree: the base, with the syndrome stream
-on the east edge, and revision B, the second stepping, with the stream on
-the north edge (section 9). Its ports, their protocol rules and its
-registers are given in the Marcy-SYN interface specification. These notes
-give what the top level needs in addition.
+supply pair and no shape on TopMetal2. It comes in three revisions with the
+same outline and clock tree: the base, with the syndrome stream on the east
+edge, revision B, the second stepping, with the stream on the north edge
+(section 9), and revision C, the third stepping, which has revision B's pins
+and fixes the status snapshot crossing (section 10). Its ports, their
+protocol rules and its registers are given in the Marcy-SYN interface
+specification. These notes give what the top level needs in addition.
 
-Every figure below comes from run 06, the sign-off run of both revisions
-recorded in the run records, unless its line names another run. Run 07
-repeated the sign-off on the same layouts with the same recorded figures.
+Every figure below comes from run 06, the sign-off run of the base and of
+revision B recorded in the run records, unless its line names another run.
+Runs 07 and 08 repeated the sign-off on the same layouts with the same
+recorded figures, and run 08 built and signed off revision C.
 
-Release 1.0 of the block is not signed off. Both revisions end SIGNOFF
-OPEN on the mutant check of the testbench alone (24 of 30 mutants caught,
-against 26), and SIGNOFF FAIL on the same item in the release runs, which
-accept no pending item. Every other sign-off check passes. Four of the six
-surviving mutants are proved to change no output, and the bench found no
-legal input sequence that reaches the other two, so the views are those
-of the final routed databases. The run
-record of run 06 gives the cause.
+Release 1.1 of the block, which adds revision C to the base and revision B
+of release 1.0, is not signed off. Each revision ends SIGNOFF OPEN on the
+mutant check of the testbench alone (24 of 30 mutants caught, against 26),
+and SIGNOFF FAIL on the same item in the release runs, which accept no
+pending item. Every other sign-off check passes. Four of the six surviving
+mutants, the same in every revision, are proved to change no output, and
+the bench found no legal input sequence that reaches the other two, so the
+views are those of the final routed databases. The run records of runs 06
+and 08 give the cause.
 
 2. Views
 ========

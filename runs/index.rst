@@ -122,3 +122,30 @@ without macros.
      - 0 over raw tracks
      - 0
      - 712,344
+   * - 08 base, sign-off of all three revisions
+     - 2fd2340
+     - GDS, sign-off OPEN
+     - +0.931
+     - 0
+     - +0.109
+     - 0 over raw tracks
+     - 0
+     - 711,561
+   * - 08 revision B by ECO
+     - 2fd2340
+     - GDS, sign-off OPEN
+     - +0.931
+     - 0
+     - +0.109
+     - 0 over raw tracks
+     - 0
+     - 712,344
+   * - 08 revision C by functional ECO
+     - 2fd2340
+     - GDS, sign-off OPEN
+     - +0.931
+     - 0
+     - +0.076
+     - 0 over raw tracks
+     - 0
+     - 718,564
