@@ -268,9 +268,10 @@ Every port is buffered inside the block. Inputs are characterized with an
 sg13g2_buf_4 driver and outputs with a load of 20 fF.
 
 The constraints hold 14 timing exceptions with 1,042 excepted endpoints
-(run 05 and run 06 alike). The Marcy-SYN design specification, section
+(run 05 and run 06 alike), and 1,052 in revision C, whose new reset
+synchronizer adds reset pins under the reset ports' bound (run 08). The Marcy-SYN design specification, section
 5.1, lists each with its mode, endpoints and reason. They fall into four
-groups, which are the same in both revisions.
+groups, which are the same in every revision.
 
 .. list-table::
    :header-rows: 1

@@ -51,8 +51,11 @@ bench cycles per ciphertext             1,536         1,536
 
 The worst hold path of revision C is the new synchronizer's own stage, from
 u_status_reset.sync_q1 to sync_q2 at the fast corner (section 4). The ten
-new excepted endpoints are the reset pins of the new registers and the five
-rewired reset pins under the reset ports' bound.
+new excepted endpoints all lie under the reset ports' bound and its hold
+cut: three more endpoints in func (9 against 6) and two more in shift (481
+against 479), each counted for both exceptions. ``make exception_counts``
+on the revision C layout with revision B's mode files gave these counts,
+against those of the base's layout. The 14 exceptions are the base's.
 
 2. The change
 =============
