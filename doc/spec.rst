@@ -751,3 +751,29 @@ and repair, the routed block of run 05 holds about 39,800 cells.
 The RTL is frozen at commit 7d06a15. Later changes to it need a reason
 from a report, a review or a failing test, recorded in the run records or
 the review table.
+
+9. Revision C
+=============
+
+Revision C is the third stepping. Its one change to the frozen RTL follows
+from the handshake proof of run 06, which showed that a core reset alone
+can cut a status snapshot that the ring domain has already sampled, so
+that the core writes the snapshot register in the cycle of the ring's
+capture (review entry DR-20). The core side of the status handshake is
+reset in revision C by ring_rst_n through a third reset synchronizer, of
+core_clk, with the same test_mode bypass, and no longer by core_rst_n. The
+Marcy-SYN interface specification, section 5.2, gives the read behaviour
+that results.
+
+The change is kept as a patch to a copy of the RTL and bench, so that the
+frozen sources still build the base and revision B. It is made by a
+functional ECO on the routed revision B: the registers whose inputs differ
+between the two syntheses are found by simulation of both netlists cut at
+their registers, their cones are copied into the database beside the
+registers that they drive, and the new registers join the nearest leaf net
+of their clock. The ECO also places 440 spare cells for later metal-only
+changes, in clusters on a grid over the core and closer together at the
+crossings, the pass scheduler and the stream stage. At most 4% of
+instances may be added, resized or moved with the spares, and 1% without
+them, and no clock buffer or gate may change. Run 08 added 4 cells for the
+fix and 440 spares (0.01% and 1.11%).
