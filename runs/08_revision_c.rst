@@ -85,7 +85,7 @@ and were left as they are. The equivalence checks below prove the result::
 3. The ECO
 ==========
 
-eco/rev_c.tcl made the patch on revision B's routed database in 35 s. The
+eco/rev_c.tcl made the patch on revision B's routed database in 14 s. The
 new registers joined the leaf net of the registers that they reset::
 
     patch existing u_status_sync.req_q$_DFFE_PP0P_/RESET_B -> eco_c_net_n3
