@@ -144,8 +144,9 @@ above it for its own supply straps and signals.
 
 The kit's full DRC deck with its extra rules reports 4,608 Metal1 pin
 off-grid markers and 6 M2.c1 markers inside the SRAM macros as the kit
-delivers them, and none elsewhere in the block (run 06 by hand, and
-run 07 through ``make drc_extra``). A top that runs the extra rules meets the same markers in
+delivers them, and none elsewhere in the block (run 06 by hand, run 07
+through ``make drc_extra``, and run 08 on revision C with its fix cells and
+spares). A top that runs the extra rules meets the same markers in
 every instance of these macros.
 
 5. Clocks

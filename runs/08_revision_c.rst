@@ -286,8 +286,22 @@ release does not accept the pending row. This is the verdict of revision C
 in release 1.1. The base and revision B keep their release runs of run 07,
 since their build and figures are unchanged.
 
-9. Not checked and open
-=======================
+9. Extra DRC rules
+==================
+
+``make drc_extra BUILD=build/marcy_syn/eco_c THREADS=4`` ran the kit's full
+deck with its extra rules on revision C's GDS of this run, outside sign-off,
+in 1 h 53 min. Every marker lies inside the kit's SRAM macros, as on the
+base in runs 06 and 07, so the fix cells and the spares add none::
+
+    rule                      in macros  outside
+    M2.c1                             6        0
+    metal1_pin_Offgrid             4608        0
+    markers: 4614 inside 14 macros, 0 outside
+    PASS
+
+10. Not checked and open
+========================
 
 - A core reset that asserts within the setup and hold window of the
   core_clk edge at which a snapshot is taken can still mix that one
@@ -304,8 +318,7 @@ since their build and figures are unchanged.
   each read against its own prediction and not that the three came from
   one core edge.
 - Metal density was not checked, and the SRAM macros are black boxes to
-  DRC and LVS, as for the base. The kit's extra DRC rules were not run on
-  revision C.
+  DRC and LVS, as for the base.
 - The views of revision B are taken from its layout as built, so make does
   not rewrite them when that layout changes in an existing build folder;
   a clean build, as in this run, writes them afresh. Revision C's views
