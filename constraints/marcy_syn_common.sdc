@@ -5,8 +5,9 @@
 # ------------------------------------------------------------------------------
 # Clock tree state
 # ------------------------------------------------------------------------------
-# The mode file sets core_period and ring_period and its case analysis before
-# it sources this file, because the port budgets below must follow both.
+# The mode file sets core_period, ring_period, core_clk_period (one functional
+# core period, for the bounds of asynchronous inputs) and its case analysis
+# before it sources this file, because the budgets below must follow them.
 if {![info exists ::clock_tree_built]} {
   set ::clock_tree_built 0
 }
@@ -96,7 +97,7 @@ set reset_ports [get_ports {core_rst_n ring_rst_n}]
 # Both resets are asserted without a clock and released through a reset
 # synchronizer, or straight from the pin under test_mode. They carry no input
 # delay, so this bound is what keeps their recovery paths timed.
-set_max_delay 8.70 -ignore_clock_latency -from $reset_ports
+set_max_delay $core_clk_period -ignore_clock_latency -from $reset_ports
 
 # Assertion is asynchronous, so no hold or removal relation to any clock
 # exists at the pin.

@@ -5,7 +5,13 @@
 # ------------------------------------------------------------------------------
 # Clocks
 # ------------------------------------------------------------------------------
-set core_period 8.70
+# One core period. A speed grade's own mode file sets core_clk_period before
+# it reads this one; the released revisions leave it unset and run at 8.70 ns.
+# Every one-period bound below and in the common file follows it.
+if {![info exists core_clk_period]} {
+  set core_clk_period 8.70
+}
+set core_period $core_clk_period
 set ring_period 50.0
 
 create_clock -name core_clk -period $core_period [get_ports core_clk]
@@ -32,8 +38,8 @@ set sync_first [get_pins -hierarchical *sync_q1*/D]
 # The two clocks are asynchronous in this mode. Every single-bit crossing lands
 # on the first stage of a two-flop synchronizer, which is given one core period
 # of wire and logic and no hold relation.
-set_max_delay 8.70 -ignore_clock_latency -from [get_clocks ring_clk] -to $sync_first
-set_max_delay 8.70 -ignore_clock_latency -from [get_clocks core_clk] -to $sync_first
+set_max_delay $core_clk_period -ignore_clock_latency -from [get_clocks ring_clk] -to $sync_first
+set_max_delay $core_clk_period -ignore_clock_latency -from [get_clocks core_clk] -to $sync_first
 set_false_path -hold -from [get_clocks ring_clk] -to $sync_first
 set_false_path -hold -from [get_clocks core_clk] -to $sync_first
 
@@ -42,7 +48,7 @@ set_false_path -hold -from [get_clocks core_clk] -to $sync_first
 # value. The path gets the same bound as the request and no hold relation.
 set hold_registers [get_cells -hierarchical *hold_q*]
 set capture_pins   [get_pins -hierarchical *dst_data*/D]
-set_max_delay 8.70 -ignore_clock_latency -from $hold_registers -to $capture_pins
+set_max_delay $core_clk_period -ignore_clock_latency -from $hold_registers -to $capture_pins
 set_false_path -hold -from $hold_registers -to $capture_pins
 
 # ------------------------------------------------------------------------------
@@ -56,6 +62,6 @@ if {[llength $lockups] > 0} {
   # the other. Its output reaches only the scan data pin of the next flop, which
   # is timed even with scan_en low, so in this mode the path crosses between
   # asynchronous clocks. It gets the crossing bound and no hold relation.
-  set_max_delay 8.70 -ignore_clock_latency -through $lockup_outputs
+  set_max_delay $core_clk_period -ignore_clock_latency -through $lockup_outputs
   set_false_path -hold -through $lockup_outputs
 }

@@ -23,4 +23,11 @@ set_case_analysis 1 [get_ports test_mode]
 # Shift holds scan_en high, so the chains shift and the clock gates stay open.
 set_case_analysis 1 [get_ports scan_en]
 
+# The bounds of one functional core period (reset ports) keep that period in
+# this mode too. A speed grade's own mode file sets core_clk_period first; the
+# released revisions leave it unset and keep 8.70 ns.
+if {![info exists core_clk_period]} {
+  set core_clk_period 8.70
+}
+
 source [file join [file dirname [info script]] marcy_syn_common.sdc]
