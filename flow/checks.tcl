@@ -43,14 +43,41 @@ proc read_constraints {sdc} {
     }
 }
 
+# Spare scan flops have their clock pins tied low and so are the one kind of
+# unclocked register allowed. A warning passes only when every pin that it
+# lists is such a clock pin.
+set spare_clock_pattern {spare_*_flop_*/CLK}
+
 proc check_constrained {} {
     with_output_to_variable setup_output {
         check_setup -verbose -unconstrained_endpoints -no_clock -loops -generated_clocks
     }
     puts -nonewline $setup_output
-    foreach line [split $setup_output "\n"] {
+    set warning ""
+    set listed {}
+    foreach line [concat [split $setup_output "\n"] [list "end of output"]] {
+        if {[string match "  *" $line] && $warning ne ""} {
+            lappend listed [string trim $line]
+            continue
+        }
+        if {$warning ne ""} {
+            set spares_only [expr {[llength $listed] > 0 &&
+                [regexp {unclocked register/latch pins} $warning]}]
+            foreach pin $listed {
+                if {![string match $::spare_clock_pattern $pin]} {
+                    set spares_only 0
+                }
+            }
+            if {$spares_only} {
+                puts "timing setup: [llength $listed] unclocked pins, all spare flop clocks tied low"
+            } else {
+                check_fail "timing setup: $warning"
+            }
+            set warning ""
+            set listed {}
+        }
         if {[regexp -nocase {warning|error} $line]} {
-            check_fail "timing setup: $line"
+            set warning $line
         }
     }
 }

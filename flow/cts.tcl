@@ -400,6 +400,27 @@ foreach region $regions {
         {*}[mean_place $gates($region)] $feed_net]
 }
 
+# ------------------------------------------------------------------------------
+# Insertion trim of a grade
+# ------------------------------------------------------------------------------
+# A grade that takes a released revision's place at the top must keep that
+# revision's insertion delay, so that the top's tree stays balanced. Its own
+# tree can come out earlier; CLOCK_ROOT_PAD then names a buffer that is put
+# between the clock port and the first trunk buffer, and delays every sink
+# alike.
+if {[info exists ::env(CLOCK_ROOT_PAD)] && $::env(CLOCK_ROOT_PAD) ne ""} {
+    set root_master [[ord::get_db] findMaster $::env(CLOCK_ROOT_PAD)]
+    if {$root_master eq "NULL"} {
+        error "no cell $::env(CLOCK_ROOT_PAD) for the root pad"
+    }
+    set first_input [[$block findInst clock_trunk_main_0] findITerm A]
+    lassign [inst_center [$first_input getInst]] x y
+    set pad_net [new_trunk_buffer clock_trunk_root_pad $x $y [$first_input getNet] $root_master]
+    $first_input disconnect
+    $first_input connect $pad_net
+    puts "root pad $::env(CLOCK_ROOT_PAD) between the clock port and clock_trunk_main_0"
+}
+
 detailed_placement
 foreach inst $trunk_insts {
     $inst setPlacementStatus FIRM
@@ -631,6 +652,180 @@ for {set round 1} {$round <= $balance_rounds} {incr round} {
     set pad_delay [expr {max(0.03, $gained / $pads)}]
 }
 
+# ------------------------------------------------------------------------------
+# Local clock targets of a fast grade
+# ------------------------------------------------------------------------------
+# A grade whose wall is the SRAM read path (LOCAL_CLOCK_TARGETS = 1) holds
+# each read port's capture registers 0 to +0.1 ns after the macro's clock
+# pin (flow/local_skew.tcl). The tree clocks the macros at a leaf level like
+# any register, so a read port whose registers come too late gets pads in
+# front of its clock pin, beside its registers, one a round, until the middle
+# of their offsets comes within half a pad of the window's middle. A pad of
+# sg13g2_buf_4 there gave 0.131 ns on a global route, more than the window
+# is wide, so one a round keeps a port from overshooting.
+set local_targets [expr {[info exists ::env(LOCAL_CLOCK_TARGETS)] && $::env(LOCAL_CLOCK_TARGETS) eq "1"}]
+if {$local_targets} {
+    source [file join $flow_dir local_skew.tcl]
+    set macro_pad_master [[ord::get_db] findMaster sg13g2_buf_4]
+    set macro_pad_delay 0.13
+    lassign $local_skew_macro_window window_low window_high
+    # The extracted layout of the first grade run read the offsets about
+    # 0.02 ns later than the global route here, so the pads aim that much
+    # below the window's middle.
+    set window_middle [expr {($window_low + $window_high) / 2 - 0.02}]
+
+    proc read_port_offset {port} {
+        lassign $port inst_name clock_pin registers
+        set arrivals [lmap register $registers {local_skew_arrival $register/CLK}]
+        expr {([tcl::mathfunc::min {*}$arrivals] + [tcl::mathfunc::max {*}$arrivals]) / 2 -
+              [local_skew_arrival $clock_pin]}
+    }
+
+    for {set round 1} {$round <= 4} {incr round} {
+        set changed 0
+        set before [dict create]
+        global_route -start_incremental
+        foreach port [local_skew_read_ports] {
+            lassign $port inst_name clock_pin registers
+            set offset [read_port_offset $port]
+            dict set before $clock_pin [list $offset 0]
+            set count [expr {min(1, int(floor(($offset - $window_middle) / $macro_pad_delay + 0.5)))}]
+            if {$count <= 0} {
+                continue
+            }
+            lassign [mean_place [lmap register $registers {[$block findInst $register] findITerm CLK}]] x y
+            set clock_iterm [[$block findInst $inst_name] findITerm [lindex [split $clock_pin /] end]]
+            set tag [string map {[ _ ] _ . _ / _ \\ {}} $clock_pin]
+            for {set k 0} {$k < $count} {incr k} {
+                set pad_net [new_trunk_buffer clock_macro_${round}_${k}_$tag $x $y \
+                    [$clock_iterm getNet] $macro_pad_master]
+                $clock_iterm disconnect
+                $clock_iterm connect $pad_net
+            }
+            dict set before $clock_pin [list $offset $count]
+            incr changed $count
+        }
+        global_route -end_incremental -allow_congestion
+        estimate_parasitics -global_routing
+        puts [format "read port round %d: %d pads added" $round $changed]
+        if {$changed == 0} {
+            break
+        }
+        # The delay of one pad, from what this round moved
+        set moved 0.0
+        set pads 0
+        foreach port [local_skew_read_ports] {
+            set clock_pin [lindex $port 1]
+            lassign [dict get $before $clock_pin] offset count
+            if {$count > 0} {
+                set moved [expr {$moved + $offset - [read_port_offset $port]}]
+                incr pads $count
+            }
+        }
+        set macro_pad_delay [expr {max(0.03, $moved / $pads)}]
+        puts [format "read port round %d: %.3f ns a pad" $round $macro_pad_delay]
+    }
+
+    # A pad moves a port by more than the window is wide, so the last pad of
+    # each padded port is then trimmed by its cell: each candidate is tried
+    # in its place and the one that brings the port's offsets nearest the aim
+    # stays. The buffers' delays here do not follow their drive strength
+    # (sg13g2_buf_4 was slower than buf_1, buf_2 and buf_8 at a macro clock
+    # pin), so every candidate is measured rather than ranked.
+    set pad_candidates {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16 sg13g2_dlygate4sd1_1}
+
+    # The candidate that brings a port nearest the aim, left in place
+    proc trim_pad {port pad} {
+        set best [[$pad getMaster] getName]
+        set best_error [expr {abs([read_port_offset $port] - $::window_middle)}]
+        set tried {}
+        foreach candidate $::pad_candidates {
+            $pad swapMaster [[ord::get_db] findMaster $candidate]
+            set offset [read_port_offset $port]
+            lappend tried [format "%s %+.3f" $candidate $offset]
+            if {abs($offset - $::window_middle) < $best_error - 1e-6} {
+                set best $candidate
+                set best_error [expr {abs($offset - $::window_middle)}]
+            }
+        }
+        $pad swapMaster [[ord::get_db] findMaster $best]
+        puts [format "read port trim: %s pad %s (%s)" [lindex $port 1] $best [join $tried ", "]]
+        return $best_error
+    }
+
+    global_route -start_incremental
+    foreach port [local_skew_read_ports] {
+        lassign $port inst_name clock_pin registers
+        set clock_iterm [[$block findInst $inst_name] findITerm [lindex [split $clock_pin /] end]]
+        set driver [[$clock_iterm getNet] getFirstOutput]
+        if {$driver eq "NULL" || ![string match clock_macro_* [[$driver getInst] getName]]} {
+            continue
+        }
+        set pad [$driver getInst]
+        set error [trim_pad $port $pad]
+        # A port still off the aim by more than 0.015 ns gets its pad moved
+        # away from the macro, which adds wire between pad and clock pin: on
+        # the first grade layout 30 um moved a buf_1 pad's port by 0.02 ns and
+        # 60 um by 0.05 ns. Places and cells are compared on placement
+        # estimates, and the change from the present one is added to the
+        # global route figure.
+        set offset [read_port_offset $port]
+        if {$offset - $window_middle > 0.015} {
+            estimate_parasitics -placement
+            set reference [read_port_offset $port]
+            set start_master [$pad getMaster]
+            lassign [$pad getLocation] pad_x pad_y
+            lassign [$clock_iterm getAvgXY] - pin_x pin_y
+            set direction [expr {$pad_y >= $pin_y ? 1 : -1}]
+            set best [list [expr {abs($offset - $window_middle)}] 0 [$start_master getName]]
+            foreach distance {15 30 45 60 90 120} {
+                $pad setLocation $pad_x [expr {$pad_y + $direction * [to_dbu $distance]}]
+                estimate_parasitics -placement
+                foreach candidate [lrange $pad_candidates 0 end-1] {
+                    $pad swapMaster [[ord::get_db] findMaster $candidate]
+                    set predicted [expr {$offset + [read_port_offset $port] - $reference}]
+                    if {abs($predicted - $window_middle) < [lindex $best 0] - 1e-6} {
+                        set best [list [expr {abs($predicted - $window_middle)}] $distance $candidate $predicted]
+                    }
+                }
+            }
+            lassign $best - distance candidate predicted
+            $pad setLocation $pad_x [expr {$pad_y + $direction * [to_dbu $distance]}]
+            $pad swapMaster [[ord::get_db] findMaster $candidate]
+            if {$distance > 0} {
+                puts [format "read port trim: %s pad %s moved %d um from the macro, %+.3f ns expected" \
+                    $clock_pin $candidate $distance $predicted]
+            }
+            estimate_parasitics -global_routing
+            set error [expr {abs([read_port_offset $port] - $window_middle)}]
+        }
+        # A port still later than the aim by more than a fifth of the window
+        # gets a second pad, trimmed the same way, which stays only if it
+        # brings the port nearer.
+        if {[read_port_offset $port] - $window_middle > ($window_high - $window_low) / 5} {
+            lassign [inst_center [$driver getInst]] x y
+            set tag [string map {[ _ ] _ . _ / _ \\ {}} $clock_pin]
+            set feed_net [$clock_iterm getNet]
+            set second_net [new_trunk_buffer clock_macro_trim_$tag $x $y $feed_net $macro_pad_master]
+            $clock_iterm disconnect
+            $clock_iterm connect $second_net
+            set second [[$second_net getFirstOutput] getInst]
+            if {[trim_pad $port $second] >= $error} {
+                $clock_iterm disconnect
+                $clock_iterm connect $feed_net
+                [$second findITerm A] disconnect
+                [$second findITerm X] disconnect
+                set trunk_insts [lsearch -all -inline -not -exact $trunk_insts $second]
+                odb::dbInst_destroy $second
+                odb::dbNet_destroy $second_net
+                puts "read port trim: $clock_pin second pad taken out again"
+            }
+        }
+    }
+    global_route -end_incremental -allow_congestion
+    estimate_parasitics -global_routing
+}
+
 restore_regions
 detailed_placement
 foreach inst $trunk_insts {
@@ -702,6 +897,22 @@ foreach scene [sta::scenes] {
         [expr {[sta::worst_slack_scene $scene max] * 1e9}] \
         [expr {[sta::total_negative_slack_scene_cmd $scene max] * 1e9}] \
         [expr {[sta::worst_slack_scene $scene min] * 1e9}]]
+}
+
+# The local targets are judged on a global route, as the pads were set.
+if {$local_targets} {
+    global_route -allow_congestion
+    estimate_parasitics -global_routing
+    lassign [local_skew_measure] local_lines local_failures
+    set report [open [report_file 9_cts_local_skew.rpt] w]
+    foreach line $local_lines {
+        puts "local skew: $line"
+        puts $report $line
+    }
+    close $report
+    foreach failure $local_failures {
+        check_fail "local clock target: $failure"
+    }
 }
 
 check_cells_placed

@@ -13,7 +13,8 @@ PYTHON      ?= python3
 export BUILD DESIGN SDC_FUNC SDC_SHIFT
 
 FLOW_DIR    := flow
-FLOW_COMMON := $(FLOW_DIR)/load.tcl $(FLOW_DIR)/checks.tcl $(FLOW_DIR)/settings.tcl
+FLOW_COMMON := $(FLOW_DIR)/load.tcl $(FLOW_DIR)/checks.tcl $(FLOW_DIR)/settings.tcl $(FLOW_DIR)/footprint.tcl \
+               $(FLOW_DIR)/local_skew.tcl
 FLOW_SDC    := $(sort $(SDC_FUNC) $(SDC_SHIFT) $(wildcard $(dir $(SDC_FUNC))*.sdc))
 FLOW_LOGS   := $(BUILD)/logs
 
@@ -34,8 +35,13 @@ FLOW_STAGES := \
     11_route:route:10_grt.odb \
     12_final:finish:11_route.odb
 
+# A build whose settings come from outside the scripts (a grade's pin plan,
+# say) names their content stamp here, so that a changed setting reruns
+# every stage.
+FLOW_SETTINGS_STAMP ?=
+
 define flow_stage
-$(BUILD)/$(1).odb: $(BUILD)/$(3) $(FLOW_DIR)/$(2).tcl $(FLOW_COMMON) $(FLOW_SDC)
+$(BUILD)/$(1).odb: $(BUILD)/$(3) $(FLOW_DIR)/$(2).tcl $(FLOW_COMMON) $(FLOW_SDC) $(FLOW_SETTINGS_STAMP)
 	@mkdir -p $(FLOW_LOGS)
 	$(PNR_RUN) $(FLOW_DIR)/$(2).tcl > $(FLOW_LOGS)/$(1).log 2>&1 || \
 	    { tail -n 40 $(FLOW_LOGS)/$(1).log; exit 1; }

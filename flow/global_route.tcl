@@ -35,8 +35,10 @@ set congestion_turns 100
 # 10% and 20% left nets 16 ps and 1 ps over the slew limit, so slew and
 # capacitance are repaired with 30% in hand.
 set design_margin    30
-# Detailed routing starts only from a route that is this close to timing.
-set setup_floor_ns   -0.10
+# Detailed routing starts only from a route with this much setup slack in
+# every scene. The router repairs no setup, so a route that starts short
+# stays short: the floor is above zero, not within a margin below it.
+set setup_floor_ns   0.10
 
 # Clock nets that reach no register or macro pin (the trunk and the upper
 # levels of the trees) keep to Metal4 and Metal5, which have a quarter of

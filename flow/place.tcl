@@ -3,6 +3,7 @@
 # ==============================================================================
 
 source [file join [file dirname [info script]] load.tcl]
+source [file join [file dirname [info script]] footprint.tcl]
 
 load_stage 7_scan_stitch
 read_constraints $::env(SDC_FUNC)
@@ -171,6 +172,13 @@ set_dont_touch [get_cells port_buffer_*]
 estimate_parasitics -placement
 repair_tie_fanout -separation 2 [lindex $tie_cells 0]/L_HI
 repair_tie_fanout -separation 2 [lindex $tie_cells 1]/L_LO
+
+# A grade that fits a released footprint gets that revision's spare cells
+# here, before the clock tree, at their planned places, after tie repair so
+# that each cluster keeps its two tie cells.
+if {[info exists ::env(SPARE_PLAN)] && $::env(SPARE_PLAN) ne ""} {
+    place_planned_spares $::env(SPARE_PLAN)
+}
 repair_design
 global_connect
 adopt_region_cells
