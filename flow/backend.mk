@@ -61,9 +61,12 @@ CLOCK_CHECK := $(PYTHON) scripts/clock_check.py --def $(BUILD)/12_final.def \
     --rules $(RCX_RULES) --pnr-run "$(PNR_RUN)" \
     --max-insertion $(CLOCK_MAX_INSERTION_NS) --max-skew $(CLOCK_MAX_SKEW_NS)
 
+# A grade with LOCAL_CLOCK_TARGETS = 1 has its local targets judged too.
+CLOCK_CHECK_LOCAL = $(if $(filter 1,$(LOCAL_CLOCK_TARGETS)),--local-targets $(FLOW_DIR)/local_skew.tcl)
+
 clock_check: $(BUILD)/12_final.odb
 	@mkdir -p $(BUILD)/reports
-	$(CLOCK_CHECK) --mode func $(SDC_FUNC) --mode shift $(SDC_SHIFT) \
+	$(CLOCK_CHECK) $(CLOCK_CHECK_LOCAL) --mode func $(SDC_FUNC) --mode shift $(SDC_SHIFT) \
 	    --work $(BUILD)/clock_check > $(BUILD)/reports/12_clock_check.rpt 2>&1; \
 	    status=$$?; cat $(BUILD)/reports/12_clock_check.rpt; exit $$status
 
@@ -85,3 +88,18 @@ clock_check_bad: $(BUILD)/12_final.odb
 
 .PHONY: gds clock_check clock_check_bad
 gds: $(BUILD)/12_final.gds
+
+# The local targets of a fast grade must fail on the released base, whose
+# tree clocks every read port's capture registers 0.15 to 0.22 ns after their
+# macro at the slow corner.
+clock_check_local_bad: $(BUILD)/12_final.odb
+	@mkdir -p $(BUILD)/reports
+	@if $(CLOCK_CHECK) --local-targets $(FLOW_DIR)/local_skew.tcl --mode func $(SDC_FUNC) \
+	        --work $(BUILD)/clock_check_local_bad > $(BUILD)/reports/12_clock_check_local_bad.rpt 2>&1; then \
+	    echo "clock_check passed the local targets on the base layout"; exit 1; \
+	fi
+	@grep -q "^FAIL func slow: local target: .* over +0.100" $(BUILD)/reports/12_clock_check_local_bad.rpt || \
+	    { echo "clock_check failed without a local target"; cat $(BUILD)/reports/12_clock_check_local_bad.rpt; exit 1; }
+	@echo "clock_check rejects the local targets on the base layout: $$(grep -c '^FAIL func slow: local target' $(BUILD)/reports/12_clock_check_local_bad.rpt) read ports"
+
+.PHONY: clock_check_local_bad

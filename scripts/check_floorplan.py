@@ -32,6 +32,10 @@ PIN_WINDOWS = [
 ]
 NORTH_FREE_FROM = 2146.0
 
+# Revision B and later put the syndrome stream on the north edge, east of the
+# weight block, west to east in port order.
+SYNDROMES_NORTH = ("syndromes", "top", 2146.0, 2610.0, ["syn_*"])
+
 SCAN_CHAINS = 8
 SCAN_BALANCE_PCT = 5.0
 
@@ -373,8 +377,11 @@ def check_blockages(layout, gap_box):
         fail("no soft placement blockage covers the weight gap")
 
 
-def check_pins(layout, core):
+def check_pins(layout, core, north_syndromes=False):
     die = layout["die"]
+    pin_windows = PIN_WINDOWS
+    if north_syndromes:
+        pin_windows = [SYNDROMES_NORTH if window[0] == "syndromes" else window for window in PIN_WINDOWS]
     for name, pin in sorted(layout["pins"].items()):
         if pin["use"] in ("POWER", "GROUND"):
             if pin["layer"] and pin["layer"] != SUPPLY_TOP_LAYER:
@@ -389,14 +396,14 @@ def check_pins(layout, core):
         along = (x - core[0]) if edge in ("top", "bottom") else (y - core[1])
         if pin["layer"] not in PIN_LAYERS[edge]:
             fail(f"pin {name} on the {edge} edge is on {pin['layer']}")
-        windows = [window for window in PIN_WINDOWS if any(fnmatch.fnmatch(name, glob) for glob in window[4])]
+        windows = [window for window in pin_windows if any(fnmatch.fnmatch(name, glob) for glob in window[4])]
         if not windows:
             fail(f"port {name} belongs to no interface")
         for interface, target_edge, begin, end, _ in windows:
             if edge != target_edge or not begin <= along <= end:
                 fail(f"pin {name} ({interface}) is on the {edge} edge at {along:.1f} um, "
                      f"window {target_edge} {begin:.0f} to {end:.0f}")
-        if edge == "top" and along > NORTH_FREE_FROM:
+        if edge == "top" and along > NORTH_FREE_FROM and not (north_syndromes and name.startswith("syn_")):
             fail(f"pin {name} stands on the north edge east of {NORTH_FREE_FROM:.0f} um")
     passed(f"{len(layout['pins'])} pins checked against their windows")
 
@@ -413,7 +420,7 @@ def check_layers(layout):
            f"supplies on {sorted(layout['special_layers'])}")
 
 
-def check_chains(layout):
+def check_chains(layout, spare_prefix=None):
     components = layout["components"]
     loads = defaultdict(list)
     output_net = {}
@@ -484,6 +491,17 @@ def check_chains(layout):
         print(f"chain {index}: {flops} flops, {latches} lockup latches, {polarity}")
 
     scan_flops = sum(1 for component in components.values() if component["master"].startswith("sg13g2_sdf"))
+    # Spare flops whose clock a tie cell drives stay off the chains
+    if spare_prefix:
+        tie_nets = {net for net, connections in layout["nets"].items()
+                    if any(inst != "PIN" and components.get(inst, {}).get("master", "").startswith("sg13g2_tie")
+                           for inst, _ in connections)}
+        spares = [name for name, component in components.items()
+                  if name.startswith(spare_prefix) and component["master"].startswith("sg13g2_sdf")
+                  and any((name, "CLK") in connections for net, connections in layout["nets"].items()
+                          if net in tie_nets)]
+        scan_flops -= len(spares)
+        passed(f"{len(spares)} spare scan flops with a tied clock left off the chains")
     if sum(lengths) != scan_flops:
         fail(f"chains hold {sum(lengths)} of {scan_flops} scan flops")
     if lengths and max(lengths) > 0:
@@ -494,7 +512,7 @@ def check_chains(layout):
             passed(f"{SCAN_CHAINS} chains within {spread:.1f} % ({min(lengths)} to {max(lengths)} flops)")
 
 
-def check_layout(layout, lef, sites):
+def check_layout(layout, lef, sites, north_syndromes=False, spare_prefix=None):
     core = core_box(layout)
     row_height = min(height for _, height in sites.values())
     unplaced = [name for name, component in layout["components"].items() if component["status"] == "UNPLACED"]
@@ -504,9 +522,9 @@ def check_layout(layout, lef, sites):
     gap_box = check_macros(layout, lef, core)
     if gap_box:
         check_blockages(layout, gap_box)
-    check_pins(layout, core)
+    check_pins(layout, core, north_syndromes)
     check_layers(layout)
-    check_chains(layout)
+    check_chains(layout, spare_prefix)
 
 
 def main():
@@ -514,12 +532,17 @@ def main():
     parser.add_argument("--settings", nargs="+", required=True)
     parser.add_argument("--def", dest="def_path")
     parser.add_argument("--lef", nargs="*", default=[])
+    parser.add_argument("--spares", metavar="PREFIX",
+                        help="scan flops of this name prefix whose clock a tie cell drives may stay off the chains")
+    parser.add_argument("--north-syndromes", action="store_true",
+                        help="revision B's pin plan: the syndrome stream on the north edge")
     arguments = parser.parse_args()
 
     try:
         check_settings(read_settings(arguments.settings))
         if arguments.def_path:
-            check_layout(read_def(arguments.def_path), *read_lef(arguments.lef))
+            check_layout(read_def(arguments.def_path), *read_lef(arguments.lef),
+                         north_syndromes=arguments.north_syndromes, spare_prefix=arguments.spares)
     except (OSError, KeyError, ValueError, AttributeError, IndexError) as error:
         fail(f"check could not run: {error!r}")
 

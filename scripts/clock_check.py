@@ -59,6 +59,16 @@ if {$measure_latency} {
         puts [format "SINK %s %.6f %.6f" [get_full_name $pin] \
             [get_property $pin arrival_max_rise] [get_property $pin arrival_min_rise]]
     }
+    if {$local_targets ne ""} {
+        source $local_targets
+        lassign [local_skew_measure] local_lines local_failures
+        foreach line $local_lines {
+            puts "LOCAL $line"
+        }
+        foreach failure $local_failures {
+            puts "LOCALFAIL $failure"
+        }
+    }
 }
 
 # Every pin of the clock networks, from each clock port through buffers,
@@ -168,6 +178,8 @@ def main():
     parser.add_argument("--max-skew", type=float, required=True, help="ns, at the slow corner")
     parser.add_argument("--limits", help="TOML file whose [clock] table overrides the bounds")
     parser.add_argument("--clock", default="core_clk")
+    parser.add_argument("--local-targets", type=os.path.abspath,
+                        help="flow/local_skew.tcl: also judge the local targets of a fast grade at slow")
     parser.add_argument("--pnr-run", required=True,
                         help="command that runs a layout Tcl script in batch, the script path appended")
     parser.add_argument("--work", default=None, help="folder for the sessions' scripts and logs")
@@ -211,7 +223,8 @@ def main():
                         "sdc_file": "{" + os.path.abspath(sdc) + "}",
                         "spef_file": "{" + corner_spef[corner] + "}",
                         "measure_latency": int(measure),
-                        "latency_clock": args.clock}
+                        "latency_clock": args.clock,
+                        "local_targets": "{" + (args.local_targets or "") + "}"}
             lines = run_session(args, f"{mode}_{corner}", settings, TIMING, work)
             sinks = [line.split()[1:] for line in lines if line.startswith("SINK ")]
             slews = [line.split()[1:] for line in lines if line.startswith("SLEW ")]
@@ -236,6 +249,17 @@ def main():
                         failures.append(f"{mode} {corner}: insertion delay {latest:.3f} ns over {max_insertion:.3f}")
                     if skew > max_skew:
                         failures.append(f"{mode} {corner}: skew {skew:.3f} ns over {max_skew:.3f}")
+                if args.local_targets:
+                    local = [line[6:] for line in lines if line.startswith("LOCAL ")]
+                    local_failures = [line[10:] for line in lines if line.startswith("LOCALFAIL ")]
+                    if not local and not local_failures:
+                        failures.append(f"{mode} {corner}: the local targets gave no figure")
+                    print(f"{mode} {corner}: local targets (read ports 0 to +0.100 ns after their macro, "
+                          f"array gated branch within 0.100 ns of pass_sched's leaf)")
+                    for line in local:
+                        print(f"  {line}")
+                    for failure in local_failures:
+                        failures.append(f"{mode} {corner}: local target: {failure}")
 
             # ------------------------------------------------------------------
             # Slew on clock paths

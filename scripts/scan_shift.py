@@ -513,6 +513,8 @@ def main():
     parser.add_argument("--build", type=Path, help="work folder (build/scan/NAME)")
     parser.add_argument("--timeout", type=int, default=600, help="simulation limit in seconds")
     parser.add_argument("--trace-only", action="store_true", help="trace and balance without simulating")
+    parser.add_argument("--spares", metavar="PREFIX",
+                        help="flops of this name prefix whose clock a tie cell drives may stay off the chains")
     args = parser.parse_args()
 
     try:
@@ -565,6 +567,18 @@ def run(args):
     off_chains = sorted(name for name, cell in design.cells.items()
                         if (SCAN_FLOP.match(cell) or PLAIN_FLOP.match(cell)) and name not in on_chains)
 
+    # Spare flops stay off the chains only while their clock is tied off,
+    # since a metal change that uses one also stitches it.
+    spares = []
+    if args.spares:
+        for name in off_chains:
+            clock = design.pins[name].get("CLK")
+            tied = clock is not None and any(design.cells[driver].startswith("sg13g2_tie")
+                                             for driver in design.drivers.get(clock, []))
+            if name.startswith(args.spares) and tied:
+                spares.append(name)
+        off_chains = [name for name in off_chains if name not in spares]
+
     if traced and not args.trace_only:
         simulate(args, top, chains, count)
 
@@ -578,6 +592,8 @@ def run(args):
         words = [f"chain {index}: {chain.length:5d} flops", f"{len(chain.latches)} lockup latches"]
         words += chain.faults or ["traced" if args.trace_only else f"PASS, {chain.length + args.margin} bits"]
         print(", ".join(words))
+    if spares:
+        print(f"{len(spares)} spare flip-flops with a tied clock on no chain, first {display(spares[0])}")
     if off_chains:
         print(f"{len(off_chains)} flip-flops on no chain, first {display(off_chains[0])}")
         failed = True

@@ -21,7 +21,14 @@ elif [ $# -gt 0 ]; then
   exit 2
 fi
 
-build=build/tb/fourstate
+# A grade runs its own design file, at its own core period.
+design_file=${DESIGN_FILE:-design.json}
+build=${FOURSTATE_BUILD:-build/tb/fourstate}
+if [ "$design_file" != design.json ]; then
+  period=$(python3 -c 'import json, sys; print(json.load(open(sys.argv[1]))["clocks"][0]["period_ns"])' "$design_file") ||
+    { echo "fourstate: FAIL, no period in $design_file"; exit 1; }
+  plusargs="$plusargs +period_ns=$period"
+fi
 mkdir -p "$build"
 sram="${PDK_ROOT:?PDK_ROOT is not set}/ihp-sg13g2/libs.ref/sg13g2_sram/verilog"
 
@@ -35,7 +42,7 @@ sram="${PDK_ROOT:?PDK_ROOT is not set}/ihp-sg13g2/libs.ref/sg13g2_sram/verilog"
     echo "$sram/$model"
   done
   echo "tb/models/sg13g2_slgcp_1.v"
-  python3 -c 'import json; d = json.load(open("design.json")); print("\n".join(d["files"] + d["bench"]["files"]))'
+  python3 -c 'import json, sys; d = json.load(open(sys.argv[1])); print("\n".join(d["files"] + d["bench"]["files"]))' "$design_file"
 } > "$build/files.f" || { echo "fourstate: FAIL, no file list"; exit 1; }
 
 # Run
