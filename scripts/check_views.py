@@ -36,6 +36,14 @@ INSERTION_TOLERANCE_NS = 0.05
 CORNER_ORDER = ("fast", "typ", "slow")
 CORNER_RATIO = 0.90
 
+# A top whose tree is balanced for the reference revision takes the views
+# of another implementation in its footprint only if the slow models' core
+# clock insertion lies this close to the reference's.
+REFERENCE_INSERTION_TOLERANCE_NS = 0.05
+
+# Pins that differ from the reference, listed one a line up to this count
+REFERENCE_LINES = 8
+
 DIRECTIONS = {"input": "input", "output": "output", "inout": "inout", "feedthru": "inout"}
 EDGES = ("west", "east", "south", "north")
 
@@ -96,6 +104,52 @@ def read_lef(path):
         pins[pin[1]] = {"direction": DIRECTIONS.get(direction[1].lower(), "none") if direction else "none",
                         "use": use[1].lower() if use else "signal", "rects": rects}
     return macro[1], (float(size[1]), float(size[2])), pins
+
+
+def read_footprint(path):
+    """Macro, size, and each pin's direction, use and shapes by layer. A port
+    geometry other than a layer and its rectangles stops the read."""
+    macro, size, pins = None, None, {}
+    pin, layer, in_port, ended = None, None, False, False
+    with open(path) as lines:
+        for number, line in enumerate(lines, start=1):
+            words = line.split()
+            if not words:
+                continue
+            if macro is None:
+                if words[0] == "MACRO" and len(words) == 2:
+                    macro = words[1]
+            elif in_port:
+                if words[0] == "LAYER" and len(words) == 3 and words[2] == ";":
+                    layer = words[1]
+                elif words[0] == "RECT" and len(words) == 6 and words[5] == ";" and layer:
+                    pins[pin]["shapes"].append((layer, *(float(value) for value in words[1:5])))
+                elif words == ["END"]:
+                    in_port, layer = False, None
+                else:
+                    raise ValueError(f"{path} line {number}: {line.strip()!r} is no layer or rectangle of a port")
+            elif pin is not None:
+                if words[0] == "PORT":
+                    in_port = True
+                elif words[0] == "DIRECTION":
+                    pins[pin]["direction"] = DIRECTIONS.get(words[1].lower(), "none")
+                elif words[0] == "USE":
+                    pins[pin]["use"] = words[1].lower()
+                elif words == ["END", pin]:
+                    pin = None
+            elif words[0] == "SIZE" and len(words) >= 4 and words[2] == "BY":
+                size = (float(words[1]), float(words[3]))
+            elif words[0] == "PIN" and len(words) == 2:
+                pin = words[1]
+                pins[pin] = {"direction": "none", "use": "signal", "shapes": []}
+            elif words == ["END", macro]:
+                ended = True
+                break
+    if macro is None or size is None or not ended:
+        raise ValueError(f"{path} has no complete MACRO with a SIZE")
+    for entry in pins.values():
+        entry["shapes"].sort()
+    return macro, size, pins
 
 
 def read_verilog(path, module):
@@ -509,6 +563,24 @@ def pin_capacitance(group):
     return float(group["attributes"].get("capacitance", 0.0))
 
 
+def model_insertion(library, kit, mode, macro, clock):
+    """Boundary driver and late tree delay of one clock, as the budgets take them."""
+    cells = [group for group in library["children"] if group["kind"] == "cell" and group["name"] == macro]
+    if not cells:
+        raise CheckError(f"library {library['name']} has no cell {macro}")
+    pins = liberty_pins(cells[0], library)
+    ports = mode["clocks"].get(clock, {}).get("ports", [])
+    if len(ports) != 1 or ports[0] not in pins:
+        raise CheckError(f"{clock} is created on no pin of library {library['name']}")
+    port = ports[0]
+    driver = {"late": 0.0, "slew_late": 0.0}
+    if port in mode["driver"]:
+        cell, pin = mode["driver"][port]
+        driver = Driver(kit, cell, pin, mode["derate"]).at(pin_capacitance(pins[port]["group"]))
+    _, late = clock_tree(pins[port], templates_of(library), driver["slew_late"])
+    return driver["late"] + late
+
+
 def clock_tree(pin, templates, slew):
     """Early and late tree delay of the rising edge from the clock pin."""
     delays = {}
@@ -682,6 +754,83 @@ def sha256(path):
 
 
 # ------------------------------------------------------------------------------
+# Footprint against a reference revision
+# ------------------------------------------------------------------------------
+def shape_text(shape):
+    return f"{shape[0]} " + " ".join(f"{value:g}" for value in shape[1:])
+
+
+def same_shape(one, other):
+    return one[0] == other[0] and all(abs(a - b) <= SIZE_TOLERANCE_UM for a, b in zip(one[1:], other[1:]))
+
+
+def unmatched(shapes, others):
+    return [shape for shape in shapes if not any(same_shape(shape, other) for other in others)]
+
+
+def pin_difference(ours, theirs):
+    """The first of direction, layer and shapes in which two pins differ."""
+    if ours["direction"] != theirs["direction"]:
+        return f"direction: {ours['direction']} against {theirs['direction']}"
+    layers = sorted({shape[0] for shape in ours["shapes"]})
+    their_layers = sorted({shape[0] for shape in theirs["shapes"]})
+    if layers != their_layers:
+        return f"layer: {' '.join(layers) or 'none'} against {' '.join(their_layers) or 'none'}"
+    if len(ours["shapes"]) != len(theirs["shapes"]):
+        return f"shapes: {len(ours['shapes'])} against {len(theirs['shapes'])}"
+    extra, missing = unmatched(ours["shapes"], theirs["shapes"]), unmatched(theirs["shapes"], ours["shapes"])
+    if extra or missing:
+        return (f"shapes: {shape_text(extra[0]) if extra else 'none'} against "
+                f"{shape_text(missing[0]) if missing else 'none'}")
+    return None
+
+
+def pins_of(pins, supply):
+    return {name: entry for name, entry in pins.items() if (entry["use"] in ("power", "ground")) == supply}
+
+
+def compare_footprint(path, ours, theirs, revision, fail):
+    """Size, signal pins and supply pins of an abstract against the reference's."""
+    macro, size, pins = ours
+    their_macro, their_size, their_pins = theirs
+    owner = f"revision {revision}'s"
+    lines = []
+
+    if macro != their_macro:
+        fail(path, f"macro is {macro}, {owner} is {their_macro}")
+    if any(abs(a - b) > SIZE_TOLERANCE_UM for a, b in zip(size, their_size)):
+        fail(path, f"SIZE {size[0]:g} BY {size[1]:g} differs from {owner} {their_size[0]:g} BY {their_size[1]:g}")
+    lines.append(f"size against revision {revision}: {size[0]:g} x {size[1]:g} against "
+                 f"{their_size[0]:g} x {their_size[1]:g} um")
+
+    for kind, supply in (("signal pins", False), ("supply pins", True)):
+        mine, reference = pins_of(pins, supply), pins_of(their_pins, supply)
+        label = "supply" if supply else "pin"
+        differences = []
+        for name in sorted(set(mine) | set(reference), key=natural):
+            if name not in mine:
+                differences.append(f"{label} {name} of revision {revision} is missing")
+            elif name not in reference:
+                differences.append(f"{label} {name} is not in {owner} abstract")
+            elif supply and mine[name]["use"] != reference[name]["use"]:
+                differences.append(f"{label} {name} differs from {owner} in use: {mine[name]['use']} against "
+                                   f"{reference[name]['use']}")
+            else:
+                difference = pin_difference(mine[name], reference[name])
+                if difference:
+                    differences.append(f"{label} {name} differs from {owner} in {difference}")
+        for message in differences[:REFERENCE_LINES]:
+            fail(path, message)
+        if len(differences) > REFERENCE_LINES:
+            fail(path, f"{len(differences) - REFERENCE_LINES} more {kind} differ from {owner}")
+        shapes = sum(len(entry["shapes"]) for entry in mine.values())
+        their_shapes = sum(len(entry["shapes"]) for entry in reference.values())
+        lines.append(f"{kind} against revision {revision}: {len(mine)} against {len(reference)} with "
+                     f"{shapes} against {their_shapes} shapes, {len(differences)} differ")
+    return lines
+
+
+# ------------------------------------------------------------------------------
 # Timing models of one mode
 # ------------------------------------------------------------------------------
 # The functional models are named DESIGN_CORNER and those of another mode
@@ -820,6 +969,10 @@ def main():
     parser.add_argument("--clock-report", help="report of the clock check")
     parser.add_argument("--clock", default="core_clk")
     parser.add_argument("--manifest")
+    parser.add_argument("--reference-revision", metavar="NAME",
+                        help="revision whose footprint and clock insertion the views must keep")
+    parser.add_argument("--reference-lef", help="abstract of the reference revision")
+    parser.add_argument("--reference-liberty-slow", help="slow timing model of mode func of the reference revision")
     parser.add_argument("--partial", action="store_true",
                         help="run only the checks whose inputs are given")
     args = parser.parse_args()
@@ -834,9 +987,15 @@ def main():
               "insertion": [args.mode_sdc, args.clock_report], "manifest": [args.manifest]}
     if args.shift_liberty:
         groups["shift budgets"] = [args.shift_sdc]
+    if args.reference_revision or args.reference_lef or args.reference_liberty_slow:
+        groups["reference footprint"] = [args.reference_lef]
+        groups["reference insertion"] = [args.reference_liberty_slow, args.mode_sdc]
     left_out = [name for name, inputs in groups.items() if None in inputs]
     if args.shift_sdc and not args.shift_liberty:
         print("FAIL: a shift mode file without shift timing models")
+        return 1
+    if (args.reference_lef or args.reference_liberty_slow) and not args.reference_revision:
+        print("FAIL: reference views without the name of their revision")
         return 1
     if left_out and not args.partial:
         print(f"FAIL: no inputs for the checks: {', '.join(left_out)}")
@@ -859,6 +1018,14 @@ def main():
         pg_ports = read_verilog(args.verilog_pg, macro) if args.verilog_pg else None
     except (OSError, ValueError, IndexError) as error:
         print(f"FAIL: cannot read the views: {error}")
+        return 1
+
+    try:
+        footprint = read_footprint(args.lef) if args.reference_lef else None
+        reference_footprint = read_footprint(args.reference_lef) if args.reference_lef else None
+        reference_slow = read_liberty(args.reference_liberty_slow) if args.reference_liberty_slow else None
+    except (OSError, ValueError, IndexError) as error:
+        print(f"FAIL: cannot read the reference views: {error}")
         return 1
 
     signals = {name: port["direction"] for name, port in ports.items() if port["use"] == "signal"}
@@ -991,6 +1158,34 @@ def main():
                   f"{tree['late']:.3f}), clock check {measured:.3f} ns, tolerance {INSERTION_TOLERANCE_NS:.3f} ns")
             if abs(modelled - measured) > INSERTION_TOLERANCE_NS:
                 fail(view, f"{args.clock} insertion is {modelled:.3f} ns, the clock check has {measured:.3f} ns")
+
+    # Reference revision
+    if footprint:
+        for line in compare_footprint(args.lef, footprint, reference_footprint, args.reference_revision, fail):
+            print(line)
+    # Both slow models are read under the views' own mode file and cell
+    # library, so that the two figures differ in their trees only.
+    if reference_slow and args.mode_sdc:
+        slow = next(((view, library, kit) for corner, view, library, kit in libraries if corner == "slow"), None)
+        if slow is None:
+            fail(args.reference_liberty_slow, f"no slow timing model to compare with revision "
+                                              f"{args.reference_revision}'s")
+        else:
+            view, library, kit = slow
+            try:
+                inputs = {name for name, direction in signals.items() if direction == "input"}
+                outputs = {name for name, direction in signals.items() if direction == "output"}
+                mode = read_budgets(args.mode_sdc, inputs, outputs)
+                ours = model_insertion(library, kit, mode, macro, args.clock)
+                theirs = model_insertion(reference_slow, kit, mode, macro, args.clock)
+            except CheckError as error:
+                print(f"FAIL: cannot compare the insertion with revision {args.reference_revision}'s: {error}")
+                return 1
+            print(f"insertion against revision {args.reference_revision}: {ours:.3f} against {theirs:.3f} ns, "
+                  f"tolerance {REFERENCE_INSERTION_TOLERANCE_NS:.3f} ns")
+            if abs(ours - theirs) > REFERENCE_INSERTION_TOLERANCE_NS:
+                fail(view, f"{args.clock} insertion differs from revision {args.reference_revision}'s by "
+                           f"{abs(ours - theirs):.3f} ns ({ours:.3f} against {theirs:.3f} ns)")
 
     # Parasitics
     for path, design in spef_designs:

@@ -18,6 +18,9 @@ INSERTION_OFFSET_NS = 0.2
 # slack at the slow corner
 OUTPUT_OFFSET_NS = 30.0
 
+# A quarter of the stream pin pitch, so the moved pin keeps its edge and order
+PIN_OFFSET_UM = 2.0
+
 
 def sha256(path):
     digest = hashlib.sha256()
@@ -47,6 +50,30 @@ def swap_pins(folder, design, first, second):
     (low, high) = sorted(ports.values(), key=lambda found: found.start(1))
     text = (text[:low.start(1)] + high[1] + text[low.end(1):high.start(1)] + low[1] + text[high.end(1):])
     replace(path, text)
+
+
+def move_shapes(folder, design, pin_name, offset, count=None):
+    """Move the first rectangles of one pin of the abstract along x, all of them
+    when no count is given."""
+    path = folder / f"{design}.lef"
+    text = path.read_text()
+    pin = re.search(rf"^  PIN {re.escape(pin_name)}\n.*?^  END {re.escape(pin_name)}\n", text, re.M | re.S)
+    if not pin:
+        sys.exit(f"derive: {path} has no pin {pin_name}")
+    moved = 0
+
+    def move(rect):
+        nonlocal moved
+        if count is not None and moved >= count:
+            return rect[0]
+        moved += 1
+        left, right = (f"{float(value) + offset:.4f}".rstrip("0").rstrip(".") for value in (rect[2], rect[4]))
+        return f"{rect[1]}{left} {rect[3]} {right} {rect[5]} ;"
+
+    body = re.sub(r"(RECT\s+)(-?[\d.]+)\s+(-?[\d.]+)\s+(-?[\d.]+)\s+(-?[\d.]+)\s*;", move, pin[0])
+    if moved == 0:
+        sys.exit(f"derive: pin {pin_name} of {path} has no rectangle")
+    replace(path, text[:pin.start()] + body + text[pin.end():])
 
 
 def add_topmetal2(folder, design, cell_name, layer):
@@ -101,6 +128,33 @@ def raise_output(folder, model, pin_name):
     body = re.sub(r"^      timing\(\) \{\n.*?^      \}\n", late, pin[0], flags=re.M | re.S)
     if body == pin[0]:
         sys.exit(f"derive: pin {pin_name} of {path} has no late clock-to-output arc")
+    replace(path, text[:pin.start()] + body + text[pin.end():])
+
+
+def spread_tree(folder, model, pin_name):
+    """Add to the late clock tree delay of one clock pin and take as much from
+    the early one. The budgets count from the mean of the two, which stays."""
+    path = folder / f"{model}.lib"
+    text = path.read_text()
+    pin = re.search(rf'^    pin\("{re.escape(pin_name)}"\) \{{\n.*?^    \}}\n', text, re.M | re.S)
+    if not pin:
+        sys.exit(f"derive: {path} has no pin {pin_name}")
+
+    offsets = {"max_clock_tree_path": INSERTION_OFFSET_NS, "min_clock_tree_path": -INSERTION_OFFSET_NS}
+    found = set()
+
+    def spread(timing):
+        kind = re.search(r"timing_type : (\w+);", timing[0])
+        if not kind or kind[1] not in offsets:
+            return timing[0]
+        found.add(kind[1])
+        return re.sub(r"((?:cell_rise|cell_fall)\(\w+\) \{\s*values\()(.*?)(\);)",
+                      lambda table: table[1] + shift_values(table[2], offsets[kind[1]]) + table[3],
+                      timing[0], flags=re.S)
+
+    body = re.sub(r"^      timing\(\) \{\n.*?^      \}\n", spread, pin[0], flags=re.M | re.S)
+    if found != set(offsets):
+        sys.exit(f"derive: pin {pin_name} of {path} has no min and max clock tree path")
     replace(path, text[:pin.start()] + body + text[pin.end():])
 
 
@@ -163,7 +217,8 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("case", choices=["edges", "order", "topmetal2", "budget", "insertion", "corners",
                                            "manifest", "shift_budget", "shift_corners", "shift_missing",
-                                           "shift_func"])
+                                           "shift_func", "reference_pin", "reference_supply",
+                                           "reference_insertion"])
     parser.add_argument("--source", required=True, help="built hand-off folder")
     parser.add_argument("--clock-report", required=True)
     parser.add_argument("--output", required=True, help="case folder, emptied first")
@@ -203,6 +258,15 @@ def main():
         (views / f"{args.design}_shift_typ.lib").unlink()
     elif args.case == "shift_func":
         func_as_shift(views, args.design, "slow")
+    elif args.case == "reference_pin":
+        move_shapes(views, args.design, "syn_data[10]", PIN_OFFSET_UM)
+    elif args.case == "reference_supply":
+        move_shapes(views, args.design, "VDD", PIN_OFFSET_UM, count=1)
+    elif args.case == "reference_insertion":
+        # The clock check moves with the model, so that only the comparison
+        # with the reference revision sees the later tree.
+        spread_tree(views, f"{args.design}_slow", "core_clk")
+        raise_insertion(args.clock_report, report)
 
     # Every case but the manifest's gets sums of its own files.
     if args.case != "manifest":
