@@ -74,6 +74,8 @@ include eco/rev_b.mk
 include eco/rev_c.mk
 include flow/handoff.mk
 include eco/rev_c_views.mk
+include grade_130/grade.mk
+include grade_130/views.mk
 include flow/reports.mk
 include flow/drc_extra.mk
 
@@ -127,9 +129,10 @@ model:
 # Continuous integration
 # ------------------------------------------------------------------------------
 # Each step runs in order and the first failure stops the run. The last line
-# counts the steps that ran, and a failure gives a non-zero exit.
+# holds only the count of the steps that ran, and a failure gives a non-zero
+# exit.
 CI_STEPS := tools-check model proof_mutant14 proof_hs_sync proof_pass_sched bench synth place equiv early check-floorplan test_check_floorplan \
-            scan_shift_place scan_shift_bad bench_c proof_hs_sync_c
+            scan_shift_place scan_shift_bad bench_c proof_hs_sync_c bench_130 early_130
 
 .PHONY: ci scan_shift_place
 ci:
@@ -142,7 +145,7 @@ ci:
 	        failed=$$((failed + 1)); echo "ci: $$step failed"; break; \
 	    fi; \
 	done; \
-	echo "ci: $$passed passed, $$failed failed"; \
+	echo "$$passed passed, $$failed failed"; \
 	test $$failed -eq 0
 
 scan_shift_place:
@@ -194,12 +197,13 @@ own-checks:
 # ------------------------------------------------------------------------------
 # Rebuilds from nothing, then runs the sign-off command and the project's own
 # checks of what the command does not measure, then the revision B ECO on the
-# routed base, the revision C ECO on revision B, and their own sign-offs.
+# routed base, the revision C ECO on revision B, and their own sign-offs, and
+# last the speed grade 130 with its own checks, views and sign-off.
 # Every part is run even when an earlier one fails, and the target fails if
 # any does.
 .PHONY: signoff clean
 signoff:
-	rm -rf $(BUILD)
+	rm -rf $(BUILD) $(GRADE_BUILD)
 	$(MAKE) synth
 	$(MAKE) final
 	$(MAKE) gds
@@ -215,7 +219,11 @@ signoff:
 	$(MAKE) handoff_c check_handoff_c check_handoff_bad_c || status=1; \
 	$(SIGNOFF) run $(SIGNOFF_CONFIG_B) -j $(THREADS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/marcy_syn_b || status=1; \
 	$(SIGNOFF) run $(SIGNOFF_CONFIG_C) -j $(THREADS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/marcy_syn_c || status=1; \
+	$(MAKE) grade_gds || status=1; \
+	$(MAKE) own_checks_130 || status=1; \
+	$(MAKE) views_130 handoff_130 check_handoff_130 check_handoff_bad_130 || status=1; \
+	$(SIGNOFF) run $(SIGNOFF_CONFIG_G) -j $(THREADS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/marcy_syn_130 || status=1; \
 	exit $$status
 
 clean:
-	rm -rf $(BUILD)
+	rm -rf $(BUILD) $(GRADE_BUILD)

@@ -4,7 +4,12 @@
 
 source [file join [file dirname [info script]] load.tcl]
 
-load_stage 11_route
+# The routed database, or its repair where the build has one
+if {[info exists ::env(ROUTED_ECO)] && $::env(ROUTED_ECO) eq "1"} {
+    load_stage 11_eco
+} else {
+    load_stage 11_route
+}
 
 # ------------------------------------------------------------------------------
 # Fill

@@ -21,7 +21,8 @@ FLOW_LOGS   := $(BUILD)/logs
 # ------------------------------------------------------------------------------
 # Stages
 # ------------------------------------------------------------------------------
-# stage name, script, previous database
+# stage name, script, previous database. With ROUTED_ECO = 1 a repair and
+# incremental route on the routed database stands between route and finish.
 FLOW_STAGES := \
     2_floorplan:floorplan:1_synth.v \
     3_scan_swap:scan_swap:2_floorplan.odb \
@@ -33,7 +34,7 @@ FLOW_STAGES := \
     9_cts:cts:8_place.odb \
     10_grt:global_route:9_cts.odb \
     11_route:route:10_grt.odb \
-    12_final:finish:11_route.odb
+    $(if $(filter 1,$(ROUTED_ECO)),11_eco:eco:11_route.odb 12_final:finish:11_eco.odb,12_final:finish:11_route.odb)
 
 # A build whose settings come from outside the scripts (a grade's pin plan,
 # say) names their content stamp here, so that a changed setting reruns
@@ -52,7 +53,7 @@ $(foreach stage,$(FLOW_STAGES),$(eval $(call flow_stage,$(word 1,$(subst :, ,$(s
 
 .DELETE_ON_ERROR:
 
-.PHONY: floorplan scan_swap pins pdn gpl scan_stitch place cts grt route final
+.PHONY: floorplan scan_swap pins pdn gpl scan_stitch place cts grt route eco final
 floorplan:   $(BUILD)/2_floorplan.odb
 scan_swap:   $(BUILD)/3_scan_swap.odb
 pins:        $(BUILD)/4_pins.odb
@@ -63,6 +64,7 @@ place:       $(BUILD)/8_place.odb
 cts:         $(BUILD)/9_cts.odb
 grt:         $(BUILD)/10_grt.odb
 route:       $(BUILD)/11_route.odb
+eco:         $(BUILD)/11_eco.odb
 final:       $(BUILD)/12_final.odb
 
 # ------------------------------------------------------------------------------

@@ -50,6 +50,11 @@ handoff:
 	$(MAKE) --no-print-directory handoff_c
 	$(MAKE) --no-print-directory check_handoff_c
 	$(MAKE) --no-print-directory check_handoff_bad_c
+	$(MAKE) --no-print-directory grade_gds
+	$(MAKE) --no-print-directory views_130
+	$(MAKE) --no-print-directory handoff_130
+	$(MAKE) --no-print-directory check_handoff_130
+	$(MAKE) --no-print-directory check_handoff_bad_130
 
 handoff_sets:
 	$(call handoff_set,$(HANDOFF_BASE),$(VIEWS_DIR),$(HANDOFF_VIEWS) $(HANDOFF_SDC),A)

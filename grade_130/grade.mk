@@ -57,11 +57,11 @@ grade_src: $(GRADE_SRC)/applied
 # One make of its own runs the base's rules in the grade's folder. The layout
 # settings that the scripts take from outside are stamped by content, and
 # every stage depends on the stamp.
-GRADE_SETTINGS := pins=$(GRADE_PLAN) spares=$(GRADE_PLAN) local_targets=1 root_pad=$(GRADE_ROOT_PAD)
+GRADE_SETTINGS := pins=$(GRADE_PLAN) spares=$(GRADE_PLAN) local_targets=1 root_pad=$(GRADE_ROOT_PAD) routed_eco=1
 
 $(eval $(call content_stamp,grade_flow,$(GRADE_PLAN),$(GRADE_SETTINGS)))
 
-GRADE_MAKE = PIN_PLAN=$(GRADE_PLAN) SPARE_PLAN=$(GRADE_PLAN) LOCAL_CLOCK_TARGETS=1 CLOCK_ROOT_PAD=$(GRADE_ROOT_PAD) \
+GRADE_MAKE = PIN_PLAN=$(GRADE_PLAN) SPARE_PLAN=$(GRADE_PLAN) LOCAL_CLOCK_TARGETS=1 CLOCK_ROOT_PAD=$(GRADE_ROOT_PAD) ROUTED_ECO=1 \
     $(MAKE) --no-print-directory BUILD=$(GRADE_BUILD) SDC_FUNC=$(SDC_G_FUNC) SDC_SHIFT=$(SDC_G_SHIFT) \
     RTL_FILES="$(RTL_FILES_G)" SYNTH_NETLIST=$(GRADE_BUILD)/1_synth.v \
     SYNTH_REPORTS=$(GRADE_BUILD)/reports/synth SYNTH_STAGES=$(GRADE_BUILD)/synth_stages \
@@ -134,7 +134,7 @@ grade_floorplan: grade_final
 	    --def $(GRADE_BUILD)/12_final.def --lef $(CELL_LEF) $(SRAM_LEFS)
 
 grade_scan_shift: grade_final
-	$(PYTHON) scripts/scan_shift.py $(GRADE_BUILD)/11_route.v --chains 8 --spares spare_
+	$(PYTHON) scripts/scan_shift.py $(GRADE_BUILD)/12_final.v --chains 8 --spares spare_
 
 grade_fourstate: $(GRADE_SRC)/applied
 	DESIGN_FILE=$(GRADE_DESIGN) FOURSTATE_BUILD=$(dir $(BUILD))tb/fourstate_130 bash tests/fourstate.sh
@@ -149,3 +149,19 @@ own_checks_130:
 	done; \
 	if [ -n "$$failed" ]; then echo "GRADE OWN CHECKS FAILED:$$failed"; exit 1; fi; \
 	echo "GRADE OWN CHECKS PASSED: $(GRADE_OWN_CHECKS)"
+
+# ------------------------------------------------------------------------------
+# Picture
+# ------------------------------------------------------------------------------
+# Units as for the released revisions, with the spares and the clock pads of
+# the read ports marked
+# The grade's own make has the grade's folder as BUILD and takes the base rule.
+ifneq ($(abspath $(GRADE_BUILD)),$(abspath $(BUILD)))
+$(GRADE_BUILD)/reports/12_final_units.png: $(GRADE_BUILD)/12_final.def scripts/unit_picture.py
+	@mkdir -p $(dir $@)
+	$(UNIT_PICTURE) --def $< --title "marcy_syn speed grade 130" \
+	    --mark "spare cells" 00a0ff '^spare_' --mark "read port clock pads" d00000 '^clock_(macro|trunk_root)_' --output $@
+endif
+
+.PHONY: grade_picture
+grade_picture: $(GRADE_BUILD)/reports/12_final_units.png
