@@ -26,15 +26,24 @@ read_constraints $::env(SDC_SHIFT)
 set_mode func
 
 set rules_file $::env(RCX_RULES)
+
+# The kit's rules are nominal. Sign-off takes 1.12 and 0.88 times their
+# capacitance at the slow and fast corners, and on weak drivers of long
+# nets that moved a path by 0.5 ns, so each corner reads its own copy.
+proc read_corner_parasitics {name} {
+    set nominal [file join $::build 11_eco_$name.spef]
+    write_spef $nominal
+    foreach {corner factor} {slow 1.12 fast 0.88} {
+        set scaled [file join $::build 11_eco_${name}_$corner.spef]
+        exec python3 [file join $::flow_dir .. scripts scale_spef.py] $nominal $scaled --factor $factor
+        read_spef -corner $corner $scaled
+    }
+}
 define_process_corner -ext_model_index 0 $rules_file
 extract_parasitics -ext_model_file $rules_file
-write_spef [file join $build 11_eco_before.spef]
-read_spef [file join $build 11_eco_before.spef]
+read_corner_parasitics before
 
-# Sign-off scales the nominal extraction by 1.12 at the slow corner, which
-# the flow's extraction does not, so setup is repaired with that much of
-# the worst wire share in hand, and slew and capacitance with a margin.
-set setup_margin  0.20
+set setup_margin  0.05
 set hold_margin   0.05
 set design_margin 20
 
@@ -136,8 +145,7 @@ detailed_route \
 # Checks and results
 # ------------------------------------------------------------------------------
 extract_parasitics -ext_model_file $rules_file
-write_spef [file join $build 11_eco_after.spef]
-read_spef [file join $build 11_eco_after.spef]
+read_corner_parasitics after
 with_output_to_variable violators_after {
     report_check_types -max_slew -max_capacitance -max_fanout -violators
 }
