@@ -11,7 +11,29 @@ set_dont_use $dont_use_cells
 set block [ord::get_db_block]
 
 # ------------------------------------------------------------------------------
-# Modes and extracted parasitics
+# Extracted parasitics by corner
+# ------------------------------------------------------------------------------
+# The kit's rules are nominal. Sign-off takes 1.12 and 0.88 times their
+# capacitance at the slow and fast corners, and on weak drivers of long
+# nets that moved a path by 0.5 ns, so each corner reads its own copy: the
+# functional scenes by corner, the shift scenes by name.
+set rules_file $::env(RCX_RULES)
+define_process_corner -ext_model_index 0 $rules_file
+
+proc read_corner_parasitics {name} {
+    extract_parasitics -ext_model_file $::rules_file
+    set nominal [file join $::build 11_eco_$name.spef]
+    write_spef $nominal
+    foreach {corner factor} {slow 1.12 fast 0.88} {
+        set scaled [file join $::build 11_eco_${name}_$corner.spef]
+        exec python3 [file join $::flow_dir .. scripts scale_spef.py] $nominal $scaled --factor $factor
+        read_spef -corner $corner $scaled
+        read_spef -name shift_${corner}_rc $scaled
+    }
+}
+
+# ------------------------------------------------------------------------------
+# Modes
 # ------------------------------------------------------------------------------
 set ::clock_tree_built 1
 set slow_libraries [lmap library [get_libs *slow*] {get_name $library}]
@@ -19,29 +41,12 @@ set fast_libraries [lmap library [get_libs *fast*] {get_name $library}]
 
 set_mode func
 read_constraints $::env(SDC_FUNC)
+read_corner_parasitics before
 set_mode shift
-define_scene shift_slow -mode shift -liberty $slow_libraries
-define_scene shift_fast -mode shift -liberty $fast_libraries
+define_scene shift_slow -mode shift -liberty $slow_libraries -spef shift_slow_rc
+define_scene shift_fast -mode shift -liberty $fast_libraries -spef shift_fast_rc
 read_constraints $::env(SDC_SHIFT)
 set_mode func
-
-set rules_file $::env(RCX_RULES)
-
-# The kit's rules are nominal. Sign-off takes 1.12 and 0.88 times their
-# capacitance at the slow and fast corners, and on weak drivers of long
-# nets that moved a path by 0.5 ns, so each corner reads its own copy.
-proc read_corner_parasitics {name} {
-    set nominal [file join $::build 11_eco_$name.spef]
-    write_spef $nominal
-    foreach {corner factor} {slow 1.12 fast 0.88} {
-        set scaled [file join $::build 11_eco_${name}_$corner.spef]
-        exec python3 [file join $::flow_dir .. scripts scale_spef.py] $nominal $scaled --factor $factor
-        read_spef -corner $corner $scaled
-    }
-}
-define_process_corner -ext_model_index 0 $rules_file
-extract_parasitics -ext_model_file $rules_file
-read_corner_parasitics before
 
 set setup_margin  0.05
 set hold_margin   0.05
@@ -144,7 +149,6 @@ detailed_route \
 # ------------------------------------------------------------------------------
 # Checks and results
 # ------------------------------------------------------------------------------
-extract_parasitics -ext_model_file $rules_file
 read_corner_parasitics after
 with_output_to_variable violators_after {
     report_check_types -max_slew -max_capacitance -max_fanout -violators
