@@ -14,7 +14,9 @@ supply pair and no shape on TopMetal2. It comes in three revisions with the
 same outline and clock tree: the base, with the syndrome stream on the east
 edge, revision B, the second stepping, with the stream on the north edge
 (section 9), and revision C, the third stepping, which has revision B's pins
-and fixes the status snapshot crossing (section 10). Its ports, their
+and fixes the status snapshot crossing (section 10). Speed grade 130 is
+revision C at 130 MHz in revision C's footprint, with a layout and clock
+tree of its own (section 11). Its ports, their
 protocol rules and its registers are given in the Marcy-SYN interface
 specification. These notes give what the top level needs in addition.
 
@@ -36,9 +38,10 @@ and 08 give the cause.
 2. Views
 ========
 
-``make handoff`` builds the three revisions from a clean checkout and
-copies their hand-off views into build/handoff/marcy_syn,
-build/handoff/marcy_syn_b and build/handoff/marcy_syn_c. Each folder holds
+``make handoff`` builds the three revisions and speed grade 130 from a
+clean checkout and copies their hand-off views into build/handoff/marcy_syn,
+build/handoff/marcy_syn_b, build/handoff/marcy_syn_c and
+build/handoff/marcy_syn_130. Each folder holds
 the files below and a
 MANIFEST.txt with the sha256 sum of every file, the commit that the set was
 built from and whether the work tree was clean (``sha256sum -c
@@ -58,7 +61,8 @@ MANIFEST.txt`` checks a copy).
      - timing models of mode func at slow_1p08V_125C, typ_1p20V_25C and
        fast_1p32V_m40C, each written in a session with one corner loaded
    * - marcy_syn_shift_slow.lib, _typ.lib, _fast.lib
-     - revision C only: timing models of mode shift at the same corners,
+     - revision C and speed grade 130 only: timing models of mode shift at
+       the same corners,
        library marcy_syn_shift_CORNER and cell marcy_syn, each written in a
        session of its own from the shift mode file
    * - marcy_syn.v
@@ -71,7 +75,9 @@ MANIFEST.txt`` checks a copy).
    * - marcy_syn_func.sdc, marcy_syn_shift.sdc, marcy_syn_common.sdc
      - constraints by mode, as signed off; revisions B and C add
        marcy_syn_b_func.sdc and marcy_syn_b_shift.sdc, which replace the
-       mode files of the base
+       mode files of the base, and speed grade 130 adds
+       marcy_syn_130_func.sdc and marcy_syn_130_shift.sdc, which set its
+       period and read revision B's
 
 The views check runs on every set in make handoff and make signoff. It
 holds the views to each other and to the layout, and checks the rules
@@ -106,12 +112,19 @@ below. Each rule is seen to fail on a bad set made at test time.
    * - revision C: each shift model differs from the func model of its
        corner in some arc, so that no func model stands under a shift name
      - any difference
+   * - speed grade 130: the rules of revision C, and its LEF against
+       revision C's (size, every signal pin's shapes, the supply shapes)
+     - exact
+   * - speed grade 130: core_clk insertion of the slow model against
+       revision C's slow model
+     - 0.05 ns
    * - manifest sums against the files
      - exact
 
 The sets of the base and of revision B are those of release 1.0 and hold
 timing models of mode func only, so a top times their scan shift from its
-own constraints. Revision C's set adds the models of mode shift.
+own constraints. The sets of revision C and of speed grade 130 add the
+models of mode shift.
 
 3. Pins and supplies
 ====================

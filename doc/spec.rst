@@ -777,3 +777,104 @@ crossings, the pass scheduler and the stream stage. At most 4% of
 instances may be added, resized or moved with the spares, and 1% without
 them, and no clock buffer or gate may change. Run 08 added 4 cells for the
 fix and 440 spares (0.01% and 1.11%).
+
+10. Speed grade 130
+===================
+
+Speed grade 130 is revision C at a core clock of 7.69 ns (130 MHz) at the
+slow corner. It has revision C's RTL and bench, revision B's constraints
+with the period as their one variable, and revision C's footprint at the
+top: the same die, core, supply straps, and every signal pin at revision
+C's place and order. Unlike revision C it is synthesized and laid out
+afresh, so its cells, placement and clock tree are its own. Its sign-off
+configuration is marcy_syn_130, and its layout is built in a folder of its
+own by the same scripts as the base.
+
+10.1 Budgets
+------------
+
+The period falls by 1.01 ns. Every other figure of the timing targets
+stays: 260 ps of setup and 50 ps of hold uncertainty, 5% OCV, hold at the
+fast corner, ring_clk at 50 ns and asynchronous, scan shift at 40 ns. The
+port budgets are shares of the period, so they scale with it. The budgets
+of both clocks are given in the following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Path
+     - 115 MHz (ns)
+     - 130 MHz (ns)
+     - Change (ns)
+   * - core_clk period
+     - 8.70
+     - 7.69
+     - -1.01
+   * - register to register, after setup uncertainty
+     - 8.44
+     - 7.43
+     - -1.01
+   * - input or output at 40% outside (ct_ready, seq_*, wt_ready, syn_ready, test ports)
+     - 5.22
+     - 4.61
+     - -0.61
+   * - weight inputs at 45% outside
+     - 4.79
+     - 4.23
+     - -0.56
+   * - ciphertext inputs and syndrome outputs at 50% outside
+     - 4.35
+     - 3.85
+     - -0.51
+   * - crossings, hold register capture, reset ports, lockup paths (set_max_delay, both modes)
+     - 8.70
+     - 7.69
+     - -1.01
+   * - ring ports at 40% of 50 ns outside
+     - 30.0
+     - 30.0
+     - 0
+   * - scan shift at 40 ns
+     - 40.0
+     - 40.0
+     - 0
+
+Each figure is what the block keeps inside; the port rows are the period
+less the share that the top takes. The one-period bounds of mode shift
+take the functional period too, since the shift mode file reads the same
+common file with its own 40 ns clock. The cycle count does not change, so
+a ciphertext of 1,536 cycles takes 11.8 us against 13.4 us at 115 MHz.
+
+10.2 The wall
+-------------
+
+The grade's limit is the SRAM read path. A bank or intake macro gives its
+data 6.56 to 6.70 ns after its clock at the slow corner before derate, and
+6.89 to 7.04 ns with the 5% late derate, against the 7.43 ns that the
+period leaves after uncertainty. The capture registers stand beside the
+macro pins, so the path is little more than the macro's clock-to-output
+and the register's setup, and the clock of the two ends decides what is
+left. The global skew limit of 0.6 ns is far larger than that margin, so
+two local targets hold the clock at the slow corner.
+
+1. Each read port's capture registers are clocked 0 to +0.1 ns after the
+   port's clock pin.
+2. The clock pins below the array's clock gate lie within 0.1 ns of the
+   mean arrival at the pass select registers of pass_sched.
+
+The flow places a buffer in front of each macro clock pin whose registers
+come late, and chooses its cell and place so that the registers' offsets
+come near the middle of the window. The clock check measures both targets
+on the extracted layout and fails outside them. At 135 MHz (7.41 ns) the
+read path would keep about 0.02 ns with the same tree, so 130 MHz is the
+grade that the macros allow with margin.
+
+10.3 Insertion delay
+--------------------
+
+The top balanced its clock tree against revision C's insertion delay of
+2.657 ns in the slow timing model, so the grade's slow model must lie
+within 0.05 ns of it. The grade's own tree came out about 0.05 ns earlier
+than revision C's, and a buffer between the clock port and the first
+trunk buffer delays every sink alike to close the gap.
