@@ -22,6 +22,9 @@ CHECKS = {
     "hold": ("min", {"hold", "removal", "output hold"}),
 }
 
+TIMER_WARNING = re.compile(r"^\[WARNING STA-\d+\] ")
+WARNINGS = []
+
 REPEATER = re.compile(r"^sg13g2_(buf|inv|dlygate\w*|dlyb?\w*)_\d+$")
 MACRO = re.compile(r"^RM_IHPSG13_")
 
@@ -96,6 +99,11 @@ def parse_report(path):
             state = "head"
             continue
         if state == "between":
+            # The timer's warnings ahead of the paths, such as STA-1010 for two
+            # clocks with no common period, are read and passed on.
+            if TIMER_WARNING.match(line):
+                WARNINGS.append(f"{where}: {line.strip()}")
+                continue
             if line.strip() and not line.startswith("-") and not BORROW_ROW.match(line) \
                     and line != "Time Borrowing Information":
                 raise ReportError(f"{where}: line not understood: {line!r}")
@@ -417,6 +425,8 @@ def main():
         return 1
     if missing:
         print(f"path_summary: note: {len(missing)} endpoints have no path report", file=sys.stderr)
+    for warning in sorted(set(WARNINGS)):
+        print(f"path_summary: note: timer warning at {warning}", file=sys.stderr)
     print(f"path_summary: {len(CASES)} cases from {args.reports}", file=sys.stderr)
     return 0
 
