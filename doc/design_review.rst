@@ -306,3 +306,76 @@ below.
      - make proof_hs_sync_c (passes on revision C and fails on the frozen
        RTL), the core reset sweep of revision C's bench in
        test=reset_core, revision C sign-off (run 08)
+
+5. Review of speed grade 130
+============================
+
+The plan for speed grade 130, revision C at 7.69 ns in revision C's
+footprint, was worked through against the released design in the same way
+before the grade was built. The faults found are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 37 8 28 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - SG-1
+     - The SRAM read path keeps its margin only while each macro and its
+       capture registers are clocked within about 0.1 ns, and the global
+       skew limit of 0.6 ns allows far more. A tree that clocks a macro
+       0.35 ns after its registers passes the skew check and fails its
+       read endpoints. The array's gated branch against pass_sched is the
+       same case.
+     - high
+     - Local targets at slow: each read port's capture registers 0 to
+       +0.1 ns after its clock pin, and the array's gated branch within
+       0.1 ns of pass_sched's leaf. The tree stage pads and trims each late
+       read port's clock pin and fails the stage outside the targets.
+     - the tree stage of the grade, make grade_clock_check, make
+       clock_check_local_bad (fails on the base), slack at slow (run 09)
+   * - SG-2
+     - A new tree with up to 3.0 ns of insertion passes every check but
+       moves every boundary path of a top that balanced its tree to
+       revision C's 2.657 ns, and the grade's higher current changes the
+       share of the IR drop left to the top.
+     - medium
+     - The grade keeps revision C's pins, outline and supply pins, and its
+       slow model's insertion within 0.05 ns of revision C's. Its models,
+       current and drop are its own, with the top's share, in the
+       integration notes (section 11).
+     - make check_handoff_130 and its three bad sets, frozen check of the
+       grade's sign-off
+   * - SG-3
+     - A grade that reused revision C's design file would run the bench and
+       take its power at 8.70 ns.
+     - medium
+     - The grade's design file gives core_clk 7.69 ns as period and target.
+     - the grade's bench and power checks (every run prints 7.69 ns)
+   * - SG-4
+     - Detailed routing that starts within 0.1 ns below zero leaves a
+       setup miss that the router does not repair.
+     - medium
+     - Detailed routing starts only at +0.10 ns or more in every scene on
+       global routes, and a repair stage on the routed database fixes what
+       extraction shows.
+     - the global route stage's check, run record 09, section 3
+   * - SG-5
+     - With revision C's RTL and a locked bench the grade's mutant draw is
+       revision C's, 24 of 30 against 26, so its sign-off stays open.
+     - medium
+     - The grade carries revision C's pending row under its own name.
+     - sign-off of the grade (run 09)
+   * - DR-21
+     - The grade's first routed layout met +0.48 ns on an array-to-bank
+       write path in the flow and -0.038 ns at sign-off. The path runs
+       through weak cells into 150 to 250 fF, and sign-off reads the
+       kit's nominal rules with 1.12 times the capacitance at slow, which
+       the flow's extraction did not.
+     - medium
+     - The repair on the routed database times each corner on its own
+       copy of the extraction, scaled as sign-off scales it.
+     - slack at slow in the grade's sign-off (run 09)
