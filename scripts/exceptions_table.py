@@ -29,6 +29,17 @@ def read_source(folder, name):
         return handle.read().splitlines()
 
 
+# Numbers that a mode file sets, such as core_clk_period, by variable. A
+# bound written as a variable is shown with its value in that mode.
+def numbers(folder, mode):
+    values = {}
+    for line in read_source(folder, f"marcy_syn_{mode}.sdc"):
+        match = re.match(r"^\s*set\s+(\w+)\s+(-?\d+(?:\.\d+)?)\s*$", line)
+        if match:
+            values.setdefault(match.group(1), match.group(2))
+    return values
+
+
 def is_comment(line):
     text = line.strip()
     return text.startswith("#") and not re.match(r"^#\s*-{10,}$", text)
@@ -101,7 +112,7 @@ def tcl_words(text):
     return found
 
 
-def describe(lines, number, where):
+def describe(lines, number, where, values=None):
     statement = lines[number - 1].strip()
     tokens = tcl_words(statement)
     command, arguments = tokens[0], tokens[1:]
@@ -117,6 +128,8 @@ def describe(lines, number, where):
             effect.append(word)
         elif re.match(r"^-?\d+(\.\d+)?$", word):
             effect.append(word)
+        elif re.match(r"^\$\w+$", word) and values and word[1:] in values:
+            effect.append(values[word[1:]])
         elif command == "set_case_analysis":
             covers.append(words(word, lines, number, where))
         else:
@@ -171,7 +184,7 @@ def build(counts, sdc_folder, run, report):
             name, _, number = line.rpartition(":")
             source = read_source(sdc_folder, name)
             where = f"{name}:{number}"
-            exception, covers = describe(source, int(number), where)
+            exception, covers = describe(source, int(number), where, numbers(sdc_folder, mode))
             count = entry["endpoints"]
             if count != "-":
                 if not count.isdigit():
