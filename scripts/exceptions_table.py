@@ -33,6 +33,8 @@ def read_source(folder, name):
 # bound written as a variable is shown with its value in that mode.
 def numbers(folder, mode):
     values = {}
+    if not os.path.isfile(os.path.join(folder, f"marcy_syn_{mode}.sdc")):
+        return values
     for line in read_source(folder, f"marcy_syn_{mode}.sdc"):
         match = re.match(r"^\s*set\s+(\w+)\s+(-?\d+(?:\.\d+)?)\s*$", line)
         if match:
