@@ -865,7 +865,47 @@ two local targets hold the clock at the slow corner.
 
 The flow places a buffer in front of each macro clock pin whose registers
 come late, and chooses its cell and place so that the registers' offsets
-come near the middle of the window. The clock check measures both targets
+come near the middle of the window.
+
+The path families of the released layout were scaled to the new period
+before the grade was built: internal paths lose 1.01 ns, inputs at 40%
+0.61 ns and ports at 50% 0.51 ns. The expected slacks and the grade's
+own, at slow in mode func, are given below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 15 15 15
+
+   * - Path family
+     - 8.70 ns (run 08)
+     - 7.69 ns, scaled
+     - Grade (run 09)
+   * - pass select to the array's stage registers (624 endpoints)
+     - +0.931
+     - -0.08
+     - +0.570
+   * - SRAM read data to the bank port registers (208)
+     - +1.312
+     - +0.30
+     - +0.137
+   * - syn_ready to the fold bank clock gates
+     - +1.129
+     - +0.52
+     - +0.758
+   * - reset recovery in mode shift from core_rst_n
+     - +1.522
+     - +0.51
+     - +2.202
+   * - func recovery from the core reset synchronizer
+     - +1.61
+     - +0.60
+     - +1.659
+
+The grade's own layout and tree moved the pass select and recovery paths
+well clear, so the select tree and reset tree that the scaling called for
+were not needed. The read path came out below its scaled figure because
+the local targets hold each read port's registers within 0.1 ns of the
+macro, where the released tree clocked them 0.15 to 0.22 ns later. The clock check measures both targets
 on the extracted layout and fails outside them. At 135 MHz (7.41 ns) the
 read path would keep about 0.02 ns with the same tree, so 130 MHz is the
 grade that the macros allow with margin.
