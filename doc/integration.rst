@@ -608,3 +608,111 @@ pin then joins the reset net of the registers beside it. The clock check
 and the hold slack of the new paths must be read again after such a change,
 and the flop stays off the scan chains unless the chains are stitched
 again.
+
+11. Speed grade 130
+===================
+
+Speed grade 130 is revision C at a core clock of 7.69 ns (130 MHz). It has
+revision C's function, pins, outline, supply pins and spare cells, and was
+synthesized and laid out afresh, so its cells, placement and clock tree
+are its own. make grade_final builds it into build/marcy_syn_130, and make
+views_130 and make handoff_130 write its views and its hand-off set
+(section 2). Every figure below comes from run 09.
+
+11.1 What is the same
+---------------------
+
+The items that the top shares between revision C and the grade are
+listed below, with the views check's comparison.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Item
+     - Grade
+     - Revision C
+   * - die, LEF size
+     - 2,736 x 1,833.3 um
+     - the same
+   * - signal pins (name, layer, shape, place, order)
+     - 183 pins, 0 differ
+     - the same
+   * - supply pins on TopMetal1
+     - 56 VDD and 55 VSS shapes, 0 differ
+     - the same
+   * - core_clk insertion, slow timing model
+     - 2.678 ns
+     - 2.657 ns (limit 0.05 ns apart)
+   * - core_clk insertion, clock check (latest register)
+     - 2.723 ns
+     - 2.698 ns
+   * - spare cells
+     - 440 in revision C's 40 clusters, the same names and ties
+     - 440
+
+The grade's own tree came out about 0.05 ns earlier than revision C's, so
+a buffer between the clock port and the first trunk buffer delays every
+register alike. The spare cells were put at revision C's places before the
+clock tree and then legalized: 169 of the 440 stand exactly at revision
+C's place, half within 0.96 um of it, and none more than 19 um away. The flops among them have their clock tied low, as in
+revision C, and stay off the scan chains.
+
+11.2 What differs
+-----------------
+
+The period and every budget that follows it differ (design specification,
+section 10.1). A top that runs the grade must use the grade's mode files,
+marcy_syn_130_func.sdc and marcy_syn_130_shift.sdc, which set the period
+to 7.69 ns and read revision B's. The one-period bounds of the crossings,
+the hold register capture, the reset ports and the lockup paths are 7.69
+ns in both modes. The differences the top sees are given below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Item
+     - Grade
+     - Revision C
+   * - core_clk period at slow
+     - 7.69 ns
+     - 8.70 ns
+   * - worst port setup slack, slow func model (syn_ready at 40%)
+     - +0.742 ns
+     - +1.335 ns (run 08)
+   * - power at the sustained workload, typical corner
+     - 106.1 mW
+     - 94.1 mW
+   * - supply current at 1.2 V, typical
+     - 88.5 mA
+     - 78.5 mA (run 08)
+   * - static IR drop in the block, VDD / VSS
+     - 0.100% / 0.103%
+     - 0.115% / 0.136% (run 08)
+   * - share of the 3% left to the top's grid
+     - 2.89%
+     - 2.86%
+   * - worst setup / hold slack inside the block (sign-off)
+     - +0.137 / +0.108 ns
+     - +0.931 / +0.076 ns (run 08)
+
+The grade draws 13% more current, yet its worst drop is lower, because
+its densest cluster of cells stands elsewhere than revision C's. A top
+that takes either part in the same place should hold its grid to the
+smaller share, 2.86%.
+
+The timing models differ too. A top that balanced its tree to revision C
+sees the grade's registers 0.021 ns later in the slow model, which is
+within the 0.05 ns that the views check allows.
+
+11.3 Read ports
+---------------
+
+The grade's limit is the SRAM read path (design specification, section
+10.2). The flow puts a buffer in front of each macro read port's clock pin
+and chooses its cell and place, so that the port's capture registers are
+clocked 0 to +0.1 ns after the macro. These buffers, named
+clock_macro_*, and the root buffer clock_trunk_root_pad are part of the
+clock tree. A change of the grade by metal ECO must leave them in place
+and read the clock check's local targets again.

@@ -149,3 +149,39 @@ without macros.
      - 0 over raw tracks
      - 0
      - 718,564
+   * - 09 base, sign-off of all four configurations
+     - 8022f95
+     - GDS, sign-off OPEN
+     - +0.931
+     - 0
+     - +0.109
+     - 0 over raw tracks
+     - 0
+     - 711,561
+   * - 09 revision B by ECO
+     - 8022f95
+     - GDS, sign-off OPEN
+     - +0.931
+     - 0
+     - +0.109
+     - 0 over raw tracks
+     - 0
+     - 712,344
+   * - 09 revision C by functional ECO
+     - 8022f95
+     - GDS, sign-off OPEN
+     - +0.931
+     - 0
+     - +0.076
+     - 0 over raw tracks
+     - 0
+     - 718,564
+   * - 09 speed grade 130 at 7.69 ns
+     - 8022f95
+     - GDS, sign-off OPEN
+     - +0.137
+     - 0
+     - +0.108
+     - 0 over raw tracks
+     - 0
+     - 723,730

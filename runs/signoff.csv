@@ -43,3 +43,17 @@ marcy_syn-c,setup_slack_ns,0.931078
 marcy_syn-c,synth_cells,30274
 marcy_syn-c,timed_endpoints,26499
 marcy_syn-c,wire_length_um,3.56282e+06
+marcy_syn_130,bench_ciphertext_cycles,1536
+marcy_syn_130,cell_area_um2,723730
+marcy_syn_130,core_area_um2,4.91735e+06
+marcy_syn_130,die_area_um2,5.01591e+06
+marcy_syn_130,excepted_endpoints,1052
+marcy_syn_130,exceptions,14
+marcy_syn_130,hold_slack_ns,0.10832
+marcy_syn_130,max_delays_ns,7.69
+marcy_syn_130,period_ns,7.69
+marcy_syn_130,power_mw,106.144
+marcy_syn_130,setup_slack_ns,0.136682
+marcy_syn_130,synth_cells,30438
+marcy_syn_130,timed_endpoints,26503
+marcy_syn_130,wire_length_um,3.38672e+06
