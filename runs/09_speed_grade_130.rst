@@ -358,9 +358,13 @@ C, the grade has the two registers of u_status_reset on its scan chains,
 since it was synthesized and stitched afresh (5,978 flops on the chains
 against revision C's 5,976).
 
-Not run on the grade: the kit's extra DRC rules, which sign-off leaves
-out at this size and which ran on the base and on revision C only; metal
-density, since the block carries no fill. The routed repair and the
+Outside sign-off, which leaves them out at this size, the kit's extra DRC
+rules ran on the grade's GDS of run 09 (``make drc_extra
+BUILD=build/marcy_syn_130``, 2 h 1 min): 4,614 markers (4,608
+metal1_pin_Offgrid and 6 M2.c1), all inside the 14 SRAM macros and none
+outside, PASS, as on the base and on revision C. The layout was the one
+that run 09 rebuilt, byte for byte (the same DEF). Not run: metal density,
+since the block carries no fill. The routed repair and the
 local targets were judged on the flow's extraction scaled as sign-off
 scales it and on the clock check's, not on sign-off's own parasitics.
 The lowest local margin is u_wt_ram1's +0.006 ns, so a later change of
