@@ -76,6 +76,8 @@ include flow/handoff.mk
 include eco/rev_c_views.mk
 include grade_130/grade.mk
 include grade_130/views.mk
+include compact/compact.mk
+include compact/views.mk
 include flow/reports.mk
 include flow/drc_extra.mk
 

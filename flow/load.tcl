@@ -4,6 +4,12 @@
 
 set flow_dir [file dirname [file normalize [info script]]]
 source [file join $flow_dir settings.tcl]
+
+# A build with a footprint of its own names a file of settings that replace
+# some of these, in the same plain form.
+if {[info exists ::env(LAYOUT_SETTINGS)] && $::env(LAYOUT_SETTINGS) ne ""} {
+    source $::env(LAYOUT_SETTINGS)
+}
 source [file join $flow_dir checks.tcl]
 
 set build   $::env(BUILD)
