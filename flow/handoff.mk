@@ -55,6 +55,12 @@ handoff:
 	$(MAKE) --no-print-directory handoff_130
 	$(MAKE) --no-print-directory check_handoff_130
 	$(MAKE) --no-print-directory check_handoff_bad_130
+	$(MAKE) --no-print-directory compact_gds
+	$(MAKE) --no-print-directory compact_clock_check
+	$(MAKE) --no-print-directory views_compact
+	$(MAKE) --no-print-directory handoff_compact
+	$(MAKE) --no-print-directory check_handoff_compact
+	$(MAKE) --no-print-directory check_handoff_bad_compact
 
 handoff_sets:
 	$(call handoff_set,$(HANDOFF_BASE),$(VIEWS_DIR),$(HANDOFF_VIEWS) $(HANDOFF_SDC),A)

@@ -21,6 +21,12 @@ OUTPUT_OFFSET_NS = 30.0
 # A quarter of the stream pin pitch, so the moved pin keeps its edge and order
 PIN_OFFSET_UM = 2.0
 
+# Into the die, far past the check's edge tolerance of 0.001 um
+EDGE_OFFSET_UM = 2.0
+
+# About the floorplan's core margin on each side
+CORE_MARGIN_UM = 10.0
+
 
 def sha256(path):
     digest = hashlib.sha256()
@@ -74,6 +80,22 @@ def move_shapes(folder, design, pin_name, offset, count=None):
     if moved == 0:
         sys.exit(f"derive: pin {pin_name} of {path} has no rectangle")
     replace(path, text[:pin.start()] + body + text[pin.end():])
+
+
+def shrink_outline(folder, design, margin):
+    """Take a margin off every side of the abstract's SIZE, as an abstract cut
+    to the core area would have it. The pins keep their shapes."""
+    path = folder / f"{design}.lef"
+    text = path.read_text()
+
+    def shrink(size):
+        width, height = (f"{float(value) - 2 * margin:.4f}".rstrip("0").rstrip(".") for value in (size[2], size[4]))
+        return f"{size[1]}{width}{size[3]}{height}"
+
+    text, count = re.subn(r"^(\s*SIZE\s+)([\d.]+)(\s+BY\s+)([\d.]+)", shrink, text, count=1, flags=re.M)
+    if count != 1:
+        sys.exit(f"derive: {path} has no SIZE")
+    replace(path, text)
 
 
 def add_topmetal2(folder, design, cell_name, layer):
@@ -218,7 +240,7 @@ def main():
     parser.add_argument("case", choices=["edges", "order", "topmetal2", "budget", "insertion", "corners",
                                            "manifest", "shift_budget", "shift_corners", "shift_missing",
                                            "shift_func", "reference_pin", "reference_supply",
-                                           "reference_insertion"])
+                                           "reference_insertion", "outline", "off_edge"])
     parser.add_argument("--source", required=True, help="built hand-off folder")
     parser.add_argument("--clock-report", required=True)
     parser.add_argument("--output", required=True, help="case folder, emptied first")
@@ -267,6 +289,10 @@ def main():
         # with the reference revision sees the later tree.
         spread_tree(views, f"{args.design}_slow", "core_clk")
         raise_insertion(args.clock_report, report)
+    elif args.case == "outline":
+        shrink_outline(views, args.design, CORE_MARGIN_UM)
+    elif args.case == "off_edge":
+        move_shapes(views, args.design, "ct_valid", EDGE_OFFSET_UM)
 
     # Every case but the manifest's gets sums of its own files.
     if args.case != "manifest":
