@@ -78,6 +78,7 @@ include grade_130/grade.mk
 include grade_130/views.mk
 include compact/compact.mk
 include compact/views.mk
+include compact/floorplan.mk
 include flow/reports.mk
 include flow/drc_extra.mk
 
@@ -134,7 +135,8 @@ model:
 # holds only the count of the steps that ran, and a failure gives a non-zero
 # exit.
 CI_STEPS := tools-check model proof_mutant14 proof_hs_sync proof_pass_sched bench synth place equiv early check-floorplan test_check_floorplan \
-            scan_shift_place scan_shift_bad bench_c proof_hs_sync_c bench_130 early_130
+            scan_shift_place scan_shift_bad bench_c proof_hs_sync_c bench_130 early_130 \
+            test_check_floorplan_compact bench_compact early_compact check_floorplan_compact_place
 
 .PHONY: ci scan_shift_place
 ci:
@@ -199,13 +201,14 @@ own-checks:
 # ------------------------------------------------------------------------------
 # Rebuilds from nothing, then runs the sign-off command and the project's own
 # checks of what the command does not measure, then the revision B ECO on the
-# routed base, the revision C ECO on revision B, and their own sign-offs, and
-# last the speed grade 130 with its own checks, views and sign-off.
+# routed base, the revision C ECO on revision B, and their own sign-offs, then
+# the speed grade 130 and last the compact derivative, each with its own
+# checks, views and sign-off.
 # Every part is run even when an earlier one fails, and the target fails if
 # any does.
 .PHONY: signoff clean
 signoff:
-	rm -rf $(BUILD) $(GRADE_BUILD)
+	rm -rf $(BUILD) $(GRADE_BUILD) $(COMPACT_BUILD)
 	$(MAKE) synth
 	$(MAKE) final
 	$(MAKE) gds
@@ -225,7 +228,11 @@ signoff:
 	$(MAKE) own_checks_130 || status=1; \
 	$(MAKE) views_130 handoff_130 check_handoff_130 check_handoff_bad_130 || status=1; \
 	$(SIGNOFF) run $(SIGNOFF_CONFIG_G) -j $(THREADS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/marcy_syn_130 || status=1; \
+	$(MAKE) compact_gds || status=1; \
+	$(MAKE) own_checks_compact || status=1; \
+	$(MAKE) views_compact handoff_compact check_handoff_compact check_handoff_bad_compact || status=1; \
+	$(SIGNOFF) run $(SIGNOFF_CONFIG_D) -j $(THREADS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/marcy_syn_compact || status=1; \
 	exit $$status
 
 clean:
-	rm -rf $(BUILD) $(GRADE_BUILD)
+	rm -rf $(BUILD) $(GRADE_BUILD) $(COMPACT_BUILD)

@@ -128,7 +128,7 @@ compact_scan_shift: compact_final
 compact_fourstate: $(COMPACT_SRC)/applied
 	DESIGN_FILE=$(COMPACT_DESIGN) FOURSTATE_BUILD=$(dir $(BUILD))tb/fourstate_compact bash tests/fourstate.sh
 
-COMPACT_OWN_CHECKS ?= compact_clock_check compact_floorplan compact_floorplan_bad test_check_floorplan_compact \
+COMPACT_OWN_CHECKS ?= compact_clock_check check_floorplan_compact compact_floorplan_bad test_check_floorplan_compact \
                       compact_scan_shift compact_fourstate compact_equiv
 
 own_checks_compact:
@@ -140,13 +140,53 @@ own_checks_compact:
 	echo "COMPACT OWN CHECKS PASSED: $(COMPACT_OWN_CHECKS)"
 
 # ------------------------------------------------------------------------------
+# Worst paths
+# ------------------------------------------------------------------------------
+# Path families of the derivative's sign-off, with the leading endpoints of
+# each family timed again on its routed database.
+COMPACT_SIGNOFF_REPORTS ?= $(SIGNOFF_OUT)/marcy_syn_compact
+
+.PHONY: compact_paths
+compact_paths:
+	@$(COMPACT_MAKE) SIGNOFF_REPORTS=$(COMPACT_SIGNOFF_REPORTS) paths
+
+# ------------------------------------------------------------------------------
+# Channel and band use
+# ------------------------------------------------------------------------------
+# Nets across each cut of the routed layout against the adjusted tracks, and
+# the local density of each region, in um of the die.
+COMPACT_CUTS := \
+    --cut band_west_corner   x  810.00 1081.61 1160.46 --cut band_at_gap        x 1232.00 1081.61 1160.46 \
+    --cut band_east          x 1700.00 1081.61 1160.46 \
+    --cut bank_w_lower_mouth x  810.00  246.23  328.86 --cut bank_w_upper_mouth x  810.00  779.21  861.84 \
+    --cut bank_e_lower_mouth x 1325.00  246.23  328.86 --cut bank_e_upper_mouth x 1325.00  779.21  861.84 \
+    --cut ciphertext_channel x  381.00 1351.80 1455.30 --cut weight_channel     x  800.00 1351.80 1455.30 \
+    --cut weight_gap         y 1400.00 1171.84 1292.16 \
+    --adjustment Metal2 0.40 --adjustment Metal3 0.30 --adjustment Metal4 0.15 --adjustment Metal5 0.15
+COMPACT_DENSITY_REGIONS := \
+    --region array_column   815.57   26.46 1320.48 1081.61 --region east_region  2006.00  11.34 2466.72 1651.86 \
+    --region band           130.08 1081.61 2006.00 1160.46 --region west_strip     10.08  11.34  130.08 1160.46 \
+    --region weight_channel 138.24 1351.80 2076.64 1455.30
+
+.PHONY: compact_use
+compact_use: compact_final
+	@mkdir -p $(COMPACT_BUILD)/reports
+	$(PYTHON) scripts/cut_use.py --def $(COMPACT_BUILD)/12_final.def --lef $(CELL_LEF) $(SRAM_LEFS) \
+	    $(COMPACT_DENSITY_REGIONS) $(COMPACT_CUTS) > $(COMPACT_BUILD)/reports/12_use.rpt; \
+	    status=$$?; cat $(COMPACT_BUILD)/reports/12_use.rpt; exit $$status
+
+# ------------------------------------------------------------------------------
 # Picture
 # ------------------------------------------------------------------------------
+COMPACT_REGIONS := \
+    --region "west strip" 10.08 11.34 130.08 1081.61 --region "array column" 815.57 26.46 1320.48 1081.61 \
+    --region band 130.08 1081.61 2006.00 1160.46 --region "east region" 2006.00 11.34 2466.72 1651.86 \
+    --region gap 1171.84 1160.46 1292.16 1646.64
 ifneq ($(abspath $(COMPACT_BUILD)),$(abspath $(BUILD)))
 $(COMPACT_BUILD)/reports/12_final_units.png: $(COMPACT_BUILD)/12_final.def scripts/unit_picture.py
 	@mkdir -p $(dir $@)
 	$(UNIT_PICTURE) --def $< --title "marcy_syn compact derivative" \
-	    --mark "spare cells" 00a0ff '^spare_' --output $@
+	    --mark "spare cells" 00a0ff '^spare_' $(COMPACT_REGIONS) --output $@
 endif
 
 .PHONY: compact_picture

@@ -151,6 +151,11 @@ BAD_INPUTS = [
      "a small layout and report with one marker outside its macro, made at test time"),
     ("floorplan_bad", "floorplan check", "test_check_floorplan",
      "the weight channel narrowed to 90 um"),
+    ("floorplan_bad_compact", "floorplan check of the compact derivative",
+     "test_check_floorplan_compact, compact_floorplan_bad",
+     "an outline of 4,678,403 um2 at an aspect of 1.582, and a layout made at test time from the "
+     "derivative's placed DEF with two ring pins swapped, a weight pin over a ciphertext macro "
+     "and a bank channel of 70 um"),
     ("paths_bad", "path summary", "paths_bad",
      "a path report with a line that cannot be read, and a corner without its path report"),
     ("scan_bad", "scan shift", "scan_shift_bad",
@@ -158,7 +163,7 @@ BAD_INPUTS = [
     ("views_bad", "views check", "check_views_bad",
      "a small block whose timing model has an output pin as an input"),
     ("views_bad_handoff", "views check of the hand-off sets", "check_handoff_bad",
-     "six hand-off sets with one fault each, made at test time"),
+     "hand-off sets with one fault each, made at test time"),
 ]
 
 
@@ -218,7 +223,8 @@ def readme(rows):
         "are made at test time by ``derive.py`` from a built hand-off set, and",
         "the folder keeps only that script and the expected failure lines of each",
         "set. ``drc_bad`` keeps only ``make_case.py``, which writes its layout",
-        "and report at test time.",
+        "and report at test time. ``floorplan_bad_compact`` holds a settings",
+        "file and ``derive.py``, which writes its bad layout at test time.",
         "",
         "The bad inputs are listed below with the make target that runs each.",
         "",

@@ -5,6 +5,7 @@
 
 import argparse
 import fnmatch
+import math
 import re
 import sys
 from collections import defaultdict
@@ -51,6 +52,45 @@ MACROS = {
     "cipher": "RM_IHPSG13_1P_512x16_c2_bm_bist",
 }
 MACRO_COUNTS = {"bank": 8, "weight": 4, "cipher": 2}
+
+BASE_TARGETS = {
+    "utilization": UTILIZATION_PCT,
+    "bank_channel": BANK_CHANNEL,
+    "weight_channel": WEIGHT_CHANNEL,
+    "weight_gap": WEIGHT_GAP,
+    "cipher_channel": CIPHER_CHANNEL,
+}
+
+# ------------------------------------------------------------------------------
+# Targets of the compact derivative
+# ------------------------------------------------------------------------------
+# The ciphertext pair stands in the weight rows, so its channel is theirs.
+COMPACT_TARGETS = {
+    "utilization": 65.0,
+    "bank_channel": 80.0,
+    "weight_channel": 100.0,
+    "weight_gap": 120.0,
+    "cipher_channel": 100.0,
+}
+COMPACT_DIE_AREA_MAX = 4120000.0
+COMPACT_ASPECT_MIN = 1.45
+COMPACT_ASPECT_MAX = 1.55
+
+# Edge of every port
+PIN_EDGES = [
+    ("left", ["core_clk", "core_rst_n", "seq_*", "ct_*"]),
+    ("top", ["wt_*"]),
+    ("right", ["syn_*"]),
+    ("bottom", ["ring_*", "test_mode", "scan_*"]),
+]
+ORDER_PAIRS_SHOWN = 5
+
+# A pin needs room for its buffer and a turn before the first macro in front
+# of it; the derivative's nearest is 130 um from the west edge.
+PIN_ESCAPE_UM = 50.0
+
+# Site sizes in um, as the outline is rounded to them
+SITES = {"CoreSite": (0.48, 3.78)}
 
 BUFFER_MASTER = re.compile(r"^sg13g2_(buf|dlygate|inv)")
 LOCKUP_MASTER = re.compile(r"^sg13g2_dll")
@@ -225,9 +265,78 @@ def read_def(path):
 # ------------------------------------------------------------------------------
 # Settings
 # ------------------------------------------------------------------------------
-def check_settings(settings):
-    for name, target in [("bank_channel", BANK_CHANNEL), ("weight_channel", WEIGHT_CHANNEL),
-                         ("weight_gap", WEIGHT_GAP), ("cipher_channel", CIPHER_CHANNEL)]:
+def outline_of(settings):
+    """Core and die as the floorplan script rounds them: whole rows and sites,
+    and margins up to whole ones."""
+    site = settings.get("site_name")
+    if site not in SITES:
+        fail(f"settings: site {site} has no known size")
+        return None
+    site_width, row_height = SITES[site]
+    rows = int(math.floor(float(settings["core_height_target"]) / row_height))
+    sites = int(math.floor(float(settings["core_width_target"]) / site_width))
+    core_x = math.ceil(float(settings["core_margin"]) / site_width - 1e-9) * site_width
+    core_y = math.ceil(float(settings["core_margin"]) / row_height - 1e-9) * row_height
+    core_width = sites * site_width
+    core_height = rows * row_height
+    print(f"settings: core {core_width:.2f} x {core_height:.2f} um, {rows} rows of {sites} sites")
+    return {"core": (core_width, core_height),
+            "die": (core_width + 2 * core_x, core_height + 2 * core_y)}
+
+
+def check_die(label, width, height):
+    area = width * height
+    aspect = width / height
+    print(f"{label}die {width:.2f} x {height:.2f} um, {area:,.0f} um2, aspect {aspect:.3f}")
+    if area > COMPACT_DIE_AREA_MAX:
+        fail(f"{label}die area {area:,.0f} um2 is over {COMPACT_DIE_AREA_MAX:,.0f}")
+    else:
+        passed(f"{label}die area {area:,.0f} um2")
+    if width <= height:
+        fail(f"{label}die is {width:.2f} um wide and {height:.2f} um high, its long side must run east-west")
+    if not COMPACT_ASPECT_MIN <= aspect <= COMPACT_ASPECT_MAX:
+        fail(f"{label}die aspect {aspect:.3f} is outside {COMPACT_ASPECT_MIN:.2f} to {COMPACT_ASPECT_MAX:.2f}")
+    else:
+        passed(f"{label}die aspect {aspect:.3f}")
+
+
+def edge_of_port(name):
+    edges = [edge for edge, globs in PIN_EDGES if any(fnmatch.fnmatch(name, glob) for glob in globs)]
+    return edges[0] if len(edges) == 1 else None
+
+
+def check_window_edges(settings, outline):
+    """Each window of the settings on the edge of its ports and within the core."""
+    problems = len(failures)
+    windows = tcl_list(settings.get("pin_windows", "{}"))
+    for window in windows:
+        interface, edge, begin, end, patterns = tcl_list("{" + window + "}")
+        for pattern in tcl_list("{" + patterns + "}"):
+            edges = {target_edge for target_edge, globs in PIN_EDGES
+                     if any(fnmatch.fnmatch(pattern, glob) or fnmatch.fnmatch(glob, pattern) for glob in globs)}
+            if not edges:
+                fail(f"settings: pin window {interface} holds {pattern}, which belongs to no interface")
+            elif edges != {edge}:
+                fail(f"settings: pin window {interface} is on the {edge} edge, "
+                     f"{pattern} belongs on the {' and '.join(sorted(edges))} edge")
+        if outline:
+            length = outline["core"][0] if edge in ("top", "bottom") else outline["core"][1]
+            if not 0.0 <= float(begin) < float(end) <= length:
+                fail(f"settings: pin window {interface} ({edge} {begin} to {end}) leaves the core's "
+                     f"{length:.2f} um along that edge")
+    if len(failures) == problems:
+        passed(f"settings: {len(windows)} pin windows on the edges of their ports")
+
+
+def check_settings(settings, targets=BASE_TARGETS, compact=False):
+    outline = None
+    if compact:
+        outline = outline_of(settings)
+        if outline:
+            check_die("settings: ", *outline["die"])
+
+    for name, target in [("bank_channel", targets["bank_channel"]), ("weight_channel", targets["weight_channel"]),
+                         ("weight_gap", targets["weight_gap"]), ("cipher_channel", targets["cipher_channel"])]:
         value = float(settings.get(name, "0"))
         if value < target:
             fail(f"settings: {name} is {value:.1f} um, the floorplan needs {target:.1f}")
@@ -252,6 +361,10 @@ def check_settings(settings):
         if layer not in SIGNAL_LAYERS[1:]:
             fail(f"settings: pin layer {layer} is not one of Metal2 to Metal5")
 
+    if compact:
+        check_window_edges(settings, outline)
+        return outline
+
     if float(settings.get("pin_free_top_from", "1e9")) > NORTH_FREE_FROM:
         fail(f"settings: pins are allowed on the north edge east of {NORTH_FREE_FROM} um")
     for window in tcl_list(settings.get("pin_windows", "{}")):
@@ -267,6 +380,7 @@ def check_settings(settings):
                 fail(f"settings: pin window {interface} ({edge} {begin} to {end}) leaves "
                      f"the {target[0]} window ({target[1]} {target[2]} to {target[3]})")
     passed("settings: pin windows read")
+    return outline
 
 
 # ------------------------------------------------------------------------------
@@ -278,7 +392,7 @@ def core_box(layout):
             max(row[2] for row in rows), max(row[3] for row in rows))
 
 
-def check_utilization(layout, lef, core, row_height):
+def check_utilization(layout, lef, core, row_height, targets=BASE_TARGETS):
     core_area = (core[2] - core[0]) * (core[3] + row_height - core[1])
     area = 0.0
     for component in layout["components"].values():
@@ -288,8 +402,8 @@ def check_utilization(layout, lef, core, row_height):
         area += width * height
     utilization = 100.0 * area / core_area
     print(f"utilization {utilization:.1f} % ({area:.0f} of {core_area:.0f} um2)")
-    if abs(utilization - UTILIZATION_PCT) > UTILIZATION_TOLERANCE_PCT:
-        fail(f"utilization {utilization:.1f} % is outside {UTILIZATION_PCT} +- {UTILIZATION_TOLERANCE_PCT} %")
+    if abs(utilization - targets["utilization"]) > UTILIZATION_TOLERANCE_PCT:
+        fail(f"utilization {utilization:.1f} % is outside {targets['utilization']} +- {UTILIZATION_TOLERANCE_PCT} %")
     else:
         passed(f"utilization {utilization:.1f} %")
 
@@ -315,7 +429,7 @@ def macro_groups(layout):
     return groups
 
 
-def check_macros(layout, lef, core):
+def check_macros(layout, lef, core, targets=BASE_TARGETS, compact=False):
     groups = macro_groups(layout)
     for kind, count in MACRO_COUNTS.items():
         if len(groups[kind]) != count:
@@ -349,22 +463,44 @@ def check_macros(layout, lef, core):
                     fail(f"{label} is {channel:.2f} um, target {target:.0f}")
                 else:
                     passed(f"{label} {channel:.2f} um, pins facing")
+            if compact and len(column) % 2:
+                fail(f"{name} macro {column[-1]['name']} has no partner in its column at x {column[-1]['x']:.0f}")
 
-    pairs(groups["bank"], "bank", BANK_CHANNEL)
-    pairs(groups["weight"], "weight", WEIGHT_CHANNEL)
-    pairs(groups["cipher"], "ciphertext", CIPHER_CHANNEL)
+    pairs(groups["bank"], "bank", targets["bank_channel"])
+    pairs(groups["weight"], "weight", targets["weight_channel"])
+    pairs(groups["cipher"], "ciphertext", targets["cipher_channel"])
 
     weights = sorted(groups["weight"], key=lambda macro: macro["x"])
+    if compact:
+        check_cipher_rows(groups["cipher"], weights)
+
     gap_left = max(macro["x"] + macro["width"] for macro in weights[:2])
     gap_right = min(macro["x"] for macro in weights[2:])
     gap = gap_right - gap_left
-    if gap < WEIGHT_GAP or gap > WEIGHT_GAP + 4.0:
-        fail(f"weight gap is {gap:.2f} um, target {WEIGHT_GAP:.0f}")
+    if gap < targets["weight_gap"] or gap > targets["weight_gap"] + 4.0:
+        fail(f"weight gap is {gap:.2f} um, target {targets['weight_gap']:.0f}")
     else:
         passed(f"weight gap {gap:.2f} um at x {gap_left:.0f} to {gap_right:.0f}")
     bottom = min(macro["y"] for macro in weights)
     top = max(macro["y"] + macro["height"] for macro in weights)
     return (gap_left + core[0], bottom + core[1], gap_right + core[0], top + core[1])
+
+
+def check_cipher_rows(ciphers, weights):
+    rows = sorted({round(macro["y"], 3) for macro in weights})
+    cipher_rows = sorted(round(macro["y"], 3) for macro in ciphers)
+    west_end = min(macro["x"] for macro in weights)
+    problems = len(failures)
+    if cipher_rows != rows:
+        fail(f"ciphertext pair at y {' and '.join(f'{row:.2f}' for row in cipher_rows)}, "
+             f"the weight rows at y {' and '.join(f'{row:.2f}' for row in rows)}")
+    for macro in ciphers:
+        if macro["x"] + macro["width"] > west_end:
+            fail(f"ciphertext macro {macro['name']} reaches x {macro['x'] + macro['width']:.2f}, "
+                 f"east of the weight block at x {west_end:.2f}")
+    if len(failures) == problems:
+        east_end = max(macro["x"] + macro["width"] for macro in ciphers)
+        passed(f"ciphertext pair in the weight rows, {west_end - east_end:.2f} um west of the weight block")
 
 
 def check_blockages(layout, gap_box):
@@ -406,6 +542,148 @@ def check_pins(layout, core, north_syndromes=False):
         if edge == "top" and along > NORTH_FREE_FROM and not (north_syndromes and name.startswith("syn_")):
             fail(f"pin {name} stands on the north edge east of {NORTH_FREE_FROM:.0f} um")
     passed(f"{len(layout['pins'])} pins checked against their windows")
+
+
+# ------------------------------------------------------------------------------
+# Pins of the compact derivative
+# ------------------------------------------------------------------------------
+def pin_places(layout):
+    """Nearest die edge of every signal pin, and its place along that edge."""
+    die = layout["die"]
+    places = {}
+    for name, pin in layout["pins"].items():
+        if pin["use"] in ("POWER", "GROUND") or pin["center"] is None:
+            continue
+        x, y = pin["center"]
+        distances = {"left": x - die[0], "right": die[2] - x, "bottom": y - die[1], "top": die[3] - y}
+        edge = min(distances, key=distances.get)
+        places[name] = (edge, x if edge in ("top", "bottom") else y)
+    return places
+
+
+def check_compact_pins(layout, core, settings):
+    windows = [tcl_list("{" + window + "}") for window in tcl_list(settings.get("pin_windows", "{}"))]
+    places = pin_places(layout)
+    problems = len(failures)
+    for name, pin in sorted(layout["pins"].items()):
+        if pin["use"] in ("POWER", "GROUND"):
+            if pin["layer"] and pin["layer"] != SUPPLY_TOP_LAYER:
+                fail(f"supply pin {name} on {pin['layer']}")
+            continue
+        if name not in places:
+            fail(f"port {name} has no pin")
+            continue
+        edge, place = places[name]
+        along = place - (core[0] if edge in ("top", "bottom") else core[1])
+        if pin["layer"] not in PIN_LAYERS[edge]:
+            fail(f"pin {name} on the {edge} edge is on {pin['layer']}")
+        port_edge = edge_of_port(name)
+        if port_edge is None:
+            fail(f"port {name} belongs to no interface")
+        elif edge != port_edge:
+            fail(f"pin {name} is on the {edge} edge, its interface on the {port_edge} edge")
+        matched = [window for window in windows
+                   if any(fnmatch.fnmatch(name, glob) for glob in tcl_list("{" + window[4] + "}"))]
+        if not matched:
+            fail(f"port {name} belongs to no pin window")
+        for interface, window_edge, begin, end, _ in matched:
+            if edge != window_edge or not float(begin) <= along <= float(end):
+                fail(f"pin {name} ({interface}) is on the {edge} edge at {along:.1f} um, "
+                     f"window {window_edge} {float(begin):.0f} to {float(end):.0f}")
+    if len(failures) == problems:
+        passed(f"{len(places)} signal pins on their edges and in the windows of the settings")
+
+
+def relation(edge, sign):
+    words = ("west of", "level with", "east of") if edge in ("top", "bottom") else \
+        ("south of", "level with", "north of")
+    return words[sign + 1]
+
+
+def check_pin_order(layout, base):
+    """Every pair of pins of one edge keeps the sign of its distance in the base.
+    Pins that share a place on two layers count as level."""
+    places = pin_places(layout)
+    base_places = pin_places(base)
+    problems = len(failures)
+    for name in sorted(set(base_places) - set(places)):
+        fail(f"pin order: the base's pin {name} has no place here")
+    by_edge = defaultdict(list)
+    for name, (edge, _) in sorted(places.items()):
+        if name not in base_places:
+            fail(f"pin order: the base has no pin {name}")
+        elif base_places[name][0] != edge:
+            fail(f"pin order: {name} is on the {edge} edge, on the {base_places[name][0]} edge in the base")
+        else:
+            by_edge[edge].append(name)
+
+    def sign(difference):
+        return (difference > 1e-6) - (difference < -1e-6)
+
+    differing, compared = [], 0
+    for edge in ("left", "top", "right", "bottom"):
+        names = sorted(by_edge[edge], key=lambda name: (places[name][1], name))
+        for index, first in enumerate(names):
+            for second in names[index + 1:]:
+                compared += 1
+                now = sign(places[first][1] - places[second][1])
+                before = sign(base_places[first][1] - base_places[second][1])
+                if now != before:
+                    differing.append((edge, first, second, now, before))
+    for edge, first, second, now, before in differing[:ORDER_PAIRS_SHOWN]:
+        fail(f"pin order: {first} is {relation(edge, now)} {second} on the {edge} edge, "
+             f"{relation(edge, before)} it in the base")
+    if differing:
+        fail(f"pin order: {len(differing)} of {compared} pin pairs differ from the base")
+    elif len(failures) == problems:
+        passed(f"pin order: {compared} pin pairs on {len(by_edge)} edges as in the base")
+
+
+def check_pins_over_macros(layout, lef, core, row_height):
+    """A pin is over a macro when the line from it straight into the core meets
+    the macro's box, halo left out, within PIN_ESCAPE_UM of the die edge."""
+    die = layout["die"]
+    boxes = []
+    for name, component in sorted(layout["components"].items()):
+        if component["master"] not in MACROS.values() or component["status"] == "UNPLACED":
+            continue
+        width, height = lef[component["master"]]["size"]
+        if component["orient"] in ("E", "W", "FE", "FW"):
+            width, height = height, width
+        boxes.append((name, component["x"], component["y"], component["x"] + width, component["y"] + height))
+
+    problems = len(failures)
+    for name, (edge, place) in sorted(pin_places(layout).items()):
+        if edge == "left":
+            hits = [(box[1], box[0]) for box in boxes if box[2] <= place <= box[4]
+                    and box[1] - die[0] < PIN_ESCAPE_UM]
+        elif edge == "right":
+            hits = [(-box[3], box[0]) for box in boxes if box[2] <= place <= box[4]
+                    and die[2] - box[3] < PIN_ESCAPE_UM]
+        elif edge == "bottom":
+            hits = [(box[2], box[0]) for box in boxes if box[1] <= place <= box[3]
+                    and box[2] - die[1] < PIN_ESCAPE_UM]
+        else:
+            hits = [(-box[4], box[0]) for box in boxes if box[1] <= place <= box[3]
+                    and die[3] - box[4] < PIN_ESCAPE_UM]
+        if hits:
+            along = place - (core[0] if edge in ("top", "bottom") else core[1])
+            fail(f"pin {name} on the {edge} edge at {along:.1f} um is over macro {min(hits)[1]}")
+    if len(failures) == problems:
+        passed(f"no pin over any of {len(boxes)} macros")
+
+
+def check_outline(layout, sites, settings, outline):
+    die = layout["die"]
+    width, height = die[2] - die[0], die[3] - die[1]
+    check_die("", width, height)
+    if outline and (abs(width - outline["die"][0]) > 0.005 or abs(height - outline["die"][1]) > 0.005):
+        fail(f"die {width:.2f} x {height:.2f} um, the settings give {outline['die'][0]:.2f} x {outline['die'][1]:.2f}")
+    site = settings.get("site_name")
+    if site in sites and site in SITES and \
+            any(abs(value - known) > 1e-6 for value, known in zip(sites[site], SITES[site])):
+        fail(f"site {site} is {sites[site][0]} x {sites[site][1]} um in the LEF, "
+             f"the outline is rounded to {SITES[site][0]} x {SITES[site][1]}")
 
 
 def check_layers(layout):
@@ -512,17 +790,26 @@ def check_chains(layout, spare_prefix=None):
             passed(f"{SCAN_CHAINS} chains within {spread:.1f} % ({min(lengths)} to {max(lengths)} flops)")
 
 
-def check_layout(layout, lef, sites, north_syndromes=False, spare_prefix=None):
+def check_layout(layout, lef, sites, north_syndromes=False, spare_prefix=None, compact=None):
     core = core_box(layout)
     row_height = min(height for _, height in sites.values())
+    targets = COMPACT_TARGETS if compact else BASE_TARGETS
+    if compact:
+        check_outline(layout, sites, compact["settings"], compact["outline"])
     unplaced = [name for name, component in layout["components"].items() if component["status"] == "UNPLACED"]
     if unplaced:
         fail(f"{len(unplaced)} components unplaced, such as {unplaced[0]}")
-    check_utilization(layout, lef, core, row_height)
-    gap_box = check_macros(layout, lef, core)
+    check_utilization(layout, lef, core, row_height, targets)
+    gap_box = check_macros(layout, lef, core, targets, compact is not None)
     if gap_box:
         check_blockages(layout, gap_box)
-    check_pins(layout, core, north_syndromes)
+    if compact:
+        check_compact_pins(layout, core, compact["settings"])
+        if compact["base"]:
+            check_pin_order(layout, compact["base"])
+        check_pins_over_macros(layout, lef, core, row_height)
+    else:
+        check_pins(layout, core, north_syndromes)
     check_layers(layout)
     check_chains(layout, spare_prefix)
 
@@ -536,13 +823,32 @@ def main():
                         help="scan flops of this name prefix whose clock a tie cell drives may stay off the chains")
     parser.add_argument("--north-syndromes", action="store_true",
                         help="revision B's pin plan: the syndrome stream on the north edge")
+    parser.add_argument("--compact", action="store_true",
+                        help="the compact derivative: its outline and targets, and the pin windows of the settings")
+    parser.add_argument("--order-from", metavar="DEF",
+                        help="with --compact, the DEF whose pin order along each edge the layout keeps")
     arguments = parser.parse_args()
+    if arguments.compact and arguments.north_syndromes:
+        parser.error("--north-syndromes is a plan of the base's outline, not of --compact")
+    if arguments.order_from and not arguments.compact:
+        parser.error("--order-from needs --compact")
 
     try:
-        check_settings(read_settings(arguments.settings))
+        settings = read_settings(arguments.settings)
+        if arguments.compact:
+            outline = check_settings(settings, COMPACT_TARGETS, compact=True)
+        else:
+            check_settings(settings)
         if arguments.def_path:
+            compact = None
+            if arguments.compact:
+                if not arguments.order_from:
+                    fail("pin order: no DEF to take it from (--order-from)")
+                compact = {"settings": settings, "outline": outline,
+                           "base": read_def(arguments.order_from) if arguments.order_from else None}
             check_layout(read_def(arguments.def_path), *read_lef(arguments.lef),
-                         north_syndromes=arguments.north_syndromes, spare_prefix=arguments.spares)
+                         north_syndromes=arguments.north_syndromes, spare_prefix=arguments.spares,
+                         compact=compact)
     except (OSError, KeyError, ValueError, AttributeError, IndexError) as error:
         fail(f"check could not run: {error!r}")
 

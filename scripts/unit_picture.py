@@ -39,6 +39,7 @@ LABEL_COLOUR = 0x707070
 STREAM_COLOUR = 0x000000
 PIN_COLOUR = 0xd00000
 OTHER_PIN_COLOUR = 0x808080
+REGION_COLOUR = 0x303030
 
 SKIPPED_MASTER = re.compile(r"^sg13g2_(fill|decap|antenna)")
 MACRO_MASTER = re.compile(r"^RM_IHPSG13_")
@@ -229,7 +230,7 @@ def text_region(text, x, y, height, anchor="left"):
     return region.moved(int(x * 1000) + dx - box.left, int(y * 1000) - box.bottom - box.height() // 2)
 
 
-def draw(design, masters, unit_of, stream, title, pixels_per_um, marks=()):
+def draw(design, masters, unit_of, stream, title, pixels_per_um, marks=(), regions=()):
     picture = db.Layout()
     picture.dbu = 0.001
     top = picture.create_cell("picture")
@@ -299,6 +300,16 @@ def draw(design, masters, unit_of, stream, title, pixels_per_um, marks=()):
                 shapes.insert(db.DBox(centre_x - mark_size, centre_y - mark_size,
                                       centre_x + mark_size, centre_y + mark_size))
                 counts[label] += 1
+
+    # Region outlines, labelled at their northwest corner
+    region_shapes = layer("regions", REGION_COLOUR)
+    line = int(1000 * 0.8 / pixels_per_um)
+    for label, x0, y0, x1, y1 in regions:
+        outline = db.Region(db.DBox(x0, y0, x1, y1).to_itype(0.001))
+        outline -= outline.sized(-line)
+        region_shapes.insert(outline)
+        region_shapes.insert(text_region(label, x0 + 3.0 / pixels_per_um, y1 - 7.0 / pixels_per_um,
+                                         7.0 / pixels_per_um))
 
     # Die outline
     die = db.DBox(*design["die"])
@@ -376,6 +387,8 @@ def main():
     parser.add_argument("--stream-pins", default=r"syn_")
     parser.add_argument("--mark", nargs=3, action="append", default=[], metavar=("LABEL", "COLOUR", "PATTERN"),
                         help="cells whose names match PATTERN, drawn as markers in COLOUR (hex)")
+    parser.add_argument("--region", nargs=5, action="append", default=[], metavar=("LABEL", "X0", "Y0", "X1", "Y1"),
+                        help="a region outlined and labelled, in um of the die")
     parser.add_argument("--width", type=int, default=960,
                         help="pixels; text and lines are sized for a display 480 pixels wide")
     arguments = parser.parse_args()
@@ -397,8 +410,9 @@ def main():
     die = design["die"]
     pixels_per_um = 464.0 / (die[2] - die[0])
     marks = [(label, int(colour, 16), pattern) for label, colour, pattern in arguments.mark]
+    regions = [(label, *map(float, box)) for label, *box in arguments.region]
     picture, styles, extent, counts = draw(design, masters, unit_of, set(stream), arguments.title,
-                                           pixels_per_um, marks)
+                                           pixels_per_um, marks, regions)
     for index, (label, _, _) in enumerate(UNITS):
         print(f"{label:22s} {counts[index]:7d} cells")
     print(f"{OTHER[0]:22s} {counts[None]:7d} cells")
