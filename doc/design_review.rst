@@ -379,3 +379,75 @@ before the grade was built. The faults found are listed below.
      - The repair on the routed database times each corner on its own
        copy of the extraction, scaled as sign-off scales it.
      - slack at slow in the grade's sign-off (run 09)
+
+6. Review of the compact derivative
+===================================
+
+The plan for the compact derivative, revision C at 8.70 ns in a die of at
+most 4,120,000 um^2, was worked through row by row and track by track
+before its floorplan was written. The faults found are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 37 8 28 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - CD-1
+     - The stack of macros, channels and band fitted a 433-row core
+       (1,636.74 um) only before snapping. The floorplan puts each facing
+       pair's upper macro on the next whole row, so the channels grow to
+       82.63 and 103.50 um and the upper weight row ended outside the
+       core. A 434th row made the die 4,117,800 um^2, over the first area
+       goal of 4,110,000.
+     - high
+     - The area goal is 4,120,000 um^2, which allows 434 rows. The stack
+       is given as snapped (banks from y 15.12 um, weights from y
+       1,149.12 um), and ends 5.2 um under the core's top edge.
+     - the floorplan stage, which fails on an illegal macro; make
+       compact_floorplan (die 4,119,414 um^2, channels, run 10)
+   * - CD-2
+     - The array column kept its width but lost 60 um of height, so its
+       local density would rise to about the placer's target before
+       repair and spares.
+     - medium
+     - The array column is widened to 504.91 um, taken from the east
+       region (460.75 um), which holds the folding unit at higher density
+       with two sites of padding instead of three.
+     - density by region in run 10 (array column 40.7%, east region
+       40.7%, make compact_use)
+   * - CD-3
+     - Track budgets used raw counts. The router holds back 30% of Metal3
+       and 15% of Metal5, and the band at the array column's west corner,
+       the one spot that overflowed in the base's first global route, lost
+       16% of its height with no budget.
+     - medium
+     - The band and the channel mouths are budgeted on adjusted capacity
+       (section 11.3), with a region adjustment if the global route needs
+       one.
+     - global route of run 10 (no overflow, tightest area 117% at that
+       corner, no region adjustment needed), make compact_use
+   * - CD-4
+     - With the loader under the ciphertext pair, the band west of the
+       weight gap would carry 208 weight bits west and 208 gated weights
+       back (416 nets on 392 raw tracks), and the weight write bus would
+       cross the ciphertext channel.
+     - medium
+     - The loader stays beside the weight gap as in the base, the 16
+       ciphertext read bits run through the band, and the specification
+       states the weight write bus's route (section 11.3).
+     - global route and routed cuts of the band and the ciphertext end of
+       the weight channel in run 10
+   * - CD-5
+     - "Setup nearly met" before detailed routing dropped SG-4's fix. The
+       route stage repairs no setup, so negative slack at global route
+       would reach sign-off.
+     - medium
+     - Detailed routing starts only at a worst setup slack of at least
+       +0.10 ns at slow in func on global-route parasitics, and the
+       scripted repair on the routed database follows.
+     - the global route stage's check, stage-by-stage slack table in run
+       record 10

@@ -918,3 +918,260 @@ The top balanced its clock tree against revision C's insertion delay of
 within 0.05 ns of it. The grade's own tree came out about 0.05 ns earlier
 than revision C's, and a buffer between the clock port and the first
 trunk buffer delays every sink alike to close the gap.
+
+11. Compact derivative
+======================
+
+The compact derivative is revision C at the base's core clock of 8.70 ns in
+a die about 18% smaller than the base's. It has revision C's RTL and bench
+(the frozen RTL with revision C's patch, L = 3), the base's mode files and
+port budgets, and the base's pin edges and pin order along each edge. It is
+synthesized and laid out afresh by the same scripts as the base, with its
+footprint in a settings file of its own, and its sign-off configuration is
+marcy_syn_compact. Every timing, clock, power and layer target is the
+base's (sections 5 and 6), and the die area is at most 4,120,000 um^2.
+
+11.1 Outline
+------------
+
+Revision C placed 718,564 um^2 of standard cells beside 1,896,229 um^2 of
+macros. At 65% utilization, taken as in section 6.1, these need
+4,023,000 um^2 of core. In whole rows of 3.78 um and sites of 0.48 um, with
+the flow's inset of 10.08 um east and west and 11.34 um north and south,
+the outline is given below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - Value
+     - Base
+   * - core rows x sites
+     - 434 x 5,118
+     - 479 x 5,658
+   * - core (um)
+     - 2,456.64 x 1,640.52
+     - 2,715.84 x 1,810.62
+   * - die (um)
+     - 2,476.80 x 1,663.20
+     - 2,736.00 x 1,833.30
+   * - die area (um^2)
+     - 4,119,414
+     - 5,015,909
+   * - aspect ratio of the die
+     - 1.489
+     - 1.492
+   * - utilization at revision C's cell area
+     - 64.9%
+     - 53.0%
+
+Snapped to whole rows, the macro stack of section 11.2 needs 1,635.30 um of
+core, so 433 rows (1,636.74 um) leave 1.4 um and 434 rows leave 5.2 um.
+The outline takes 434 rows, the most that the area limit allows at this
+width. Cells added by repair raise the density and leave the outline as it
+is.
+
+11.2 Macros and regions
+-----------------------
+
+The base's columns need 2,716 um of width and its rows 1,811 um of height,
+so the arrangement changes in four places. The ciphertext pair moves from
+the west strip to the west end of the weight rows, which narrows the west
+strip from 300 to 120 um. The channels and the band are narrowed, the
+array column is widened by 30 um and the east region gives up 110 um. The
+macros are placed as listed below, in um from the core's southwest corner.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 56 20
+
+   * - Macros
+     - Place
+     - Orientation
+   * - u_bank_ram0 to 3
+     - west bank column, x 120.00 to 805.49, facing pairs at y 15.12 and
+       317.52, and at y 548.10 and 850.50, channels 82.63 um
+     - lower of each pair MX, upper R0
+   * - u_bank_ram4 to 7
+     - east bank column, x 1,310.40 to 1,995.89, same rows
+     - as the west column
+   * - u_ct_ram0, 1
+     - x 128.16 to 364.96, in the weight rows at y 1,149.12 and 1,443.96
+     - lower MX, upper R0
+   * - u_wt_ram0 to 3
+     - x 377.28 to 1,161.76 and 1,282.08 to 2,066.56, rows at y 1,149.12
+       and 1,443.96, channel 103.50 um, gap 120.32 um
+     - lower row MX, upper row R0
+
+Each facing pair is placed with its upper macro on the next whole row, so
+the 80 um bank channel and the 100 um weight channel of the plan become
+82.63 and 103.50 um. The ciphertext pair shares the weight rows, so its
+channel is the west end of the weight channel. The regions are listed
+below, with their local density in run 10 (cell area, fill and decap
+excluded, over the region's area less macros).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 42 28 12
+
+   * - Region
+     - Place
+     - Contents
+     - Density
+   * - array column
+     - x 805.49 to 1,310.40, y 15.12 to 1,070.27
+     - bfly_array, crossbars, pass_sched
+     - 40.7%
+   * - band
+     - x 120.00 to 1,995.89, y 1,070.27 to 1,149.12
+     - loader beside the weight gap, the array output going east
+     - 17.9%
+   * - weight gap
+     - x 1,161.76 to 1,282.08, y 1,149.12 to 1,635.30
+     - routing only (soft blockage)
+     - \-
+   * - weight channel
+     - x 128.16 to 2,066.56, y 1,340.46 to 1,443.96
+     - capture and write registers of the weight and ciphertext macros
+     - 38.7%
+   * - east region
+     - x 1,995.89 to 2,456.64, full height
+     - fold_unit
+     - 40.7%
+   * - stream region
+     - x 2,196.64 to 2,456.64, y 1,380.52 to 1,640.52
+     - syn_out, within 300 um of the syndrome pins
+     - in the east region
+   * - west strip
+     - x 0 to 120.00, and x 0 to 128.16 above the band
+     - intakes, ring node, registers, synchronizers
+     - 11.2%
+
+The east region holds the folding unit at about 41% against about 28% in
+the base, with two sites of padding beside each of its cells instead of
+three.
+
+11.3 Routing budgets
+--------------------
+
+Traffic along a channel rides on Metal3 and Metal5 as in the base
+(section 6.3). Global routing holds back 30% of Metal3 and 15% of Metal5,
+so the budgets below count the adjusted capacity, with the nets that cross
+each cut in the routed layout of run 10.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 14 18 18 16
+
+   * - Cut
+     - Width (um)
+     - Tracks, Metal3 + Metal5
+     - Adjusted
+     - Nets in run 10
+   * - bank channel mouths (four)
+     - 82.63
+     - 196 + 196
+     - 137 + 166
+     - 51 to 94
+   * - band at the array column's west corner
+     - 78.85
+     - 187 + 187
+     - 130 + 158
+     - 142
+   * - band at the weight gap
+     - 78.85
+     - 187 + 187
+     - 130 + 158
+     - 57
+   * - weight channel, ciphertext end
+     - 103.50
+     - 246 + 246
+     - 172 + 209
+     - 92
+   * - weight channel, west weights
+     - 103.50
+     - 246 + 246
+     - 172 + 209
+     - 57
+
+The band's west corner, where the read crossbar's nets enter the array
+column, is the one spot that overflowed in the base's first global route.
+At 78.85 um it has 288 adjusted tracks for 142 nets, and it is the
+tightest area of the derivative's global route (117% of what detailed
+routing can fill, over 0.9% of the die, against 131% over 1.4% in the
+base), which the router's later passes clear. No region adjustment is
+set.
+
+The weight write bus runs from the weight pins down the west strip and
+east along the ciphertext end of the weight channel to the weight
+registers, mostly on Metal3. Fewer than 15 nets pass over the ciphertext
+macros. The 16 ciphertext read bits run east
+from their capture registers at the channel's west end to the loader
+beside the weight gap, about 1.5 mm, with most of a cycle to spare.
+
+11.4 Pins
+---------
+
+Each interface keeps the base's pins, layers and order, and moves along
+its edge as one group. The groups are listed below, in um from the core's
+southwest corner.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 14 26 26
+
+   * - Interface
+     - Edge
+     - Base
+     - Derivative
+   * - core_clk, core_rst_n
+     - west
+     - y 59.22
+     - y 59.22
+   * - sequencer, ciphertext intake
+     - west
+     - y 330.54 to 579.18
+     - y 330.54 to 579.18
+   * - key setup
+     - north
+     - x 338.40 to 379.68
+     - x 29.76 to 71.04
+   * - syndromes
+     - east
+     - y 1,550.22 to 1,592.22
+     - y 1,550.22 to 1,592.22
+   * - register ring
+     - south
+     - x 125.28 to 154.08
+     - x 19.68 to 48.48
+   * - test
+     - south
+     - x 155.04 to 289.44
+     - x 980.64 to 1,115.04
+
+The weight pins stand above the west strip, since a pin over a macro has
+no way down. The ring pins stand below the west strip and the test pins
+below the array column, where no bank blocks the way in. The shifts are
+whole multiples of the track pitch, so every pin stays on its track.
+
+11.5 Clock
+----------
+
+core_clk enters at the southwest corner as in the base, and the farthest
+sinks lie about 4.1 mm away by Manhattan distance. The base's trunk of
+sg13g2_buf_16 is built by the same script over the derivative's regions,
+with legs of 1,285 um to the array column (three buffers), 448 um into
+the column, 967 um along the band (two) and 2,219 um to the east region
+(four). The limits are those of section 6.5.
+
+11.6 Scan and spares
+--------------------
+
+Every flop that revision C scans is scanned, its two status synchronizer
+registers included, on eight chains. The spare set is revision C's mix
+(40 clusters of eleven cells, 440 in all, about 1% of the instances), laid
+out again over the regions: five in the west strip, two in each bank
+channel, eight in the array column, five in the band, four in the weight
+channel and ten in the east region. The flow places them before the clock
+tree with every input tied.
