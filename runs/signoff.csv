@@ -57,3 +57,17 @@ marcy_syn_130,setup_slack_ns,0.136682
 marcy_syn_130,synth_cells,30438
 marcy_syn_130,timed_endpoints,26503
 marcy_syn_130,wire_length_um,3.38672e+06
+marcy_syn_compact,bench_ciphertext_cycles,1536
+marcy_syn_compact,cell_area_um2,719916
+marcy_syn_compact,core_area_um2,4.03017e+06
+marcy_syn_compact,die_area_um2,4.11941e+06
+marcy_syn_compact,excepted_endpoints,1052
+marcy_syn_compact,exceptions,14
+marcy_syn_compact,hold_slack_ns,0.108689
+marcy_syn_compact,max_delays_ns,8.7
+marcy_syn_compact,period_ns,8.7
+marcy_syn_compact,power_mw,93.7529
+marcy_syn_compact,setup_slack_ns,1.16808
+marcy_syn_compact,synth_cells,30274
+marcy_syn_compact,timed_endpoints,26503
+marcy_syn_compact,wire_length_um,3.55214e+06
