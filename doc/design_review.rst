@@ -408,7 +408,7 @@ before its floorplan was written. The faults found are listed below.
        is given as snapped (banks from y 15.12 um, weights from y
        1,149.12 um), and ends 5.2 um under the core's top edge.
      - the floorplan stage, which fails on an illegal macro; make
-       compact_floorplan (die 4,119,414 um^2, channels, run 10)
+       check_floorplan_compact (die 4,119,414 um^2, channels, run 10)
    * - CD-2
      - The array column kept its width but lost 60 um of height, so its
        local density would rise to about the placer's target before

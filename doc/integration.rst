@@ -16,7 +16,9 @@ edge, revision B, the second stepping, with the stream on the north edge
 (section 9), and revision C, the third stepping, which has revision B's pins
 and fixes the status snapshot crossing (section 10). Speed grade 130 is
 revision C at 130 MHz in revision C's footprint, with a layout and clock
-tree of its own (section 11). Its ports, their
+tree of its own (section 11). The compact derivative is revision C at
+115 MHz in a die of 2,476.8 x 1,663.2 um, with the base's pin edges and
+order and a layout of its own (section 12). Its ports, their
 protocol rules and its registers are given in the Marcy-SYN interface
 specification. These notes give what the top level needs in addition.
 
@@ -38,10 +40,11 @@ and 08 give the cause.
 2. Views
 ========
 
-``make handoff`` builds the three revisions and speed grade 130 from a
-clean checkout and copies their hand-off views into build/handoff/marcy_syn,
-build/handoff/marcy_syn_b, build/handoff/marcy_syn_c and
-build/handoff/marcy_syn_130. Each folder holds
+``make handoff`` builds the three revisions, speed grade 130 and the
+compact derivative from a clean checkout and copies their hand-off views
+into build/handoff/marcy_syn, build/handoff/marcy_syn_b,
+build/handoff/marcy_syn_c, build/handoff/marcy_syn_130 and
+build/handoff/marcy_syn_compact. Each folder holds
 the files below and a
 MANIFEST.txt with the sha256 sum of every file, the commit that the set was
 built from and whether the work tree was clean (``sha256sum -c
@@ -716,3 +719,118 @@ clocked 0 to +0.1 ns after the macro. These buffers, named
 clock_macro_*, and the root buffer clock_trunk_root_pad are part of the
 clock tree. A change of the grade by metal ECO must leave them in place
 and read the clock check's local targets again.
+
+12. Compact derivative
+=====================
+
+The compact derivative is revision C at the base's core clock of 8.70 ns in
+a die of 2,476.8 x 1,663.2 um (4,119,414 um^2), 17.9% smaller than the
+base's. It has revision C's function, registers and spare mix, the base's
+mode files and port budgets, and the base's pin edges, with the pins of
+each edge in the base's order. Its layout and clock tree are its own. make
+compact_final builds it into build/marcy_syn_compact, and make
+views_compact and make handoff_compact write its views and its hand-off
+set (section 2). The abstract, netlist and models keep the block's name,
+marcy_syn. Every figure below comes from run 10.
+
+12.1 Pins and supplies
+----------------------
+
+Every signal pin keeps the base's layer and shape, 0.20 um wide and
+0.72 um deep, and each interface moves along its edge as one group. The
+pin places are listed below, in um from the die's southwest corner.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 12 27 27
+
+   * - Interface
+     - Edge
+     - Derivative
+     - Base
+   * - core_clk, core_rst_n
+     - west
+     - y 70.56
+     - y 70.56
+   * - seq_start, seq_done
+     - west
+     - y 341.88 to 370.44
+     - the same
+   * - ct_*
+     - west
+     - y 582.96 to 590.52
+     - the same
+   * - wt_*
+     - north
+     - x 39.84 to 81.12
+     - x 348.48 to 389.76
+   * - syn_*
+     - east
+     - y 1,561.56 to 1,603.56
+     - the same
+   * - ring_*
+     - south
+     - x 29.76 to 58.56
+     - x 135.36 to 164.16
+   * - test_mode, scan_*
+     - south
+     - x 990.72 to 1,125.12
+     - x 165.12 to 299.52
+
+Along each edge the pins stand in the base's order, and pins that share a
+place in the base share it here, on Metal2 and Metal4 or on Metal3 and
+Metal5 in turn. The supply pins are the vertical TopMetal1 straps of VDD
+(49 shapes) and VSS (48 shapes) at the base's pitch of 50.4 um, joined from
+TopMetal2 as in section 3.
+
+12.2 Clock, current and drop
+----------------------------
+
+The figures that the top needs are given below, against revision C's.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 27 27
+
+   * - Item
+     - Derivative
+     - Revision C
+   * - core_clk insertion, clock check at slow (latest register)
+     - 2.481 ns
+     - 2.698 ns
+   * - skew between registers, clock check at slow
+     - 0.344 ns
+     - 0.429 ns
+   * - core_clk insertion, slow timing model
+     - 2.442 ns
+     - 2.657 ns
+   * - core_clk late tree, typ and fast timing models
+     - 1.500 ns, 1.056 ns
+     - \-
+   * - power at the sustained workload, typical corner
+     - 93.8 mW
+     - 94.1 mW
+   * - supply current at 1.2 V, typical
+     - 78.1 mA
+     - 78.5 mA
+   * - static IR drop in the block, VDD / VSS
+     - 0.115% / 0.079%
+     - 0.115% / 0.136%
+   * - share of the 3% left to the top's grid
+     - 2.88%
+     - 2.86%
+
+The derivative's tree is about 0.2 ns shorter than revision C's, because
+its farthest sinks lie 0.4 mm nearer the clock pin. A top that was
+balanced to revision C's insertion must be balanced again, and every
+boundary path moves by the difference. The timing models give the arrival
+of each port's clock, so a top that reads them needs no other change.
+
+12.3 Fill, keep-outs and scan
+-----------------------------
+
+Fill, keep-outs and TopMetal2 are as in section 4, over the smaller die.
+The eight scan chains hold revision C's flops, the two status synchronizer
+registers included, and the 40 spare flops stay off them with their clock
+tied low, as in revision C (section 10.3). The spare clusters lie at new
+places, listed in the derivative's DEF under the names spare_*.

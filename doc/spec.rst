@@ -1078,7 +1078,7 @@ each cut in the routed layout of run 10.
      - 78.85
      - 187 + 187
      - 130 + 158
-     - 142
+     - 143
    * - band at the weight gap
      - 78.85
      - 187 + 187
@@ -1088,16 +1088,16 @@ each cut in the routed layout of run 10.
      - 103.50
      - 246 + 246
      - 172 + 209
-     - 92
+     - 91
    * - weight channel, west weights
      - 103.50
      - 246 + 246
      - 172 + 209
-     - 57
+     - 58
 
 The band's west corner, where the read crossbar's nets enter the array
 column, is the one spot that overflowed in the base's first global route.
-At 78.85 um it has 288 adjusted tracks for 142 nets, and it is the
+At 78.85 um it has 288 adjusted tracks for 143 nets, and it is the
 tightest area of the derivative's global route (117% of what detailed
 routing can fill, over 0.9% of the die, against 131% over 1.4% in the
 base), which the router's later passes clear. No region adjustment is

@@ -185,3 +185,21 @@ without macros.
      - 0 over raw tracks
      - 0
      - 723,730
+   * - 10 base, revisions B and C and the grade, sign-off of all five configurations
+     - 8a479da
+     - GDS, sign-off OPEN
+     - as run 09
+     - 0
+     - as run 09
+     - 0 over raw tracks
+     - 0
+     - as run 09
+   * - 10 compact derivative at 8.70 ns
+     - 8a479da
+     - GDS, sign-off OPEN
+     - +1.168
+     - 0
+     - +0.109
+     - 0 over raw tracks
+     - 0
+     - 719,916
