@@ -309,8 +309,17 @@ The lock and record checks passed. The derivative therefore goes out in
 release 1.3 as not signed off, on the mutant bar alone, as revision C and
 the grade did.
 
-9. Not checked and open
-=======================
+9. Continuous integration
+=========================
+
+CI now runs the derivative's outline bad case, its lock, design file and
+bench, its layout through placement with the early sign-off and its
+floorplan check on the placed layout. A fresh clone of commit 6581d20 with
+an empty HOME ran ``.ci/run`` in 14.0 min and ended ``22 passed, 0
+failed``, exit 0.
+
+10. Not checked and open
+========================
 
 Open, in every configuration: the mutant bar (pending row of each). Open
 in the derivative as in revision C: a core reset that asserts within the
@@ -320,10 +329,13 @@ formal proofs are revision C's, which hold test_mode at 0. Like the grade,
 the derivative has the two registers of u_status_reset on its scan chains
 (5,978 flops against revision C's 5,976).
 
-The kit's extra DRC rules, which sign-off leaves out at this size, were
-started on the derivative's GDS outside sign-off (``make drc_extra
-BUILD=build/marcy_syn_compact``) and had not finished when this record was
-written, so they are open for the derivative. Not run: metal density, since the block carries no fill.
+Outside sign-off, which leaves them out at this size, the kit's extra DRC
+rules ran on the derivative's GDS (``make drc_extra
+BUILD=build/marcy_syn_compact``, 4 threads, 1 h 27 min): 4,612 markers
+(4,608 metal1_pin_Offgrid and 4 M2.c1), all inside the 14 SRAM macros and
+none outside, PASS. The GDS was streamed from the same DEF as run 10's,
+byte for byte, and differs from run 10's GDS only in its date records.
+Not run: metal density, since the block carries no fill.
 The band and channel use is counted on the routed DEF by its own script
 (scripts/cut_use.py), which counts a net once per layer and cut however
 many wires it has there. The views check holds the derivative's abstract
