@@ -142,13 +142,14 @@ own_checks_compact:
 # ------------------------------------------------------------------------------
 # Worst paths
 # ------------------------------------------------------------------------------
-# Path families of the derivative's sign-off, with the leading endpoints of
-# each family timed again on its routed database.
+# Path families of the derivative's sign-off at every corner of both modes,
+# with the leading endpoints of the four main cases timed again on its
+# routed database.
 COMPACT_SIGNOFF_REPORTS ?= $(SIGNOFF_OUT)/marcy_syn_compact
 
 .PHONY: compact_paths
 compact_paths:
-	@$(COMPACT_MAKE) SIGNOFF_REPORTS=$(COMPACT_SIGNOFF_REPORTS) paths
+	@$(COMPACT_MAKE) SIGNOFF_REPORTS=$(COMPACT_SIGNOFF_REPORTS) PATHS_SUMMARY_FLAGS=--all-corners paths
 
 # ------------------------------------------------------------------------------
 # Channel and band use

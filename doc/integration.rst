@@ -721,7 +721,7 @@ clock tree. A change of the grade by metal ECO must leave them in place
 and read the clock check's local targets again.
 
 12. Compact derivative
-=====================
+======================
 
 The compact derivative is revision C at the base's core clock of 8.70 ns in
 a die of 2,476.8 x 1,663.2 um (4,119,414 um^2), 17.9% smaller than the

@@ -15,6 +15,7 @@ EXCEPTIONS_RUN  ?= run 05
 # that lead other endpoint families get their own path reports from the
 # routed database, read with the sign-off's parasitics of the same corner.
 PATH_CASES := func:slow:setup shift:slow:setup func:fast:hold shift:fast:hold
+PATHS_SUMMARY_FLAGS ?=
 
 .PHONY: paths paths_bad
 paths:
@@ -32,7 +33,7 @@ paths:
 	        { tail -n 20 $(TIMING_REPORTS)/paths/$${mode}_$${corner}_$${side}.log; exit 1; }; \
 	    tail -n 1 $(TIMING_REPORTS)/paths/$${mode}_$${corner}_$${side}.log; \
 	done
-	$(PYTHON) scripts/path_summary.py $(SIGNOFF_REPORTS) --extra $(TIMING_REPORTS)/paths \
+	$(PYTHON) scripts/path_summary.py $(SIGNOFF_REPORTS) --extra $(TIMING_REPORTS)/paths $(PATHS_SUMMARY_FLAGS) \
 	    --output $(TIMING_REPORTS)/paths.rst
 	@echo "paths: $(TIMING_REPORTS)/paths.rst"
 

@@ -218,8 +218,8 @@ constraint or floorplan change was made.
 ==============
 
 The five worst endpoint families of setup at slow and hold at fast in each
-mode, from sign-off's reports (``make compact_paths``), are given below.
-The other corners have more margin (section 1).
+mode, from sign-off's reports (``make compact_paths``), are given below
+with their cause.
 
 Func, setup at slow_1p08V_125C:
 
@@ -256,6 +256,59 @@ g_bank[*] macro B_ADDR[*] (72)                    hold   +0.115  macro hold time
 u_wt_ram0 macro A_DIN[*] (64)                     hold   +0.119  macro hold time
 u_wt_ram3 macro A_DIN[*] (64)                     hold   +0.120  macro hold time
 ================================================  =====  ======  ===================================
+
+The other eight cases, from sign-off's reports of each corner (the same
+``make compact_paths``), are given below. At typ and fast, func setup is
+led by paths from the input ports, whose budgets do not scale with the
+corner, shift setup by the same reset recovery families and hold by the
+same macro input families, each with more margin than in the tables
+above. Only sign-off's slack is read for these cases; their leading
+endpoints are not timed again.
+
+====================  =======================================  ========  ======
+Case                  Family (endpoints)                       Check     Slack
+====================  =======================================  ========  ======
+func, setup at typ    u_fold_unit.g_bank[*].u_bank.u_gate (2)  setup     +2.789
+                      u_pass_sched.open_starts[*] (3)          setup     +2.969
+                      u_fold_unit.beat[*] (7)                  setup     +2.992
+                      u_fold_unit.u_syn_out.syn_last (1)       setup     +3.033
+                      u_pass_sched.entry_buf[*] (2)            setup     +3.050
+func, setup at fast   u_pass_sched.open_starts[*] (3)          setup     +3.518
+                      u_fold_unit.g_bank[*].u_bank.u_gate (2)  setup     +3.575
+                      u_pass_sched.entry_buf[*] (2)            setup     +3.576
+                      u_pass_sched.entry_valid[*] (2)          setup     +3.674
+                      u_fold_unit.beat[*] (7)                  setup     +3.737
+func, hold at slow    g_bank[*] macro B_DIN[*] (208)           hold      +0.246
+                      u_wt_ram0 macro A_DIN[*] (64)            hold      +0.273
+                      u_wt_ram2 macro A_DIN[*] (64)            hold      +0.281
+                      u_wt_ram3 macro A_DIN[*] (64)            hold      +0.298
+                      u_wt_ram1 macro A_DIN[*] (64)            hold      +0.302
+func, hold at typ     g_bank[*] macro B_DIN[*] (208)           hold      +0.156
+                      u_wt_ram0 macro A_DIN[*] (64)            hold      +0.174
+                      g_bank[*] macro A_ADDR[*] (72)           hold      +0.175
+                      u_wt_ram2 macro A_DIN[*] (64)            hold      +0.179
+                      g_bank[*] macro B_ADDR[*] (72)           hold      +0.182
+shift, setup at typ   g_bank[*].u_bank_port.rd_en_q (8)        recovery  +5.118
+                      u_wt_intake.pin_en_q[*] (4)              recovery  +5.187
+                      u_wt_intake.pin_write_q[*] (4)           recovery  +5.187
+                      u_fold_unit.use_half (1)                 recovery  +5.207
+                      u_fold_unit.beat[*] (7)                  recovery  +5.368
+shift, setup at fast  g_bank[*].u_bank_port.rd_en_q (8)        recovery  +6.257
+                      u_fold_unit.use_half (1)                 recovery  +6.334
+                      u_wt_intake.pin_en_q[*] (4)              recovery  +6.368
+                      u_wt_intake.pin_write_q[*] (4)           recovery  +6.368
+                      u_fold_unit.beat[*] (7)                  recovery  +6.449
+shift, hold at slow   g_bank[*] macro B_DIN[*] (208)           hold      +0.246
+                      u_wt_ram0 macro A_DIN[*] (64)            hold      +0.273
+                      u_wt_ram2 macro A_DIN[*] (64)            hold      +0.281
+                      u_wt_ram3 macro A_DIN[*] (64)            hold      +0.298
+                      u_wt_ram1 macro A_DIN[*] (64)            hold      +0.302
+shift, hold at typ    g_bank[*] macro B_DIN[*] (208)           hold      +0.156
+                      u_wt_ram0 macro A_DIN[*] (64)            hold      +0.174
+                      g_bank[*] macro A_ADDR[*] (72)           hold      +0.175
+                      u_wt_ram2 macro A_DIN[*] (64)            hold      +0.179
+                      g_bank[*] macro B_ADDR[*] (72)           hold      +0.182
+====================  =======================================  ========  ======
 
 Families outside sign-off's five reported paths a group are timed again on
 the routed database with sign-off's parasitics. That rerun reads some

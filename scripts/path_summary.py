@@ -359,12 +359,20 @@ def main():
     parser.add_argument("--extra", help="folder of path reports for endpoints that sign-off did not report")
     parser.add_argument("--missing", help="write the endpoints that have no path report to this file")
     parser.add_argument("--output", help="reStructuredText tables, else standard output")
+    parser.add_argument("--all-corners", action="store_true",
+                        help="setup and hold at every corner of both modes; the cases beyond the four "
+                             "main ones take sign-off's reports alone")
     args = parser.parse_args()
+    cases = list(CASES)
+    if args.all_corners:
+        cases += [(mode, corner, side) for mode in ("func", "shift") for side in ("setup", "hold")
+                  for corner in ("slow", "typ", "fast") if (mode, corner, side) not in CASES]
 
     output = []
     missing = []
+    unreported = []
     try:
-        for mode, corner, side in CASES:
+        for mode, corner, side in cases:
             folder = corner_folder(args.reports, mode, corner)
             corner_name = os.path.basename(folder)
             slacks = read_slacks(os.path.join(folder, "sta.tsv"), side)
@@ -375,7 +383,8 @@ def main():
                 if path["type"] == delay:
                     details.setdefault(path["end_pin"], path)
                     source.setdefault(path["end_pin"], "sign-off")
-            extra = os.path.join(args.extra, f"{mode}_{corner}_{side}.rpt") if args.extra else None
+            main_case = (mode, corner, side) in CASES
+            extra = os.path.join(args.extra, f"{mode}_{corner}_{side}.rpt") if args.extra and main_case else None
             if extra:
                 for path in parse_report(extra):
                     if path["type"] == delay and path["end_pin"] not in details:
@@ -384,7 +393,7 @@ def main():
             ranked = worst_families(slacks, args.count)
             for group in ranked:
                 if group["worst"]["end"] not in details:
-                    missing.append((mode, corner, side, group["worst"]["end"]))
+                    (missing if main_case else unreported).append((mode, corner, side, group["worst"]["end"]))
 
             output.append(f"{mode}, {side} at {corner_name}")
             output.append("-" * len(output[-1]))
@@ -427,7 +436,10 @@ def main():
         print(f"path_summary: note: {len(missing)} endpoints have no path report", file=sys.stderr)
     for warning in sorted(set(WARNINGS)):
         print(f"path_summary: note: timer warning at {warning}", file=sys.stderr)
-    print(f"path_summary: {len(CASES)} cases from {args.reports}", file=sys.stderr)
+    if unreported:
+        print(f"path_summary: note: {len(unreported)} families of the other corners have no path "
+              f"report in sign-off's, first {unreported[0][3]}", file=sys.stderr)
+    print(f"path_summary: {len(cases)} cases from {args.reports}", file=sys.stderr)
     return 0
 
 
