@@ -15,6 +15,13 @@ SIGNOFF       ?= signoff
 SIMULATOR     ?= $(SIM) sim --threads 2 --build-threads 2
 export SIMULATOR
 
+# Simulator build whose $dumpfile writes SAIF, keeping the names that begin
+# with an underscore (synthesized cells):
+# $(SIM_SAIF) -f FILES.f --top-module TOP -Mdir FOLDER -o NAME, then FOLDER/NAME runs
+SIM_SAIF      ?= $(SIM) verilate --binary --timing --trace-saif --trace-underscore --build-jobs 2 \
+                 -Wno-fatal -Wno-lint -Wno-style
+export SIM_SAIF
+
 # Cell models from Liberty for gate-level runs: $(CELL_MODELS) LIBERTY OUTPUT
 CELL_MODELS   ?= env SYNTH=$(SYNTH) bash $(abspath tools/cell_models.sh)
 export CELL_MODELS
