@@ -156,6 +156,9 @@ BAD_INPUTS = [
      "an outline of 4,678,403 um2 at an aspect of 1.582, and a layout made at test time from the "
      "derivative's placed DEF with two ring pins swapped, a weight pin over a ciphertext macro "
      "and a bank channel of 70 um"),
+    ("power_bad", "power breakdown", "power_breakdown_bad",
+     "instance tables with a short line, a cell of no unit or layout name, a row whose parts do "
+     "not add up, a folder without a table, and a sign-off folder whose report.json gives another total"),
     ("paths_bad", "path summary", "paths_bad",
      "a path report with a line that cannot be read, and a corner without its path report"),
     ("scan_bad", "scan shift", "scan_shift_bad",
