@@ -79,8 +79,12 @@ include grade_130/views.mk
 include compact/compact.mk
 include compact/views.mk
 include compact/floorplan.mk
+include lp/lp.mk
+include lp/views.mk
+include lp/lockstep.mk
 include flow/reports.mk
 include flow/drc_extra.mk
+include flow/power.mk
 
 # ------------------------------------------------------------------------------
 # Equivalence
@@ -136,7 +140,9 @@ model:
 # exit.
 CI_STEPS := tools-check model proof_mutant14 proof_hs_sync proof_pass_sched bench synth place equiv early check-floorplan test_check_floorplan \
             scan_shift_place scan_shift_bad bench_c proof_hs_sync_c bench_130 early_130 \
-            test_check_floorplan_compact bench_compact early_compact check_floorplan_compact_place
+            test_check_floorplan_compact bench_compact early_compact check_floorplan_compact_place \
+            bench_lp early_lp \
+            lockstep_short lockstep_bad
 
 .PHONY: ci scan_shift_place
 ci:
@@ -202,13 +208,13 @@ own-checks:
 # Rebuilds from nothing, then runs the sign-off command and the project's own
 # checks of what the command does not measure, then the revision B ECO on the
 # routed base, the revision C ECO on revision B, and their own sign-offs, then
-# the speed grade 130 and last the compact derivative, each with its own
-# checks, views and sign-off.
+# the speed grade 130, the compact derivative and last the low-power
+# revision, each with its own checks, views and sign-off.
 # Every part is run even when an earlier one fails, and the target fails if
 # any does.
 .PHONY: signoff clean
 signoff:
-	rm -rf $(BUILD) $(GRADE_BUILD) $(COMPACT_BUILD)
+	rm -rf $(BUILD) $(GRADE_BUILD) $(COMPACT_BUILD) $(LP_BUILD)
 	$(MAKE) synth
 	$(MAKE) final
 	$(MAKE) gds
@@ -232,7 +238,11 @@ signoff:
 	$(MAKE) own_checks_compact || status=1; \
 	$(MAKE) views_compact handoff_compact check_handoff_compact check_handoff_bad_compact || status=1; \
 	$(SIGNOFF) run $(SIGNOFF_CONFIG_D) -j $(THREADS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/marcy_syn_compact || status=1; \
+	$(MAKE) lp_gds lp_clock_check || status=1; \
+	$(MAKE) views_lp handoff_lp check_handoff_lp check_handoff_bad_lp || status=1; \
+	$(SIGNOFF) run $(SIGNOFF_CONFIG_LP) -j $(THREADS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/marcy_syn_lp || status=1; \
+	$(MAKE) own_checks_lp || status=1; \
 	exit $$status
 
 clean:
-	rm -rf $(BUILD) $(GRADE_BUILD) $(COMPACT_BUILD)
+	rm -rf $(BUILD) $(GRADE_BUILD) $(COMPACT_BUILD) $(LP_BUILD)

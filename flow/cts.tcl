@@ -29,6 +29,13 @@ set_mode func
 # ------------------------------------------------------------------------------
 set trunk_cell         sg13g2_buf_16
 set pad_cell           sg13g2_buf_8
+# A build with a power goal pads with a smaller buffer (CLOCK_PAD_CELL): a
+# pad of sg13g2_buf_2 has about the delay of one of sg13g2_buf_8 behind
+# another pad at a quarter of the energy, and a balanced tree of the
+# low-power revision carried about 100 pads.
+if {[info exists ::env(CLOCK_PAD_CELL)] && $::env(CLOCK_PAD_CELL) ne ""} {
+    set pad_cell $::env(CLOCK_PAD_CELL)
+}
 set trunk_spacing      600.0
 set trunk_layers       Metal4-Metal5
 set clock_gate_masters {sg13g2_slgcp_1 sg13g2_lgcp_1}
@@ -390,14 +397,106 @@ foreach {leg from points} $legs {
 # registers are balanced against, and the tree builder then delays both in
 # turn. The gates of a region hang on a buffer of their own beside the tap
 # buffer instead, at the same depth of the trunk.
+#
+# A build with many gates sets CLOCK_GATE_TAP to split. A gate with many
+# registers then gets a buffer of its own, as the array's gate has in the
+# base, and the smaller gates of a region share one at their mean place,
+# fed from the leg's buffer nearest to it with repeaters on the way. One
+# buffer for all gates of a region put a tree over the gates in front of
+# the largest branches, and a long unbuffered feed, which made them 0.3 to
+# 0.5 ns later than the region's tap.
+set gate_tap_split [expr {[info exists ::env(CLOCK_GATE_TAP)] && $::env(CLOCK_GATE_TAP) eq "split"}]
+set large_gate_sinks 200
+
+proc gated_sink_count {iterm} {
+    set gated_net [[[$iterm getInst] findITerm GCLK] getNet]
+    if {$gated_net eq "NULL"} {
+        return 0
+    }
+    llength [lmap load [$gated_net getITerms] {
+        if {[$load isInputSignal]} { set load } else { continue }
+    }]
+}
+
 foreach region $regions {
+    set gate_groups($region) {}
     if {[llength $gates($region)] == 0} {
         continue
     }
     set tap_buffer [$end_net($region) getFirstOutput]
     set feed_net [[[$tap_buffer getInst] findITerm A] getNet]
-    set gate_net($region) [new_trunk_buffer clock_trunk_${region}_gates \
-        {*}[mean_place $gates($region)] $feed_net]
+    if {!$gate_tap_split} {
+        set net [new_trunk_buffer clock_trunk_${region}_gates {*}[mean_place $gates($region)] $feed_net]
+        lappend gate_groups($region) [list $net $gates($region)]
+        continue
+    }
+
+    set small {}
+    set large_count 0
+    foreach iterm $gates($region) {
+        if {[gated_sink_count $iterm] < $large_gate_sinks} {
+            lappend small $iterm
+            continue
+        }
+        set net [new_trunk_buffer clock_trunk_${region}_gate_$large_count {*}[inst_center [$iterm getInst]] $feed_net]
+        lappend gate_groups($region) [list $net [list $iterm]]
+        incr large_count
+    }
+    if {[llength $small] == 0} {
+        continue
+    }
+
+    # Clusters of at most eight gates along the longer side of their spread,
+    # so that each buffer drives its gates with no tree in between
+    set xs [lmap iterm $small {lindex [inst_center [$iterm getInst]] 0}]
+    set ys [lmap iterm $small {lindex [inst_center [$iterm getInst]] 1}]
+    set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >
+                    [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 0 : 1}]
+    set small [lsort -command [list apply {{axis a b} {
+        set delta [expr {[lindex [inst_center [$a getInst]] $axis] - [lindex [inst_center [$b getInst]] $axis]}]
+        expr {$delta < 0 ? -1 : ($delta > 0 ? 1 : 0)}
+    }} $axis] $small]
+    set cluster_count [expr {int(ceil([llength $small] / 8.0))}]
+    set cluster_size [expr {int(ceil([llength $small] / double($cluster_count)))}]
+    for {set cluster 0} {$cluster < $cluster_count} {incr cluster} {
+        set members [lrange $small [expr {$cluster * $cluster_size}] [expr {($cluster + 1) * $cluster_size - 1}]]
+        lassign [mean_place $members] gate_x gate_y
+
+        # Nearest buffer of the region's leg
+        set best_distance 1e12
+        foreach inst $trunk_insts {
+            if {![string match clock_trunk_${region}_* [$inst getName]] ||
+                [string match clock_trunk_${region}_gate* [$inst getName]]} {
+                continue
+            }
+            lassign [inst_center $inst] x y
+            set distance [expr {abs($x - $gate_x) + abs($y - $gate_y)}]
+            if {$distance < $best_distance} {
+                set best_distance $distance
+                set best_inst $inst
+                set best_place [list $x $y]
+            }
+        }
+
+        # The tap buffer's own net carries the region's tree, so a feed
+        # beside the tap buffer is taken from the tap buffer's input.
+        if {$best_inst eq [$tap_buffer getInst]} {
+            set net $feed_net
+        } else {
+            set net [[$best_inst findITerm X] getNet]
+        }
+        set path [list $best_place [list $gate_x [lindex $best_place 1]] [list $gate_x $gate_y]]
+        set count [expr {int(ceil($best_distance / $trunk_spacing))}]
+        for {set k 1} {$k < $count} {incr k} {
+            set net [new_trunk_buffer clock_trunk_${region}_gate_feed_${cluster}_$k \
+                {*}[point_along $path [expr {$k * $best_distance / $count}]] $net]
+        }
+        set net [new_trunk_buffer clock_trunk_${region}_gates_$cluster $gate_x $gate_y $net]
+        lappend gate_groups($region) [list $net $members]
+        puts [format "region %-6s gate cluster %d: %d gates fed from %s, %.0f um, %d repeaters" \
+            $region $cluster [llength $members] [$best_inst getName] $best_distance [expr {$count - 1}]]
+    }
+    puts "region $region: $large_count large gates alone, [llength $small] small gates in $cluster_count clusters"
 }
 
 # ------------------------------------------------------------------------------
@@ -436,12 +535,13 @@ foreach region $regions {
         $iterm connect $end_net($region)
     }
     lappend tap_nets [$end_net($region) getName]
-    if {[info exists gate_net($region)]} {
-        foreach iterm $gates($region) {
+    foreach group $gate_groups($region) {
+        lassign $group net group_gates
+        foreach iterm $group_gates {
             $iterm disconnect
-            $iterm connect $gate_net($region)
+            $iterm connect $net
         }
-        lappend tap_nets [$gate_net($region) getName]
+        lappend tap_nets [$net getName]
     }
 }
 
@@ -582,8 +682,16 @@ proc arrival_window {pins} {
     list $earliest $latest
 }
 
+# A build whose insertion delay is held to a reference balances the taps by
+# their latest sinks instead (CLOCK_BALANCE = latest), so that no tap is
+# padded past the latest sink of the tree.
+set balance_latest [expr {[info exists ::env(CLOCK_BALANCE)] && $::env(CLOCK_BALANCE) eq "latest"}]
+
 proc arrival_middle {pins} {
     lassign [arrival_window $pins] earliest latest
+    if {$::balance_latest} {
+        return $latest
+    }
     expr {($earliest + $latest) / 2}
 }
 

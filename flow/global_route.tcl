@@ -33,8 +33,18 @@ set congestion_turns 100
 # Sign-off extracts the slow corner with 12% more capacitance than the
 # nominal rules, and detailed routes run longer than their guides: margins of
 # 10% and 20% left nets 16 ps and 1 ps over the slew limit, so slew and
-# capacitance are repaired with 30% in hand.
-set design_margin    30
+# capacitance are repaired with 30% in hand. A configuration whose long
+# nets come out slower after detailed routing sets more in
+# GLOBAL_ROUTE_SLEW_MARGIN and GLOBAL_ROUTE_CAP_MARGIN.
+set slew_margin      30
+set cap_margin       30
+if {[info exists ::env(GLOBAL_ROUTE_SLEW_MARGIN)] && $::env(GLOBAL_ROUTE_SLEW_MARGIN) ne ""} {
+    set slew_margin $::env(GLOBAL_ROUTE_SLEW_MARGIN)
+}
+if {[info exists ::env(GLOBAL_ROUTE_CAP_MARGIN)] && $::env(GLOBAL_ROUTE_CAP_MARGIN) ne ""} {
+    set cap_margin $::env(GLOBAL_ROUTE_CAP_MARGIN)
+}
+
 # Detailed routing starts only from a route with this much setup slack in
 # every scene. The router repairs no setup, so a route that starts short
 # stays short: the floor is above zero, not within a margin below it.
@@ -101,7 +111,8 @@ foreach mode {func shift} {
     unset_case_analysis [get_ports $scan_enable_port]
 }
 set_mode func
-repair_design -slew_margin $design_margin -cap_margin $design_margin
+puts "design rule repair: slew margin $slew_margin%, capacitance margin $cap_margin%"
+repair_design -slew_margin $slew_margin -cap_margin $cap_margin
 set_mode func
 set_case_analysis 0 [get_ports $scan_enable_port]
 set_mode shift

@@ -61,6 +61,12 @@ handoff:
 	$(MAKE) --no-print-directory handoff_compact
 	$(MAKE) --no-print-directory check_handoff_compact
 	$(MAKE) --no-print-directory check_handoff_bad_compact
+	$(MAKE) --no-print-directory lp_gds
+	$(MAKE) --no-print-directory lp_clock_check
+	$(MAKE) --no-print-directory views_lp
+	$(MAKE) --no-print-directory handoff_lp
+	$(MAKE) --no-print-directory check_handoff_lp
+	$(MAKE) --no-print-directory check_handoff_bad_lp
 
 handoff_sets:
 	$(call handoff_set,$(HANDOFF_BASE),$(VIEWS_DIR),$(HANDOFF_VIEWS) $(HANDOFF_SDC),A)
