@@ -121,7 +121,7 @@ early_lp: lp_place
 # ------------------------------------------------------------------------------
 .PHONY: lp_floorplan_check lp_scan_shift lp_fourstate own_checks_lp
 lp_floorplan_check: lp_final
-	$(PYTHON) scripts/check_floorplan.py --settings $(FLOW_DIR)/settings.tcl --north-syndromes --spares spare_ \
+	$(PYTHON) scripts/check_floorplan.py --settings $(FLOW_DIR)/settings.tcl --north-syndromes --low-power --spares spare_ \
 	    --def $(LP_BUILD)/12_final.def --lef $(CELL_LEF) $(SRAM_LEFS)
 
 lp_scan_shift: lp_final

@@ -73,6 +73,13 @@ COMPACT_TARGETS = {
     "cipher_channel": 100.0,
 }
 COMPACT_DIE_AREA_MAX = 4120000.0
+
+# ------------------------------------------------------------------------------
+# Targets of the low-power revision
+# ------------------------------------------------------------------------------
+# Revision C's outline with about 6,000 more cells for the addressed store
+# and its gates (design specification, section 12.4).
+LOW_POWER_TARGETS = dict(BASE_TARGETS, utilization=56.0)
 COMPACT_ASPECT_MIN = 1.45
 COMPACT_ASPECT_MAX = 1.55
 
@@ -790,10 +797,10 @@ def check_chains(layout, spare_prefix=None):
             passed(f"{SCAN_CHAINS} chains within {spread:.1f} % ({min(lengths)} to {max(lengths)} flops)")
 
 
-def check_layout(layout, lef, sites, north_syndromes=False, spare_prefix=None, compact=None):
+def check_layout(layout, lef, sites, north_syndromes=False, spare_prefix=None, compact=None, low_power=False):
     core = core_box(layout)
     row_height = min(height for _, height in sites.values())
-    targets = COMPACT_TARGETS if compact else BASE_TARGETS
+    targets = COMPACT_TARGETS if compact else (LOW_POWER_TARGETS if low_power else BASE_TARGETS)
     if compact:
         check_outline(layout, sites, compact["settings"], compact["outline"])
     unplaced = [name for name, component in layout["components"].items() if component["status"] == "UNPLACED"]
@@ -825,11 +832,15 @@ def main():
                         help="revision B's pin plan: the syndrome stream on the north edge")
     parser.add_argument("--compact", action="store_true",
                         help="the compact derivative: its outline and targets, and the pin windows of the settings")
+    parser.add_argument("--low-power", action="store_true",
+                        help="the low-power revision: revision C's outline at its own utilization")
     parser.add_argument("--order-from", metavar="DEF",
                         help="with --compact, the DEF whose pin order along each edge the layout keeps")
     arguments = parser.parse_args()
     if arguments.compact and arguments.north_syndromes:
         parser.error("--north-syndromes is a plan of the base's outline, not of --compact")
+    if arguments.low_power and arguments.compact:
+        parser.error("--low-power keeps revision C's outline, not --compact's")
     if arguments.order_from and not arguments.compact:
         parser.error("--order-from needs --compact")
 
@@ -848,7 +859,7 @@ def main():
                            "base": read_def(arguments.order_from) if arguments.order_from else None}
             check_layout(read_def(arguments.def_path), *read_lef(arguments.lef),
                          north_syndromes=arguments.north_syndromes, spare_prefix=arguments.spares,
-                         compact=compact)
+                         compact=compact, low_power=arguments.low_power)
     except (OSError, KeyError, ValueError, AttributeError, IndexError) as error:
         fail(f"check could not run: {error!r}")
 

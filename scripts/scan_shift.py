@@ -26,6 +26,11 @@ SCAN_FLOP = re.compile(r"^sg13g2_sdf")
 LOCKUP_LATCH = re.compile(r"^sg13g2_dll")
 BUFFER = re.compile(r"^sg13g2_(buf|dlygate)")
 INVERTER = re.compile(r"^sg13g2_inv_")
+
+# Buffers and inverters followed from a scan output to the next scan input.
+# Repair built nine levels on the low-power revision's select nets, whose
+# flops feed 26 multiplexer pins each.
+TREE_DEPTH = 16
 PLAIN_FLOP = re.compile(r"^sg13g2_df")
 OUTPUT_PINS = {"Q", "Q_N", "X", "Y", "Z", "GCLK", "L_HI", "L_LO"}
 
@@ -351,7 +356,7 @@ def scan_successors(design, net, inverted, depth=0):
             found.append((instance, inverted))
         elif LOCKUP_LATCH.match(cell) and pin == "D":
             found.append((instance, inverted))
-        elif depth < 8 and pin == "A" and (BUFFER.match(cell) or INVERTER.match(cell)):
+        elif depth < TREE_DEPTH and pin == "A" and (BUFFER.match(cell) or INVERTER.match(cell)):
             output = design.pin(instance, "X" if BUFFER.match(cell) else "Y")
             if output is not None:
                 found += scan_successors(design, output, inverted ^ bool(INVERTER.match(cell)), depth + 1)
@@ -361,7 +366,7 @@ def scan_successors(design, net, inverted, depth=0):
 def output_ports(design, net, inverted, depth=0):
     """Output ports reached from a net, looking through buffers and inverters."""
     found = [(port, inverted) for port in design.ports.get(net, [])]
-    if depth < 8:
+    if depth < TREE_DEPTH:
         for instance, pin in design.loads.get(net, []):
             cell = design.cells[instance]
             if pin == "A" and (BUFFER.match(cell) or INVERTER.match(cell)):
