@@ -451,3 +451,59 @@ before its floorplan was written. The faults found are listed below.
        scripted repair on the routed database follows.
      - the global route stage's check, stage-by-stage slack table in run
        record 10
+
+7. Review of the low-power revision
+===================================
+
+The plan for the low-power revision, revision C's function in revision C's
+footprint with at most 80.0 mW on the sustained workload, was worked
+through against sign-off's power figures of revision C before its RTL was
+written. The faults found are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 37 8 28 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - LP-1
+     - In an addressed store whose 16 rows share one 104-bit write bus, the
+       bus takes new data in every cycle of accumulation, conversion and
+       output, so 1,664 data pins of each bank toggle whether or not their
+       row is written (2.7 to 5.5 mW), and the plan's sum then lay between
+       78.0 and 81.7 mW.
+     - medium
+     - The write data reaches a group of four rows only in a cycle that
+       writes one of them, the estimate counts the store's gated branches,
+       and the placed netlist must show 2 mW of margin before routing.
+     - the flow's power report with the workload's activity (make
+       stage_power) at the clock tree stage of run 11, and sign-off's
+       power figure of run 11
+   * - LP-2
+     - The head row reaches the conversion datapath through a 16:1
+       multiplexer on a family with +1.28 ns, and a binary row address
+       driving 416 select pins needs about 1 ns of buffering more, which
+       would take the path to about -0.7 ns at slow.
+     - medium
+     - The row selects are one-hot, registered a cycle ahead from the next
+       head and the next tap distance, and copied per slot pair, so a
+       select bit drives 26 pins. No stage is added.
+     - slack at placement, clock tree and global route in run record 11,
+       and sign-off's slack at slow in run 11
+   * - LP-3
+     - The plan's need of 12,288 bank reads and writes per ciphertext was
+       wrong and would let wasted accesses pass, and sign-off's macro
+       figure weighs each enable pin's duty on its own, so an idle write
+       enable held low would cut about 2.6 mW without removing an access.
+     - medium
+     - The need is 8,192 bank reads and 8,192 writes, 2,048 weight reads
+       and 512 ciphertext reads and writes per ciphertext. Every macro
+       input pin keeps revision C's value in every cycle, and a macro
+       saving counts only as accesses removed times the Liberty's access
+       energy.
+     - the lockstep check (make lockstep), which compares every macro
+       input pin in every cycle and counts the accesses, and the macro
+       table of run record 11 with both macro figures

@@ -1175,3 +1175,193 @@ out again over the regions: five in the west strip, two in each bank
 channel, eight in the array column, five in the band, four in the weight
 channel and ten in the east region. The flow places them before the clock
 tree with every input tied.
+
+12. Low-power revision
+======================
+
+The low-power revision is revision C's function at its ports, cycle for
+cycle, in revision C's footprint at 8.70 ns, with at most 80.0 mW on the
+sustained workload (the bench's workload run from its start, typical
+corner). It takes revision C's place at the top with no change: the same
+ports, pins, pin order, outline, port budgets and latency, and a slow
+timing model whose insertion delay lies within 0.05 ns of revision C's
+2.657 ns. Its RTL is revision C's with a further patch, it passes revision
+C's bench unchanged, and its sign-off configuration is marcy_syn_lp. Every
+other target is revision C's (sections 5, 6 and 9).
+
+Revision C's power, 94.1 mW, goes as follows (sign-off's power check on
+revision C's routed layout, run 10). The fold store's 3,328 registers are
+clocked in every cycle in which their bank turns, which is 57% of the
+workload's cycles, and take 16.2 mW, with 3.15 mW more in their two gated
+branches. The 256 weight write data registers are clocked in every cycle
+and take 1.31 mW with no switching. The SRAM macros take 36.2 mW for
+accesses that the transform needs and that the revision keeps.
+
+12.1 Result store
+-----------------
+
+The store keeps the entries of section 3.6 in the same banks, rows and
+slots, but its rows stay in place and a head pointer turns instead. A step
+of a bank rewrites the head row with the value that the ring wrote into
+its tail, and moves the head to the next row. Row a - m of the ring is
+then m rows behind the head, so the partner row of a radix step lies 1, 2,
+4 or 8 rows behind the head, and the row behind the head, which the ring
+read as its tail, is the partner at a distance of 1. The bank pair step,
+the one step that reads the tail, always runs with that distance, so the
+tail needs no multiplexer of its own. A bank's head pointer is reset to
+row 0. The ring's rows had no reset, and a store's contents are never read
+before the first group of a ciphertext has written them (section 3.6), so
+the place of the head after a reset changes no output.
+
+The head and partner rows are read through 16:1 AND-OR multiplexers whose
+row selects are one-hot. The selects are registered a cycle ahead, from
+the next head and the next tap distance, and each of the four slot pairs
+of a row has its own copy, so that a select bit drives the 26 data bits of
+one slot pair. The selects load only when the head moves or the radix
+controls load. Each row has two clock gates, one for each half of 52 bits,
+opened only in the cycle that writes the row. The write data reaches a
+group of four rows through an AND with that group's write enable, so the
+data pins of the other twelve rows hold. The store's registers are listed
+below for one bank.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 14 52
+
+   * - Register
+     - Bits
+     - Clocked
+   * - g_row[r].g_half[h].data
+     - 16 x 2 x 52
+     - in a cycle that writes row r
+   * - head_select[p]
+     - 4 x 16
+     - when the head moves or the radix controls load, or in reset
+   * - partner_select[p]
+     - 4 x 16
+     - as head_select
+
+12.2 Clock gates
+----------------
+
+Register groups that hold between their loads have clock gates, 94 in
+all, each the cell sg13g2_slgcp_1 behind the clock_gate wrapper, with its
+test enable from scan_en. Each enable is the load condition that revision
+C's RTL already has for the group. The capture registers at the macro
+outputs were loaded in every cycle, and a macro's output changes only at
+an edge at which its enable is high, so they are clocked at the edge after
+an access, from a copy of the enable one cycle late. The gates and their
+register groups are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 8 16 40
+
+   * - Gate
+     - Gates
+     - Registers each
+     - Enable
+   * - u_fold_unit.g_bank[b].u_bank.g_row[r].g_half[h].u_gate
+     - 64
+     - 52
+     - shift and head_select[r/4][r]
+   * - u_fold_unit.g_bank[b].u_bank.u_select_gate
+     - 2
+     - 128
+     - shift, or the radix controls load, or reset
+   * - u_wt_intake.u_data_gate
+     - 1
+     - 64
+     - wt_valid
+   * - u_wt_intake.g_pins[k].u_addr_gate
+     - 4
+     - 9
+     - a read, or a key beat written to macro k
+   * - u_wt_intake.g_pins[k].u_wdata_gate
+     - 4
+     - 64
+     - no read and a key beat written to macro k
+   * - u_wt_intake.g_capture[k].u_gate
+     - 4
+     - 64
+     - macro k accessed in the cycle before
+   * - u_ct_intake.g_pins[b].u_addr_gate
+     - 2
+     - 9
+     - a read of buffer b, or a beat written to it
+   * - u_ct_intake.g_pins[b].u_wdata_gate
+     - 2
+     - 16
+     - no read of buffer b and a beat written to it
+   * - u_ct_intake.g_capture[b].u_gate
+     - 2
+     - 16
+     - buffer b accessed in the cycle before
+   * - g_bank[i].u_bank_port.u_capture_gate
+     - 8
+     - 26
+     - bank i read in the cycle before
+   * - u_bfly_array.u_clock_gate (revision C's)
+     - 1
+     - 624
+     - clk_en
+
+Every SRAM input pin keeps revision C's value in every cycle, so that the
+macros see the same accesses and idle states, and no macro figure moves by
+the way sign-off weighs an idle macro. No pipeline stage is added.
+
+12.3 Power budget
+-----------------
+
+The budget by group is given below against revision C's figures. The
+macros keep their accesses: per ciphertext 8,192 bank reads and 8,192
+bank writes, 2,048 weight reads and 512 ciphertext reads and writes, and
+2,048 weight writes per key.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 27 27
+
+   * - Group
+     - Revision C (mW)
+     - Budget (mW)
+   * - SRAM macros
+     - 36.2
+     - 36.2
+   * - registers
+     - 34.0
+     - 17.5
+   * - clock buffers, inverters and gates
+     - 9.6
+     - 8.0
+   * - combinational, repair and hold buffers included
+     - 14.3
+     - 16.3
+   * - total
+     - 94.1
+     - 78.0
+
+The multiplexers, the write data gating and the select copies add about
+6,000 cells and 2 mW of combinational power, most of it in buffers on the
+select and write data nets. The budget leaves 2.0 mW under the limit.
+
+12.4 Layout and clock
+---------------------
+
+The layout is revision C's arrangement: revision C's pins, spares and
+macro places, synthesized and laid out afresh by the base's scripts. The
+about 6,000 cells of the addressed store raise the utilization (cells and
+macros over core, as in section 6.1) from revision C's 53% to about 56%,
+and the floorplan check holds the revision to 56 +- 3%. Every
+register is scanned on the eight chains. Placement is not timing-driven,
+which leaves fewer repair buffers on nets with activity. The gates are
+placed at the middle of their registers, so that a gated branch stops
+whole. The clock tree keeps the base's trunk with three differences. A
+gate with 200 or more registers has a tap buffer of its own. The other
+gates of a region are fed in clusters of at most eight from the trunk
+buffer nearest to each cluster, so that no tree stands between a tap and
+its gates. The taps are balanced by their latest sink, with pads of
+sg13g2_buf_2, which brings the tree within 0.05 ns of revision C's
+insertion delay. Detailed routing starts only with no overflow and at
+least +0.10 ns of setup at slow in mode func on global-route parasitics,
+after a repair of slew and capacitance with 50% in hand.
