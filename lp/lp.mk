@@ -176,3 +176,25 @@ endif
 
 .PHONY: lp_picture
 lp_picture: $(LP_BUILD)/reports/12_final_units.png
+
+# ------------------------------------------------------------------------------
+# Store read path by stage
+# ------------------------------------------------------------------------------
+# The worst setup path at slow in func from the store's registers through the
+# head or partner multiplexer back into a row, at each stage of the layout.
+# The routed repair's scaled extractions stand for the routed stage before
+# and after the repair.
+LP_STORE_STAGES := 8_place: 9_cts: 10_grt: 11_route:11_eco_before_slow.spef 11_eco:11_eco_after_slow.spef \
+                   12_final:12_final.spef
+
+.PHONY: lp_store_path
+lp_store_path:
+	@mkdir -p $(LP_BUILD)/reports
+	@rm -f $(LP_BUILD)/reports/store_path.rpt
+	@for entry in $(LP_STORE_STAGES); do \
+	    stage=$${entry%%:*}; spef=$${entry#*:}; \
+	    BUILD=$(LP_BUILD) SDC_FUNC=$(SDC_LP_FUNC) STORE_STAGE=$$stage STORE_SPEF=$${spef:+$(LP_BUILD)/$$spef} \
+	        $(PNR_RUN) scripts/store_path.tcl > $(LP_BUILD)/logs/store_path_$$stage$${spef:+_$${spef%.spef}}.log 2>&1 || \
+	        { tail -n 5 $(LP_BUILD)/logs/store_path_$$stage*.log; exit 1; }; \
+	    grep '^store read path' $(LP_BUILD)/logs/store_path_$$stage$${spef:+_$${spef%.spef}}.log | tee -a $(LP_BUILD)/reports/store_path.rpt; \
+	done
