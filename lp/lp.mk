@@ -157,10 +157,11 @@ lp_paths:
 # Picture
 # ------------------------------------------------------------------------------
 # Units as for the other revisions, with the gated register groups marked:
-# the fold store's row gates and registers by name, and every clock gate by
-# its master, whose names are taken from the DEF.
+# the fold store's rows and the other gated registers by name, and every
+# clock gate by its master, whose names are taken from the DEF.
 LP_GATE_MASTER := sg13g2_slgcp_1
 LP_FOLD_ROWS   := ^u_fold_unit\.g_bank\[[0-9]+\]\.u_bank\.(g_row\[[0-9]+\]\.|row_data)
+LP_GATED_REGS  := ^(u_wt_intake\.(g_pins|g_capture|in_data_q)|u_ct_intake\.(g_pins|g_capture)|g_bank\[[0-9]+\]\.u_bank_port\.rd_data|u_bfly_array\.stage_lanes|u_fold_unit\.g_bank\[[0-9]+\]\.u_bank\.(head|partner)_select)
 
 # The revision's own make has the revision's folder as BUILD and takes the base rule.
 ifneq ($(abspath $(LP_BUILD)),$(abspath $(BUILD)))
@@ -171,7 +172,8 @@ $(LP_BUILD)/reports/12_final_units.png: $(LP_BUILD)/12_final.def scripts/unit_pi
 	test -n "$$gates" || { echo "lp_picture: no $(LP_GATE_MASTER) in $<"; exit 1; }; \
 	echo "lp_picture: $$(echo "$$gates" | tr '|' '\n' | wc -l) cells of $(LP_GATE_MASTER)"; \
 	$(UNIT_PICTURE) --def $< --title "marcy_syn low-power revision: gated register groups marked" \
-	    --mark "fold store rows" 00a0ff '$(LP_FOLD_ROWS)' --mark "clock gates" d00000 "^($$gates)$$" --output $@
+	    --mark "fold store rows" 00a0ff '$(LP_FOLD_ROWS)' --mark "other gated registers" 000000 '$(LP_GATED_REGS)' \
+	    --mark "clock gates" d00000 "^($$gates)$$" --output $@
 endif
 
 .PHONY: lp_picture
