@@ -123,6 +123,25 @@ set other_flops [lsort -index 1 [lsort -real -index 3 [lmap flop $flops {
     polar $flop
 }]]]
 
+# A synchronizer's first stage may feed a lockup latch on no chain: it must
+# feed only flops of its own clock. Where a run of one clock among the other
+# flops ends on a first stage, that flop trades places with the one before
+# it, which puts its second stage or a neighbour of its clock behind it.
+for {set k 0} {$k < [llength $other_flops]} {incr k} {
+    set flop [lindex $other_flops $k]
+    set next [lindex $other_flops [expr {$k + 1}]]
+    if {$k == 0 || ![string match *sync_q1* [[lindex $flop 0] getName]] ||
+        ($next ne "" && [lindex $next 1] eq [lindex $flop 1])} {
+        continue
+    }
+    set before [lindex $other_flops [expr {$k - 1}]]
+    if {[lindex $before 1] ne [lindex $flop 1]} {
+        continue
+    }
+    set other_flops [lreplace $other_flops [expr {$k - 1}] $k $flop $before]
+    puts "scan order: [[lindex $flop 0] getName] moved ahead of [[lindex $before 0] getName] before a change of clock"
+}
+
 set chain_lengths {}
 for {set index 0} {$index < $scan_chain_count} {incr index} {
     lappend chain_lengths [expr {$flop_count / $scan_chain_count + ($index < $flop_count % $scan_chain_count)}]
