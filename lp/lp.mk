@@ -130,8 +130,33 @@ lp_scan_shift: lp_final
 lp_fourstate: $(LP_SRC)/applied
 	DESIGN_FILE=$(LP_DESIGN) FOURSTATE_BUILD=$(dir $(BUILD))tb/fourstate_lp bash tests/fourstate.sh
 
+# The proofs behind the surviving mutants read the base's copies of the
+# handshake, scheduler, multiplier and reset modules, which the low-power patch
+# must leave as they are; a planted copy must compare unequal.
+LP_PROVED_FILES := hs_sync.sv pass_sched.sv gf_mul13.sv reset_sync.sv sync_2ff.sv sram_1p_512x16.sv
+LP_PROVED_BAD   := $(LP_BUILD)/proved_files_bad
+
+.PHONY: lp_proved_files proof_hs_sync_lp
+lp_proved_files: $(LP_SRC)/applied
+	@rm -rf $(LP_PROVED_BAD); mkdir -p $(LP_PROVED_BAD)
+	@sed 's/\^taps/~^taps/' $(LP_SRC)/rtl/gf_mul13.sv > $(LP_PROVED_BAD)/gf_mul13.sv
+	@if cmp -s rtl/gf_mul13.sv $(LP_PROVED_BAD)/gf_mul13.sv; then \
+	    echo "lp_proved_files: the planted copy compares equal"; exit 1; fi
+	@echo "lp_proved_files: the planted copy of gf_mul13.sv differs, as it must"
+	@for file in $(LP_PROVED_FILES); do \
+	    cmp -s rtl/$$file $(LP_SRC)/rtl/$$file || \
+	        { echo "lp_proved_files: $$file differs from the copy that the proofs read"; exit 1; }; \
+	done
+	@echo "lp_proved_files: $(words $(LP_PROVED_FILES)) files as the proofs read them: $(LP_PROVED_FILES)"
+
+# Revision C's status handshake proofs on the revision's own top: the wiring of
+# the status synchronizer and control mutant 90 (sync_q1 of u_status_reset
+# stuck at 1), revision C's mutant 91.
+proof_hs_sync_lp: $(LP_SRC)/applied
+	ECO_C_SRC=$(LP_SRC) SBY=$(SBY) PYTHON=$(PYTHON) bash eco/rev_c/hs_sync_c_run.sh
+
 LP_OWN_CHECKS ?= lp_clock_check lp_floorplan_check lp_scan_shift lp_fourstate lp_equiv lockstep lockstep_bad \
-                 power_breakdown_bad
+                 power_breakdown_bad lp_proved_files proof_hs_sync_lp
 
 own_checks_lp:
 	@failed=""; \
