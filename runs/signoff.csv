@@ -71,3 +71,17 @@ marcy_syn_compact,setup_slack_ns,1.16808
 marcy_syn_compact,synth_cells,30274
 marcy_syn_compact,timed_endpoints,26503
 marcy_syn_compact,wire_length_um,3.55214e+06
+marcy_syn_lp,bench_ciphertext_cycles,1536
+marcy_syn_lp,cell_area_um2,868069
+marcy_syn_lp,core_area_um2,4.91735e+06
+marcy_syn_lp,die_area_um2,5.01591e+06
+marcy_syn_lp,excepted_endpoints,1568
+marcy_syn_lp,exceptions,14
+marcy_syn_lp,hold_slack_ns,0.107685
+marcy_syn_lp,max_delays_ns,8.7
+marcy_syn_lp,period_ns,8.7
+marcy_syn_lp,power_mw,77.3996
+marcy_syn_lp,setup_slack_ns,0.825413
+marcy_syn_lp,synth_cells,36040
+marcy_syn_lp,timed_endpoints,28277
+marcy_syn_lp,wire_length_um,3.81254e+06
