@@ -18,7 +18,10 @@ and fixes the status snapshot crossing (section 10). Speed grade 130 is
 revision C at 130 MHz in revision C's footprint, with a layout and clock
 tree of its own (section 11). The compact derivative is revision C at
 115 MHz in a die of 2,476.8 x 1,663.2 um, with the base's pin edges and
-order and a layout of its own (section 12). Its ports, their
+order and a layout of its own (section 12). The low-power revision is
+revision C's function and footprint at 115 MHz with clock gates and an
+addressed result store, and takes revision C's place at the top with no
+change (section 13). Its ports, their
 protocol rules and its registers are given in the Marcy-SYN interface
 specification. These notes give what the top level needs in addition.
 
@@ -40,11 +43,12 @@ and 08 give the cause.
 2. Views
 ========
 
-``make handoff`` builds the three revisions, speed grade 130 and the
-compact derivative from a clean checkout and copies their hand-off views
+``make handoff`` builds the three revisions, speed grade 130, the
+compact derivative and the low-power revision from a clean checkout and copies their hand-off views
 into build/handoff/marcy_syn, build/handoff/marcy_syn_b,
-build/handoff/marcy_syn_c, build/handoff/marcy_syn_130 and
-build/handoff/marcy_syn_compact. Each folder holds
+build/handoff/marcy_syn_c, build/handoff/marcy_syn_130,
+build/handoff/marcy_syn_compact and build/handoff/marcy_syn_lp. Each
+folder holds
 the files below and a
 MANIFEST.txt with the sha256 sum of every file, the commit that the set was
 built from and whether the work tree was clean (``sha256sum -c
@@ -834,3 +838,124 @@ The eight scan chains hold revision C's flops, the two status synchronizer
 registers included, and the 40 spare flops stay off them with their clock
 tied low, as in revision C (section 10.3). The spare clusters lie at new
 places, listed in the derivative's DEF under the names spare_*.
+
+13. Low-power revision
+======================
+
+The low-power revision, marcy_syn_lp, is revision C's function at its
+ports, cycle for cycle, in revision C's footprint at 8.70 ns, with clock
+gates on the register groups that hold and a result store that is
+addressed in place (design specification, section 12). It keeps revision
+C's ports, pins, pin order, outline, supply pins, spare cells, port
+budgets and latency, and its mode files are revision C's, so the top takes
+it in revision C's place with no change. The abstract, netlist and models
+keep the block's name, marcy_syn. make lp_final builds it into
+build/marcy_syn_lp, and make views_lp and make handoff_lp write its views
+and its hand-off set (section 2); the views check holds its abstract, its
+supply pins and its slow model's insertion delay to revision C's. Every
+figure below comes from run 11, the sign-off run that signed off revision
+C and the low-power revision side by side.
+
+13.1 Clock, current and drop
+----------------------------
+
+The figures that the top needs are given below, against revision C's.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 27 27
+
+   * - Item
+     - Low-power revision
+     - Revision C
+   * - core_clk insertion, clock check at slow (latest register)
+     - 2.675 ns
+     - 2.698 ns
+   * - skew between registers, clock check at slow
+     - 0.391 ns
+     - 0.429 ns
+   * - core_clk insertion, slow timing model
+     - 2.633 ns
+     - 2.657 ns
+   * - power at the sustained workload, typical corner
+     - 77.4 mW
+     - 94.1 mW
+   * - supply current at 1.2 V, typical
+     - 64.5 mA
+     - 78.5 mA
+   * - static IR drop in the block, VDD / VSS
+     - 0.110% / 0.255%
+     - 0.115% / 0.136%
+   * - share of the 3% left to the top's grid
+     - 2.74%
+     - 2.86%
+
+The worst VSS point lies at the tap buffer of the array's clock gate,
+which drives a branch of 624 registers from one place, so the block's own
+drop is higher than revision C's although it draws 14 mA less. A top that
+takes either revision in the same place should hold its grid to the
+smaller share, 2.74%. The timing models' late tree is 1.589 ns at typ and
+1.093 ns at fast, against revision C's 1.606 and 1.103 ns, so a top
+balanced to revision C sees the revision's registers up to 0.024 ns
+earlier at slow, within the 0.05 ns that the views check allows.
+
+13.2 Power by group
+-------------------
+
+Sign-off's power on the sustained workload is given below by group, for
+both revisions from the same sign-off run (run 11), as the project's power
+breakdown (scripts/power_breakdown.py) reads sign-off's per-instance
+table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 18 18 18
+
+   * - Group
+     - Revision C
+     - Low-power
+     - Budget
+   * - SRAM macros
+     - 36.2 mW
+     - 36.2 mW
+     - 36.2 mW
+   * - registers
+     - 34.0 mW
+     - 17.4 mW
+     - 17.5 mW
+   * - clock buffers, inverters and gates
+     - 9.6 mW
+     - 7.9 mW
+     - 8.0 mW
+   * - combinational, repair and hold buffers included
+     - 14.3 mW
+     - 15.9 mW
+     - 16.3 mW
+   * - total
+     - 94.1 mW
+     - 77.4 mW
+     - at most 80.0 mW
+
+The saving lies in the registers, which are clocked only in a cycle that
+loads them, and in the clock tree below the gates. The macros see the same
+accesses in every cycle as in revision C (the lockstep check compares
+every macro input pin), so their figure does not move. A top that budgets
+its supply by block may take the low-power revision's figure for revision
+C's in the same place.
+
+13.3 Scan, clock gates and spares
+---------------------------------
+
+Every register is on the eight scan chains, as in revision C, eight chains of 781 flops against revision C's 747 and 748.
+The chains take more flops because the store's row selects are new
+registers; the ports, the scan enable's budget and the shift mode file are
+revision C's. Each of the 94 clock gates is the kit's gate with a test
+enable, driven from scan_en, so every gated register shifts whenever
+scan_en is high, whatever the gate's enable; the top drives scan_en as
+for revision C. In mode func the gates open only in a cycle that loads
+their group, so the block's current changes more from cycle to cycle than
+revision C's. Sign-off and these notes give the static drop only; no
+dynamic drop was analysed. The 440 spare cells are revision C's set in
+its 40 clusters, with the same names and cells: 283 stand exactly at
+revision C's place and none more than 16 um away. Their flops have the
+clock tied low and stay off the chains.
