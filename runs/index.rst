@@ -203,3 +203,21 @@ without macros.
      - 0 over raw tracks
      - 0
      - 719,916
+   * - 11 base, revisions B and C, the grade and the derivative, sign-off of all six configurations
+     - 3649622
+     - GDS, sign-off OPEN
+     - as run 10
+     - 0
+     - as run 10
+     - 0 over raw tracks
+     - 0
+     - as run 10
+   * - 11 low-power revision at 8.70 ns, 77.4 mW
+     - 3649622
+     - GDS, sign-off FAIL on mutants, OPEN with the pending row of baae139
+     - +0.825
+     - 0
+     - +0.108
+     - 0 over raw tracks
+     - 0
+     - 868,069
