@@ -480,8 +480,9 @@ written. The faults found are listed below.
        writes one of them, the estimate counts the store's gated branches,
        and the placed netlist must show 2 mW of margin before routing.
      - the flow's power report with the workload's activity (make
-       stage_power) at the clock tree stage of run 11, and sign-off's
-       power figure of run 11
+       stage_power) at the clock tree stage of run 11, 77.9 mW, and
+       sign-off's power figure of run 11, 77.4 mW (run record 11,
+       section 4.3)
    * - LP-2
      - The head row reaches the conversion datapath through a 16:1
        multiplexer on a family with +1.28 ns, and a binary row address
@@ -491,8 +492,9 @@ written. The faults found are listed below.
      - The row selects are one-hot, registered a cycle ahead from the next
        head and the next tap distance, and copied per slot pair, so a
        select bit drives 26 pins. No stage is added.
-     - slack at placement, clock tree and global route in run record 11,
-       and sign-off's slack at slow in run 11
+     - slack at placement, clock tree and global route in run record 11
+       (+0.974, +1.043 and +1.060 ns), and sign-off's slack at slow in
+       run 11, +0.825 ns (run record 11, sections 4.3 and 4.4)
    * - LP-3
      - The plan's need of 12,288 bank reads and writes per ciphertext was
        wrong and would let wasted accesses pass, and sign-off's macro
@@ -506,4 +508,5 @@ written. The faults found are listed below.
        energy.
      - the lockstep check (make lockstep), which compares every macro
        input pin in every cycle and counts the accesses, and the macro
-       table of run record 11 with both macro figures
+       table of run record 11 with both macro figures (36.2 mW in both
+       revisions, run record 11, section 2)
