@@ -342,10 +342,9 @@ sign-off                           +0.825       +0.108      77.400       2.600
 
 The placed netlist showed 10.6 mW of margin, above the 2 mW that the
 specification asks before routing, but it has an ideal clock. From the
-tree on, the estimate sat between 77.6 and 78.1 mW, and at global route
-its margin, 1.954 mW, was 0.05 mW short of 2 mW; routing was started on
-the tree stage's 2.118 mW, and the flow's estimate lies 0.55 mW above
-sign-off's at the final stage. The stage power is annotated from the
+tree on, the estimate sat between 77.6 and 78.1 mW: it left 2.118 mW at
+the tree and 1.954 mW at global route, 0.05 mW short of 2 mW, and it lies
+0.55 mW above sign-off's figure at the final stage. The stage power is annotated from the
 activity file on 98% of the pins at every stage.
 
 The routed repair found 2 slew and 13 capacitance misses on the scaled
