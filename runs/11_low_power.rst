@@ -546,10 +546,13 @@ check compares the two RTLs on its 14 runs only; it is no proof of
 equivalence between revision C and the new RTL. Sign-off's power is
 static analysis on a zero-delay activity; no dynamic IR drop was analysed.
 The global route's power margin was 1.954 mW, 0.05 mW under 2 mW, while
-the tree's and sign-off's were above it. Not run: the kit's extra DRC
-rules on the revision's GDS, which sign-off leaves out at this size
-(revision C's run took 1 h 27 min on one core), and metal density, since
-the block carries no fill.
+the tree's and sign-off's were above it. Outside sign-off, which leaves
+them out at this size, the kit's extra DRC rules ran on the revision's
+GDS of this run after the release run (``make drc_extra
+BUILD=build/marcy_syn_lp THREADS=8`` with the GDS held as built, 1 h 11
+min): 4,608 markers, all metal1_pin_Offgrid inside the 14 SRAM macros and
+none outside, PASS. Not run: metal density, since the block carries no
+fill.
 
 .. image:: img/11_lp_gated.png
    :width: 480
