@@ -530,9 +530,13 @@ CI now runs the revision's lock, design file and bench, its layout through
 placement with the early sign-off, a short lockstep run and the lockstep's
 two planted differences. A fresh clone of commit 04f17e8 with an empty
 HOME ran ``.ci/run`` in 19.7 min and ended ``26 passed, 0 failed``, exit 0.
-It ran on 7 of the 15 cores beside the release run; run 10's CI took 14.0
-min on the whole machine, and the same steps from a fresh clone of commit
-06c0e2e took 13.8 min on the whole machine.
+It ran on 7 of the 15 cores beside the release run. A second fresh clone,
+of commit 509b508 with the records of this run, ran it alone on the whole
+machine (8 threads) in 19.3 min, ``26 passed, 0 failed``, exit 0; the same
+steps from a fresh clone of commit 06c0e2e had taken 13.8 min, and run
+10's CI 14.0 min. CI thus stays under 20 minutes, with 0.7 min in hand in
+the last run; the cause of the 5.5 min between the two runs of the same
+steps was not looked into.
 
 11. Not checked and open
 ========================
