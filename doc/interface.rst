@@ -359,8 +359,8 @@ The effect of each reset is given below.
        until the reset value has crossed (within 12 core_clk cycles plus 4
        ring_clk cycles of release). ring_o_valid is 0 during the reset and
        for 3 ring_clk cycles after release. Bytes that arrive in that time
-       are dropped and not forwarded. In revision C it also resets the
-       core side of the status snapshot handshake (section 5.2).
+       are dropped and not forwarded. In revisions C and D it also resets
+       the core side of the status snapshot handshake (section 5.2).
 
 After releasing ring_rst_n, the ring master must wait 4 ring_clk cycles and
 then keep ring_i_valid low for one more cycle before the first byte of a
@@ -406,8 +406,10 @@ and have no effect here.
 -------------
 
 All registers are 8 bits. A write to a read-only or unused address has no
-effect, and a read of an unused address returns 0x00. The map is given
-below.
+effect, and a read of an unused address returns 0x00. In revision D, 0x07
+holds REV and the unused addresses begin at 0x08. In every other
+configuration they begin at 0x07. A write to 0x07 has no effect in any
+configuration. The map is given below.
 
 .. list-table::
    :header-rows: 1
@@ -456,6 +458,12 @@ below.
      - ro
      - 0x03
      - butterfly layers per pass
+   * - 0x07
+     - REV
+     - ro
+     - 0x04
+     - revision D only: stepping number (base 1, B 2, C 3, D 4). Unused
+       in every other configuration, where it reads 0x00
 
 STATUS, ERR and DONE_CNT are core-domain values. They reach the ring domain
 as one snapshot by a request and acknowledge handshake that repeats
@@ -471,7 +479,7 @@ rises may return bits from before and after the reset. Reads after that
 window return the current value. A ring reset, alone or with the core
 reset, does not have this effect.
 
-In revision C the core side of the snapshot handshake is reset by
+In revisions C and D the core side of the snapshot handshake is reset by
 ring_rst_n, through a synchronizer of core_clk, and core_rst_n does not act
 on it. A core reset therefore never cuts a snapshot, and the snapshot
 register is never written in a ring_clk cycle in which the ring domain may
@@ -492,7 +500,17 @@ edge at which a snapshot is taken can still give that snapshot some bits
 from before the reset and some after it, because the reset clears the
 registers that the snapshot reads at any time and the snapshot register
 itself has no reset. The next snapshot, within 8 ring_clk cycles plus 8
-core_clk cycles, is whole. This case is open in revision C.
+core_clk cycles, is whole. This case is open in revisions C and D.
+
+Firmware reads REV to choose how it reads STATUS, ERR and DONE_CNT after a
+core reset. REV 0x04 means revision C's snapshot crossing, so only the
+mixed snapshot above can occur. Firmware then reads them no earlier than
+8 ring_clk cycles plus 8 core_clk cycles (about 470 ns) after core_rst_n
+rises, or reads them twice, at least that far apart, until the two values
+agree. Two reads closer together can return the same mixed snapshot.
+REV 0x00 does not tell the base and revision B from the later
+configurations, so firmware keeps the base's rule and reads none of them
+in the base's window after core_rst_n rises.
 
 6. Order where requests meet
 ============================

@@ -1365,3 +1365,28 @@ sg13g2_buf_2, which brings the tree within 0.05 ns of revision C's
 insertion delay. Detailed routing starts only with no overflow and at
 least +0.10 ns of setup at slow in mode func on global-route parasitics,
 after a repair of slew and capacitance with 50% in hand.
+
+13. Revision D
+==============
+
+Revision D is the fourth stepping. It adds one read-only register, REV, at
+ring address 0x07, which reads 0x04, the stepping number. Firmware cannot
+tell the steppings apart without it, since ID reads 0x5C in all of them,
+while they differ in reads after a core reset. The base and revision B can
+return a STATUS, ERR or DONE_CNT with bits from before and after the reset
+in the first 16 ring_clk cycles after core_rst_n rises. Revision C does so
+only when a core reset asserts inside the setup and hold window of a
+snapshot edge, and the next snapshot, within about 470 ns, replaces the
+mixed one. The Marcy-SYN interface specification, section 5.2, gives REV
+and what its values mean for firmware after a core reset. A write to 0x07
+has no effect, the unused addresses begin at 0x08, and every other port
+behaviour is revision C's, cycle for cycle.
+
+Revision D is a metal-only ECO on revision C's routed database, made with
+revision C's spare cells (section 9). No cell is added, removed, resized or
+moved, so no base-layer mask changes, and the clock tree, scan chains, pins
+and outline are revision C's. Its RTL is revision C's with a further patch,
+its bench is revision C's with a further patch that checks REV and the
+unused addresses, and its sign-off configuration is marcy_syn_d. The
+low-power revision and the other configurations keep revision C's register
+map, in which 0x07 is unused and reads 0x00.
