@@ -82,6 +82,7 @@ include compact/floorplan.mk
 include lp/lp.mk
 include lp/views.mk
 include lp/lockstep.mk
+include eco/rev_d/lockstep.mk
 include flow/reports.mk
 include flow/drc_extra.mk
 include flow/power.mk

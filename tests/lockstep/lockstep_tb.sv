@@ -401,13 +401,88 @@ module lockstep_tb;
     end
   end
 
+  // --------------------------------------------------------------------------
+  // Target register traffic
+  // --------------------------------------------------------------------------
+  // With +ring_target=AA half of the chatter is frames at address AA. Only
+  // that address is written, so it must be one whose writes have no effect.
+  bit         target_traffic;
+  logic [7:0] target_address;
+  longint     target_counts [string];
+
+  initial begin
+    target_traffic = $value$plusargs("ring_target=%h", target_address);
+  end
+
+  task automatic target_frame();
+    logic [3:0] other_node;
+    logic [7:0] other_address;
+    other_node = 4'(random_below(15));
+    if (other_node >= NODE_ID) begin
+      other_node++;
+    end
+    do begin
+      other_address = random_below(2) == 0 ? 8'(random_below(8)) : 8'(random_word());
+    end while (other_address == target_address);
+
+    case (random_below(10))
+      0, 1, 2: begin
+        ring_read(target_address);
+        target_counts["reads"]++;
+      end
+      3: begin
+        ring_read(other_address);
+        target_counts["reads of other addresses"]++;
+      end
+      4: begin
+        ring_write(target_address, 8'(random_word()));
+        target_counts["writes"]++;
+      end
+      5: begin
+        ring_frame('{{other_node, 4'b0000}, target_address, 8'(random_word())});
+        target_counts["reads for other nodes"]++;
+      end
+      6: begin
+        ring_frame('{{other_node, 4'b1000}, target_address, 8'(random_word())});
+        target_counts["writes for other nodes"]++;
+      end
+      7: begin
+        ring_frame('{{NODE_ID, 1'b0, 3'(1 + random_below(7))}, target_address, 8'(random_word())});
+        target_counts["headers with bits 2 to 0 set"]++;
+      end
+      8: begin
+        ring_frame('{{NODE_ID, 4'b0000}, target_address});
+        target_counts["short reads"]++;
+      end
+      default: begin
+        ring_frame('{{NODE_ID, 4'b0000}, target_address, 8'(random_word()), 8'(random_word()), 8'(random_word())});
+        target_counts["long reads"]++;
+      end
+    endcase
+  endtask
+
+  function automatic void show_target_counts();
+    string line;
+    line = $sformatf("ring target %h:", target_address);
+    foreach (target_counts[kind]) begin
+      line = {line, $sformatf(" %0d %s,", target_counts[kind], kind)};
+    end
+    $display("%s", line.substr(0, line.len() - 2));
+  endfunction
+
   localparam logic [7:0] CHATTER_REGS [4] = '{REG_STATUS, REG_ERR, REG_DONE_CNT, REG_ID};
 
   initial begin : chatter
     forever begin
       @(posedge ring_clk);
       if (ring_chatter && ring_queue.size() == 0) begin
-        ring_read(CHATTER_REGS[random_below(4)]);
+        if (!target_traffic) begin
+          ring_read(CHATTER_REGS[random_below(4)]);
+        end else if (random_below(2) == 0) begin
+          ring_read(CHATTER_REGS[random_below(4)]);
+        end else begin
+          target_frame();
+        end
         repeat (random_below(12)) @(posedge ring_clk);
       end
     end
@@ -451,10 +526,22 @@ module lockstep_tb;
     core_rst_n = 1'b1;
   endtask
 
-  // A ring reset alone always cuts a frame.
+  // A ring reset alone always cuts a frame. With target traffic it cuts a
+  // long read of the target at a random byte, so the reset can fall before,
+  // during or after the node's reply.
   task automatic ring_reset_pulse();
+    if (target_traffic) begin
+      ring_chatter = 1'b0;
+      ring_drain();
+      ring_frame('{{NODE_ID, 4'b0000}, target_address, 8'(random_word()), 8'(random_word()), 8'(random_word()),
+                   8'(random_word()), 8'(random_word()), 8'(random_word())});
+      target_counts["long reads cut by a reset"]++;
+    end
     ring_chatter = 1'b1;
     do @(posedge ring_clk); while (!ring_in_frame);
+    if (target_traffic) begin
+      repeat (random_below(5)) @(posedge ring_clk);
+    end
     #(ring_period_ns * (0.2 + 0.6 * random_fraction()));
     ring_rst_n = 1'b0;
     #(ring_period_ns * (4 + random_below(2)));
@@ -680,6 +767,9 @@ module lockstep_tb;
     ring_chatter = 1'b0;
     ring_drain();
     show_registers("at the end");
+    if (target_traffic) begin
+      show_target_counts();
+    end
     $display("LOCKSTEP_TB DONE: %0d beats, %0d results of %0d counted and %0d dropped starts, %0d ring frames (%0d cut by a reset), %0d core cycles",
              beats, results, starts_issued, extra_starts, ring_frames, ring_cut_frames, core_cycle);
     $finish;

@@ -103,6 +103,7 @@ module marcy_syn #(
   longint output_differences;
   longint pin_differences;
   longint clock_differences;
+  longint rev_missing;
 
   initial begin
     if (!$value$plusargs("lockstep_report=%d", report_limit)) begin
@@ -121,7 +122,7 @@ module marcy_syn #(
   endfunction
 
   function automatic bit report_next();
-    return output_differences + pin_differences + clock_differences <= report_limit;
+    return output_differences + pin_differences + clock_differences + rev_missing <= report_limit;
   endfunction
 
   task automatic output_difference(input string port, input string ref_value, input string new_value);
@@ -150,6 +151,89 @@ module marcy_syn #(
   endtask
 
   // --------------------------------------------------------------------------
+  // Expected register difference
+  // --------------------------------------------------------------------------
+  // With +rev_address=AA +rev_ref=RR +rev_new=NN the data byte of each read
+  // frame for this node at address AA must leave the reference as RR and the
+  // new copy as NN, and nothing else may differ. The frames are parsed from
+  // the ring inputs, not from either copy, so a copy that drops or moves the
+  // reply is caught too. The model assumes test_mode low, in which a byte is
+  // taken from the fourth ring_clk edge after ring_rst_n rises.
+  bit         rev_check;
+  logic [7:0] rev_address;
+  logic [7:0] rev_ref_value;
+  logic [7:0] rev_new_value;
+  int         ring_since_release;
+  int         ring_position;
+  logic [7:0] ring_header;
+  logic [7:0] ring_address;
+  bit         rev_staged;
+  bit         rev_shown;
+  longint     rev_frames;
+  longint     rev_replaced;
+  longint     rev_cut;
+
+  initial begin
+    rev_check = $value$plusargs("rev_address=%h", rev_address);
+    if (rev_check && !($value$plusargs("rev_ref=%h", rev_ref_value) && $value$plusargs("rev_new=%h", rev_new_value))) begin
+      $fatal(1, "lockstep: +rev_address needs +rev_ref and +rev_new");
+    end
+  end
+
+  function automatic bit rev_expected();
+    return rev_shown && ring_o_data === rev_ref_value && new_ring_o_data === rev_new_value;
+  endfunction
+
+  // A byte taken at one edge is on ring_o_data from the next edge to the one
+  // after, and is judged there from the values it held.
+  always @(posedge ring_clk or negedge ring_rst_n) begin
+    if (ring_rst_n !== 1'b1) begin
+      rev_cut            <= rev_cut + rev_staged + rev_shown;
+      ring_since_release <= 0;
+      ring_position      <= 0;
+      rev_staged         <= 1'b0;
+      rev_shown          <= 1'b0;
+    end else if (rev_check) begin
+      if (rev_shown) begin
+        if (ring_o_valid === 1'b1 && new_ring_o_valid === 1'b1 && ring_o_data === rev_ref_value &&
+            new_ring_o_data === rev_new_value) begin
+          rev_replaced++;
+        end else begin
+          rev_missing++;
+          if (report_next()) begin
+            $error("lockstep: %.3f ns, core cycle %0d: read of %h without the expected reply, ref %b %h new %b %h",
+                   $realtime, core_cycles, rev_address, ring_o_valid, ring_o_data, new_ring_o_valid,
+                   new_ring_o_data);
+          end
+        end
+      end
+      rev_shown  <= rev_staged;
+      rev_staged <= 1'b0;
+
+      // Frame parser
+      if (ring_since_release < 3) begin
+        ring_since_release <= ring_since_release + 1;
+      end
+      if (ring_since_release < 3 || ring_i_valid !== 1'b1) begin
+        ring_position <= 0;
+      end else begin
+        case (ring_position)
+          0: ring_header <= ring_i_data;
+          1: ring_address <= ring_i_data;
+          2: if (ring_header === {RING_NODE_ID, 4'b0000} && ring_address === rev_address) begin
+               rev_staged <= 1'b1;
+               rev_frames++;
+             end
+          default: ;
+        endcase
+        if (ring_position < 3) begin
+          ring_position <= ring_position + 1;
+        end
+      end
+    end
+  end
+
+  // --------------------------------------------------------------------------
   // Outputs
   // --------------------------------------------------------------------------
   `define LOCKSTEP_OUTPUT(port) \
@@ -164,7 +248,9 @@ module marcy_syn #(
     `LOCKSTEP_OUTPUT(syn_data)
     `LOCKSTEP_OUTPUT(syn_last)
     `LOCKSTEP_OUTPUT(ring_o_valid)
-    `LOCKSTEP_OUTPUT(ring_o_data)
+    if (!rev_expected()) begin
+      `LOCKSTEP_OUTPUT(ring_o_data)
+    end
     `LOCKSTEP_OUTPUT(scan_out)
   end
 
@@ -199,6 +285,10 @@ module marcy_syn #(
     int     handle;
     longint total;
     total = output_differences + pin_differences + clock_differences;
+    if (rev_check) begin
+      $display("LOCKSTEP REV: address %h, %0d read frames, %0d with ref %h and new %h, %0d without, %0d cut by a ring reset",
+               rev_address, rev_frames, rev_replaced, rev_ref_value, rev_new_value, rev_missing, rev_cut);
+    end
     if (access_file != "") begin
       handle = $fopen(access_file, "w");
       if (handle == 0) begin
@@ -215,12 +305,12 @@ module marcy_syn #(
         $fclose(handle);
       end
     end
-    if (total > report_limit) begin
-      $display("lockstep: %0d differences after the first %0d were counted but not listed", total - report_limit,
-               report_limit);
+    if (total + rev_missing > report_limit) begin
+      $display("lockstep: %0d differences after the first %0d were counted but not listed",
+               total + rev_missing - report_limit, report_limit);
     end
     $display("LOCKSTEP %s: %0d differences (outputs %0d, macro pins %0d, macro clocks %0d) in %0d core cycles, %0d output samples",
-             total == 0 ? "CLEAN" : "MISMATCH", total, output_differences, pin_differences, clock_differences,
+             total + rev_missing == 0 ? "CLEAN" : "MISMATCH", total, output_differences, pin_differences, clock_differences,
              core_cycles, output_samples);
   end
 

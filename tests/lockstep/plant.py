@@ -67,6 +67,9 @@ CASES = {
         ("  // BIST port tied off", BANK_ADDRESS_TOGGLE + "  // BIST port tied off"),
         ("    .A_ADDR      (rd_addr),\n", "    .A_ADDR      (rd_addr ^ {8'd0, planted_toggle}),\n"),
     ]),
+    "stepping_zero": ("cfg_regs.sv", [
+        ("  localparam logic [7:0] STEPPING      = 8'h04;\n", "  localparam logic [7:0] STEPPING      = 8'h00;\n"),
+    ]),
 }
 
 
