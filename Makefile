@@ -72,6 +72,7 @@ include flow/backend.mk
 include flow/views.mk
 include eco/rev_b.mk
 include eco/rev_c.mk
+include eco/rev_d.mk
 include flow/handoff.mk
 include eco/rev_c_views.mk
 include grade_130/grade.mk
@@ -81,6 +82,7 @@ include compact/views.mk
 include compact/floorplan.mk
 include lp/lp.mk
 include lp/views.mk
+include eco/rev_d/views.mk
 include lp/lockstep.mk
 include eco/rev_d/lockstep.mk
 include flow/reports.mk
@@ -209,8 +211,9 @@ own-checks:
 # Rebuilds from nothing, then runs the sign-off command and the project's own
 # checks of what the command does not measure, then the revision B ECO on the
 # routed base, the revision C ECO on revision B, and their own sign-offs, then
-# the speed grade 130, the compact derivative and last the low-power
-# revision, each with its own checks, views and sign-off.
+# the metal-only revision D on revision C, the speed grade 130, the compact
+# derivative and last the low-power revision, each with its own checks, views
+# and sign-off.
 # Every part is run even when an earlier one fails, and the target fails if
 # any does.
 .PHONY: signoff clean
@@ -231,6 +234,10 @@ signoff:
 	$(MAKE) handoff_c check_handoff_c check_handoff_bad_c || status=1; \
 	$(SIGNOFF) run $(SIGNOFF_CONFIG_B) -j $(THREADS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/marcy_syn_b || status=1; \
 	$(SIGNOFF) run $(SIGNOFF_CONFIG_C) -j $(THREADS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/marcy_syn_c || status=1; \
+	$(MAKE) synth_d eco_d eco_d_layers eco_d_picture || status=1; \
+	$(MAKE) d_clock_check views_d handoff_d check_handoff_d check_handoff_bad_d || status=1; \
+	$(SIGNOFF) run $(SIGNOFF_CONFIG_RD) -j $(THREADS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/marcy_syn_d || status=1; \
+	$(MAKE) own_checks_d || status=1; \
 	$(MAKE) grade_gds || status=1; \
 	$(MAKE) own_checks_130 || status=1; \
 	$(MAKE) views_130 handoff_130 check_handoff_130 check_handoff_bad_130 || status=1; \
