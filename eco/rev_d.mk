@@ -136,8 +136,24 @@ $(ECO_D)/equiv.pass: $(ECO_D)/12_final.v $(SYNTH_NETLIST_RD) $(EQUIV_SCRIPT)
 .PHONY: eco_d_equiv eco_d_scan_shift
 eco_d_equiv: $(ECO_D)/equiv.pass
 
+# Revision C's ECO added its status reset synchronizer off the chains, which
+# shift mode bypasses, so its two flops are named. The bad case names one of
+# them only and must fail on the other.
+SCAN_OFF_CHAIN_D := u_status_reset.sync_q1$$_DFF_PN0_ u_status_reset.sync_q2$$_DFF_PN0_
+
+.PHONY: eco_d_scan_shift_bad
 eco_d_scan_shift: $(ECO_D)/12_final.v
-	$(PYTHON) scripts/scan_shift.py $(ECO_D)/12_final.v --chains 8 --spares spare_
+	$(PYTHON) scripts/scan_shift.py $(ECO_D)/12_final.v --chains 8 --spares spare_ \
+	    $(foreach name,$(SCAN_OFF_CHAIN_D),--off-chain '$(name)')
+
+eco_d_scan_shift_bad: $(ECO_D)/12_final.v
+	@if $(PYTHON) scripts/scan_shift.py $(ECO_D)/12_final.v --chains 8 --spares spare_ --trace-only \
+	        --off-chain '$(firstword $(SCAN_OFF_CHAIN_D))' > $(ECO_D)/scan_shift_bad.log 2>&1; then \
+	    echo "scan_shift passed with one of the two off-chain flops unnamed"; exit 1; \
+	fi
+	@grep -q "^1 flip-flops on no chain, first u_status_reset.sync_q2" $(ECO_D)/scan_shift_bad.log || \
+	    { echo "scan_shift failed for another reason"; cat $(ECO_D)/scan_shift_bad.log; exit 1; }
+	@echo "scan_shift rejects the layout with u_status_reset.sync_q2 unnamed"
 
 .PHONY: eco_d_fourstate
 eco_d_fourstate: $(ECO_D_SRC)/applied
@@ -170,7 +186,7 @@ eco_d_signoff: eco_d
 # ------------------------------------------------------------------------------
 # Own checks
 # ------------------------------------------------------------------------------
-D_OWN_CHECKS ?= eco_d_start_bad eco_d_equiv eco_d_scan_shift eco_d_fourstate d_clock_check \
+D_OWN_CHECKS ?= eco_d_start_bad eco_d_equiv eco_d_scan_shift eco_d_scan_shift_bad eco_d_fourstate d_clock_check \
                 lockstep_d lockstep_d_bad
 
 .PHONY: own_checks_d

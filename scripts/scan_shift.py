@@ -520,6 +520,8 @@ def main():
     parser.add_argument("--trace-only", action="store_true", help="trace and balance without simulating")
     parser.add_argument("--spares", metavar="PREFIX",
                         help="flops of this name prefix whose clock a tie cell drives may stay off the chains")
+    parser.add_argument("--off-chain", metavar="NAME", action="append", default=[],
+                        help="a flop, by instance name, that an ECO added off the chains")
     args = parser.parse_args()
 
     try:
@@ -584,6 +586,11 @@ def run(args):
                 spares.append(name)
         off_chains = [name for name in off_chains if name not in spares]
 
+    # Flops that an ECO added without stitching them must be named one by one
+    listed = [name for name in off_chains if display(name) in args.off_chain]
+    unmatched = sorted(set(args.off_chain) - {display(name) for name in listed})
+    off_chains = [name for name in off_chains if name not in listed]
+
     if traced and not args.trace_only:
         simulate(args, top, chains, count)
 
@@ -599,6 +606,11 @@ def run(args):
         print(", ".join(words))
     if spares:
         print(f"{len(spares)} spare flip-flops with a tied clock on no chain, first {display(spares[0])}")
+    if listed:
+        print(f"{len(listed)} listed flip-flops on no chain: {', '.join(display(name) for name in listed)}")
+    if unmatched:
+        print(f"{len(unmatched)} listed flip-flops not found off the chains, first {unmatched[0]}")
+        failed = True
     if off_chains:
         print(f"{len(off_chains)} flip-flops on no chain, first {display(off_chains[0])}")
         failed = True
