@@ -138,26 +138,49 @@ model:
 # ------------------------------------------------------------------------------
 # Continuous integration
 # ------------------------------------------------------------------------------
-# Each step runs in order and the first failure stops the run. The last line
-# holds only the count of the steps that ran, and a failure gives a non-zero
-# exit.
-CI_STEPS := tools-check model proof_mutant14 proof_hs_sync proof_pass_sched bench synth place equiv early check-floorplan test_check_floorplan \
-            scan_shift_place scan_shift_bad bench_c proof_hs_sync_c bench_130 early_130 \
+# The model and the formal proofs run in a lane of their own on one thread,
+# since each proof is a single solver process, beside the other steps on the
+# rest. The first failure stops its lane. The proof lane's output follows,
+# the last line holds only the count of the steps that ran, and a failure
+# gives a non-zero exit.
+CI_STEPS := tools-check bench synth place equiv early check-floorplan test_check_floorplan \
+            scan_shift_place scan_shift_bad bench_c bench_130 early_130 \
             test_check_floorplan_compact bench_compact early_compact check_floorplan_compact_place \
             bench_lp early_lp \
-            lockstep_short lockstep_bad
+            lockstep_short lockstep_bad \
+            bench_d lockstep_d_short lockstep_d_bad
 
+CI_PROOF_STEPS := model proof_mutant14 proof_hs_sync proof_pass_sched proof_hs_sync_c
+
+CI_THREADS   := $(shell echo $$(( $(THREADS) > 2 ? $(THREADS) - 1 : 1 )))
+CI_PROOF_LOG := $(dir $(BUILD))ci_proofs.log
+
+# $(call ci_lane,STEPS,MAKE ARGUMENTS)
+define ci_lane
+passed=0; failed=0; \
+for step in $(1); do \
+    echo "ci: make $$step"; \
+    if $(MAKE) --no-print-directory $$step $(2); then \
+        passed=$$((passed + 1)); \
+    else \
+        failed=$$((failed + 1)); echo "ci: $$step failed"; break; \
+    fi; \
+done
+endef
+
+# Revision C's copy is made before the lanes start, and the proof lane takes
+# its stamp as it is (-o), so that the two lanes never rewrite it at once.
 .PHONY: ci scan_shift_place
 ci:
-	@passed=0; failed=0; \
-	for step in $(CI_STEPS); do \
-	    echo "ci: make $$step"; \
-	    if $(MAKE) --no-print-directory $$step; then \
-	        passed=$$((passed + 1)); \
-	    else \
-	        failed=$$((failed + 1)); echo "ci: $$step failed"; break; \
-	    fi; \
-	done; \
+	@mkdir -p $(dir $(CI_PROOF_LOG)); rm -f $(CI_PROOF_LOG) $(CI_PROOF_LOG).count
+	@$(MAKE) --no-print-directory eco_c_src
+	@{ $(call ci_lane,$(CI_PROOF_STEPS),THREADS=1 INJECT_JOBS=1 -o $(call stamp_of,eco_c_src)); \
+	   echo "$$passed $$failed" > $(CI_PROOF_LOG).count; } > $(CI_PROOF_LOG) 2>&1 & \
+	$(call ci_lane,$(CI_STEPS),THREADS=$(CI_THREADS) SYNTH_THREADS=$(CI_THREADS)); \
+	wait; \
+	cat $(CI_PROOF_LOG); \
+	read proof_passed proof_failed < $(CI_PROOF_LOG).count || { proof_passed=0; proof_failed=1; }; \
+	passed=$$((passed + proof_passed)); failed=$$((failed + proof_failed)); \
 	echo "$$passed passed, $$failed failed"; \
 	test $$failed -eq 0
 
