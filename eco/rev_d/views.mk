@@ -38,15 +38,17 @@ views_d_modes: $(VIEWS_FILES) $(VIEWS_LIBERTY_SHIFT)
 	$(VIEWS_CHECK) $(call views_check_shift,$(VIEWS_DIR),$(notdir $(VIEWS_SDC_SHIFT))) $(D_REFERENCE)
 	@ls -l $(VIEWS_DIR)
 
+# The stream and the database are both made from the spliced DEF, so the
+# stream is held to the DEF and the clock report to the database.
 .PHONY: views_d
 views_d:
 	@for file in $(D_LAYOUT_FILES) $(D_CLOCK_REPORT) $(D_REFERENCE_FILES); do \
 	    test -f $$file || { echo "views_d: $$file is missing"; exit 1; }; \
 	done
-	@for file in $(ECO_D)/12_final.gds $(D_CLOCK_REPORT); do \
-	    test ! $$file -ot $(ECO_D)/12_final.odb || \
-	        { echo "views_d: $$file is older than $(ECO_D)/12_final.odb"; exit 1; }; \
-	done
+	@test ! $(ECO_D)/12_final.gds -ot $(ECO_D)/12_final.def || \
+	    { echo "views_d: $(ECO_D)/12_final.gds is older than $(ECO_D)/12_final.def"; exit 1; }
+	@test ! $(D_CLOCK_REPORT) -ot $(ECO_D)/12_final.odb || \
+	    { echo "views_d: $(D_CLOCK_REPORT) is older than $(ECO_D)/12_final.odb"; exit 1; }
 	@mkdir -p $(D_VIEWS_WORK)
 	@sha256sum $(D_LAYOUT_FILES) > $(D_VIEWS_STAMP).new
 	@if ! cmp -s $(D_VIEWS_STAMP).new $(D_VIEWS_STAMP); then \
