@@ -510,3 +510,85 @@ written. The faults found are listed below.
        input pin in every cycle and counts the accesses, and the macro
        table of run record 11 with both macro figures (36.2 mW in both
        revisions, run record 11, section 2)
+
+8. Review of revision D
+=======================
+
+The plan for revision D, a read-only REV register at ring address 0x07 made
+as a metal-only ECO on revision C's routed database with its spare cells,
+was worked through against the ring node and register RTL, revision C's
+spare placement, the locked bench's register tests and the sign-off
+command's frozen check before the ECO was written. The faults found are
+listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 37 8 28 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - RD-1
+     - The router's incremental mode on a routed database moves
+       neighbouring wires and clock trunks (revision C's ECO rerouted 195
+       nets), and lowering its top layer there stops at the old guides, so
+       Metal4 and above would change and wires beside the worst hold path
+       (u_status_reset, +0.076 ns at fast) would move. A GDS comparison
+       below Metal1 alone, or a frozen check without held layers, would
+       not see it.
+     - high
+     - The changed nets are routed in a scratch session from revision C's
+       final database in which every other net is special with its shapes
+       held, on Metal2 and Metal3, and spliced into the patched DEF. The
+       frozen check holds Metal4, Via3, Metal5, Via4, TopVia1 and
+       TopMetal1, and hold is read over the whole design in both modes.
+     - sign-off's frozen check of run 12 (base layers, clock tree and the
+       six held layers unchanged, 27 nets rerouted), the splice's check
+       that every other net is revision C's text for text, and hold at
+       fast in both modes, +0.076 ns as in revision C (run record 12,
+       sections 2 and 3)
+   * - RD-2
+     - make signoff rebuilds revision C before the ECO, so a tool or kit
+       change that moves a cell, fill cell or macro view would make
+       revision D match the rebuilt revision C but not the released masks,
+       and the spare map's net names could point at other logic.
+     - high
+     - The ECO stage first compares the rebuilt revision C with the sha256
+       sums of its final netlist and DEF and a digest of each GDS layer
+       below Metal1 from run 11, and the spare map lists the driver of
+       every net that it reads, which the ECO checks before any edit.
+     - the start check (make eco_d_start_check) and its three bad cases
+       (make eco_d_start_bad) in run 12 (run record 12, section 2)
+   * - RD-3
+     - The plan said that revision C never mixes a snapshot after a core
+       reset, but a core reset asserting inside the setup and hold window
+       of a snapshot edge can still mix that one snapshot, so firmware
+       told to skip the wait on REV 0x04 would be wrong.
+     - medium
+     - REV 0x04 means revision C's crossing: after a core reset firmware
+       waits about 470 ns or reads twice, that far apart, until the values
+       agree. With 0x00 it keeps the base's rule.
+     - the REV row and firmware rule of the Marcy-SYN interface
+       specification, section 5.2, and of the integration notes, section
+       14.1
+   * - RD-4
+     - A lockstep check that only allows a difference at REV's byte passes
+       a revision D whose REV reads 0x00, and the existing bad-case run
+       never reads 0x07.
+     - medium
+     - The check expects the difference (0x00 against 0x04, every other
+       bit equal, in each read of 0x07 addressed to the node) and fails if
+       it is absent or another appears. Both bad cases run on a stimulus
+       that reads 0x07.
+     - make lockstep_d and make lockstep_d_bad in run 12 (run record 12,
+       section 4)
+   * - RD-5
+     - CI took 19.3 min against its 20-minute aim with an unexplained
+       5.5 min between two runs of the same steps, and revision D adds a
+       simulator build, twelve bench runs and lockstep runs.
+     - medium
+     - The cause of the spread is found first, revision D's CI steps are
+       named, and the whole is timed on a fresh clone.
+     - the CI timing of run record 12, section 6

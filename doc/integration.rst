@@ -10,11 +10,13 @@ Marcy-SYN integration notes
 ========
 
 Marcy-SYN is a hard block of 2,736 x 1,833 um with two clock domains, one
-supply pair and no shape on TopMetal2. It comes in three revisions with the
+supply pair and no shape on TopMetal2. It comes in four revisions with the
 same outline and clock tree: the base, with the syndrome stream on the east
 edge, revision B, the second stepping, with the stream on the north edge
-(section 9), and revision C, the third stepping, which has revision B's pins
-and fixes the status snapshot crossing (section 10). Speed grade 130 is
+(section 9), revision C, the third stepping, which has revision B's pins
+and fixes the status snapshot crossing (section 10), and revision D, the
+fourth stepping, which is revision C with a stepping register made from
+its spare cells by a metal-only change (section 14). Speed grade 130 is
 revision C at 130 MHz in revision C's footprint, with a layout and clock
 tree of its own (section 11). The compact derivative is revision C at
 115 MHz in a die of 2,476.8 x 1,663.2 um, with the base's pin edges and
@@ -47,9 +49,9 @@ and 08 give the cause.
 compact derivative and the low-power revision from a clean checkout and copies their hand-off views
 into build/handoff/marcy_syn, build/handoff/marcy_syn_b,
 build/handoff/marcy_syn_c, build/handoff/marcy_syn_130,
-build/handoff/marcy_syn_compact and build/handoff/marcy_syn_lp. Each
-folder holds
-the files below and a
+build/handoff/marcy_syn_compact and build/handoff/marcy_syn_lp. Revision
+D's set holds the same files as revision C's, written from its own layout
+(section 14). Each folder holds the files below and a
 MANIFEST.txt with the sha256 sum of every file, the commit that the set was
 built from and whether the work tree was clean (``sha256sum -c
 MANIFEST.txt`` checks a copy).
@@ -239,7 +241,8 @@ rises may return bits from before and after the reset (Marcy-SYN interface
 specification, section 5.2). Software on the ring should read these
 registers after that window. A formal proof of the handshake shows this
 case, and it is a known limitation of release 1.0. Revision C removes it
-(section 10).
+(section 10). Revision D reports its stepping in a register, from which
+software can choose its read rule (section 14.1).
 
 7. Scan
 =======
@@ -877,10 +880,10 @@ The figures that the top needs are given below, against revision C's.
    * - core_clk insertion, slow timing model
      - 2.633 ns
      - 2.657 ns
-   * - power at the sustained workload, typical corner
+   * - power at the sustained workload, typical corner, sign-off
      - 77.4 mW
      - 94.1 mW
-   * - supply current at 1.2 V, typical
+   * - supply current at 1.2 V, typical, sign-off
      - 64.5 mA
      - 78.5 mA
    * - static IR drop in the block, VDD / VSS
@@ -897,7 +900,9 @@ takes either revision in the same place should hold its grid to the
 smaller share, 2.74%. The timing models' late tree is 1.589 ns at typ and
 1.093 ns at fast, against revision C's 1.606 and 1.103 ns, so a top
 balanced to revision C sees the revision's registers up to 0.024 ns
-earlier at slow, within the 0.05 ns that the views check allows.
+earlier at slow, within the 0.05 ns that the views check allows. The power
+and current of the table are sign-off's, and section 13.2 gives the figures
+that the top should budget with.
 
 13.2 Power by group
 -------------------
@@ -939,9 +944,69 @@ table.
 The saving lies in the registers, which are clocked only in a cycle that
 loads them, and in the clock tree below the gates. The macros see the same
 accesses in every cycle as in revision C (the lockstep check compares
-every macro input pin), so their figure does not move. A top that budgets
-its supply by block may take the low-power revision's figure for revision
-C's in the same place.
+every macro input pin), so their figure does not move.
+
+Sign-off's macro figure does not follow the accesses that the design
+makes. Its analysis weighs each power condition of a macro's clock pin by
+the product of the duties of the pins in that condition, taken as
+independent. Weighed in the same way, the 14 macros come to 35.3 mW, within
+1 mW of sign-off's figure. The banks differ most, because each of a bank's
+two ports is enabled in 54% of the cycles and the analysis takes those
+duties as independent rather than as the accesses that happen. Run 11 also
+took each macro's access count from the lockstep check and multiplied it
+by the typical Liberty's energy per access (36.0 pJ for a read and 42.3 pJ
+for a write at a bank port), with idle cycles and leakage added, over the
+workload's 164,277 ns. The workload makes 10,240 reads and 10,240 writes
+in each bank, 5,120 reads and 512 writes in each weight buffer and 2,560 of
+each in each ciphertext buffer.
+
+The low-power revision's power and supply current by both ways are given
+below. Both come from run 11, the first column from its sign-off and the
+second from its lockstep access counts. The total by access counts is
+sign-off's total with the macros' 36.2 mW replaced by their 51.0 mW, and
+each current is the total divided by 1.2 V.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 27 27
+
+   * - Item
+     - Sign-off
+     - Access counts
+   * - banks (8)
+     - 22.2 mW
+     - 39.1 mW
+   * - weight buffers (4)
+     - 12.3 mW
+     - 10.4 mW
+   * - ciphertext buffers (2)
+     - 1.7 mW
+     - 1.5 mW
+   * - SRAM macros, all 14
+     - 36.2 mW
+     - 51.0 mW
+   * - every other group
+     - 41.2 mW
+     - 41.2 mW
+   * - total at the sustained workload, typical corner
+     - 77.4 mW
+     - 92.2 mW
+   * - supply current at 1.2 V, typical
+     - 64.5 mA
+     - 76.8 mA
+
+A top should budget its supply and its grid with the access-count figures,
+92.2 mW and 76.8 mA. They are the higher of the two, and they follow the
+Liberty's own energy for each access that the design makes. Sign-off's
+figure of 77.4 mW is the one that sign-off reports, and the power goal of
+80.0 mW is judged on it. The block's own drop in section 13.1 was analysed
+at sign-off's figure only.
+
+Revision C's macros see the same inputs in every cycle and take the same
+36.2 mW in sign-off, so by access counts its 94.1 mW and 78.5 mA would
+rise by the same 14.8 mW and 12.3 mA. That figure of revision C was
+inferred in this way and not computed on its own. A comparison of the
+two revisions must take both figures in the same way.
 
 13.3 Scan, clock gates and spares
 ---------------------------------
@@ -959,3 +1024,263 @@ dynamic drop was analysed. The 440 spare cells are revision C's set in
 its 40 clusters, with the same names and cells: 283 stand exactly at
 revision C's place and none more than 16 um away. Their flops have the
 clock tied low and stay off the chains.
+
+14. Revision D
+==============
+
+Revision D (marcy_syn-d) is the fourth stepping of Marcy-SYN and is
+released as 1.5. It is revision C with one read-only register, REV, at
+ring address 0x07, which returns the stepping number. The register is made
+from revision C's spare cells by a metal-only change. The pins, pin order,
+outline, supply pins, clock tree, port budgets, mode files and every other
+port behaviour are revision C's. The tree is frozen, so the slow timing
+model's core_clk insertion stays at revision C's 2.657 ns. A top takes
+revision D in revision C's place.
+
+14.1 REV register
+-----------------
+
+REV is given below in the form of the register map of the Marcy-SYN
+interface specification, section 5.2.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 14 12 10 54
+
+   * - Address
+     - Name
+     - Access
+     - Value
+     - Bits
+   * - 0x07
+     - REV
+     - ro
+     - 0x04
+     - stepping number (base 1, B 2, C 3, D 4)
+
+A write to 0x07 has no effect, and the unused addresses begin at 0x08. In
+every other configuration 0x07 is unused and reads 0x00.
+
+Software reads REV to choose how it reads STATUS, ERR and DONE_CNT after a
+core reset. The rule for each value is given below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 28 60
+
+   * - REV
+     - Configuration
+     - Reads of STATUS, ERR and DONE_CNT after a core reset
+   * - 0x04
+     - revision D
+     - no earlier than 8 ring_clk plus 8 core_clk cycles after core_rst_n
+       rises (about 470 ns with ring_clk at 50 ns and core_clk at
+       8.70 ns), or twice at least that far apart until the two values
+       agree
+   * - 0x00
+     - every other configuration
+     - no earlier than 16 ring_clk cycles after core_rst_n rises
+       (section 6)
+
+REV 0x04 means revision C's snapshot crossing (section 10.1). A core reset
+can no longer cut a snapshot, but one that asserts within the setup and
+hold window of the core_clk edge that takes a snapshot can still mix that
+one snapshot. The next snapshot is whole and crosses within 8 ring_clk plus
+8 core_clk cycles. Two reads closer together than that can return the same
+mixed snapshot, so they do not confirm each other. A read of 0x00 does not
+tell the base and revision B from the later configurations, and software
+then keeps the base's rule, which holds in all of them. The case of the
+mixed snapshot stays open in revision D, as in revision C.
+
+14.2 Change from revision C
+---------------------------
+
+The ring node gains REV from nine of revision C's spare cells (section
+10.3) and metal. Four nor2 and four nand2 decode reg_addr equal to 0x07
+together with the forwarding stage's replace flag into rev_select_n, which
+is low in the cycle that forms a read frame's reply. One mux2 is placed at
+input A of u_ring_node._107_, the NAND gate whose output is bit 2 of the
+next ring byte. It passes the gate's old input on A1 while rev_select_n is
+high, and its A0 input, which stays on the spare's tie-low net, while it is
+low. The NAND then drives bit 2 high, and a read of 0x07 returns 0x04. No
+cell is added, removed, resized or moved, so the base layers, the clock
+tree and the scan chains are revision C's.
+
+The spares used are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 16 62
+
+   * - Spare
+     - Cell
+     - Inputs and output
+   * - spare_27_nor2_4
+     - nor2
+     - reg_addr[7], reg_addr[6] to rev_addr_7_6_clear
+   * - spare_28_nor2_4
+     - nor2
+     - reg_addr[5], reg_addr[4] to rev_addr_5_4_clear
+   * - spare_26_nand2_3
+     - nand2
+     - rev_addr_7_6_clear, rev_addr_5_4_clear to rev_addr_7_4_any
+   * - spare_26_nor2_4
+     - nor2
+     - rev_addr_7_4_any, reg_addr[3] to rev_addr_7_3_clear
+   * - spare_27_nand2_3
+     - nand2
+     - reg_addr[2], reg_addr[1] to rev_addr_2_1_set_n
+   * - spare_28_nand2_3
+     - nand2
+     - reg_addr[0], stage_replace_q to rev_addr_0_read_n
+   * - spare_29_nor2_4
+     - nor2
+     - rev_addr_2_1_set_n, rev_addr_0_read_n to rev_addr_2_0_read
+   * - spare_29_nand2_3
+     - nand2
+     - rev_addr_2_0_read, rev_addr_7_3_clear to rev_select_n
+   * - spare_28_mux2_7
+     - mux2
+     - A0 on spare_28_low_0, A1 from u_ring_node._024_, S from
+       rev_select_n, to input A of u_ring_node._107_
+
+The connections are the table eco/rev_d/spare_map.tsv, which the ECO
+checks against revision C's database before it changes anything.
+
+The mask layers that differ from revision C's, as the layer comparison
+reports them, are given below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 30 25 25
+
+   * - GDS layer
+     - Name
+     - Shapes in revision C
+     - Shapes in revision D
+   * - 8/0
+     - Metal1
+     - 9,213,607
+     - 9,213,616
+   * - 19/0
+     - Via1
+     - 3,905,647
+     - 3,905,656
+   * - 10/0
+     - Metal2
+     - 5,069,811
+     - 5,069,900
+   * - 29/0
+     - Via2
+     - 1,944,777
+     - 1,944,819
+   * - 30/0
+     - Metal3
+     - 1,873,091
+     - 1,873,157
+
+The other 31 layers and datatypes of the GDS, every base layer, the pin and
+text datatypes of Metal1 to Metal3, and Via3 to TopMetal1 among them, equal
+revision C's. A stepping from revision C to revision D therefore needs five
+new masks: Metal1, Via1, Metal2, Via2 and Metal3. The Metal1 shapes are the
+via enclosures at the cell pins, since no wire runs on Metal1.
+
+14.3 Later steppings
+--------------------
+
+A later stepping changes REV in the same way and keeps the decode. Each
+bit that it sets takes one spare mux2 on that bit's path, with A0 on a
+spare tie-low net and its select from the same decode, and the metal to
+connect it. For each bit that it clears, the gate that set the bit is taken
+out of the path and its freed inputs are connected to a spare tie net, as
+the inputs of every unused spare are, rather than left open.
+
+The spares that revision D leaves in clusters 24 to 29, by the ring pins
+(section 10.3), are given below by kind.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 20 20 40
+
+   * - Cell
+     - In revision C
+     - Left in revision D
+     - Clusters with one left
+   * - inv
+     - 12
+     - 12
+     - 24 to 29, two each
+   * - buf
+     - 6
+     - 6
+     - 24 to 29
+   * - nand2
+     - 6
+     - 2
+     - 24, 25
+   * - nor2
+     - 6
+     - 2
+     - 24, 25
+   * - a21oi
+     - 6
+     - 6
+     - 24 to 29
+   * - xor2
+     - 6
+     - 6
+     - 24 to 29
+   * - mux2
+     - 6
+     - 5
+     - 24, 25, 26, 27, 29
+   * - scan flop
+     - 6
+     - 6
+     - 24 to 29
+
+Each of clusters 24 to 29 keeps its two tie-low cells, and the other 34
+clusters over the core are untouched.
+
+14.4 Sign-off
+-------------
+
+The sign-off figures of revision D are given below against revision C's.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure (run 12)
+     - Revision C
+     - Revision D
+   * - setup slack at slow, func and shift
+     - +0.931 and +1.520 ns
+     - +0.931 and +1.520 ns
+   * - hold slack at fast, func and shift
+     - +0.076 and +0.076 ns
+     - +0.076 and +0.076 ns
+   * - power on the sustained workload, typical corner
+     - 94.149 mW
+     - 94.149 mW
+   * - supply current at 1.2 V
+     - 78.5 mA
+     - 78.5 mA
+   * - static IR drop, VDD and VSS
+     - 0.115% and 0.136%
+     - 0.115% and 0.136%
+   * - wire length
+     - 3,562,819 um
+     - 3,563,597 um
+   * - cells added, removed, resized and moved
+     - \-
+     - 0, 0, 0 and 0
+   * - nets routed again
+     - \-
+     - 27
+
+Sign-off's frozen check held revision D to revision C's base layers, clock
+tree, ports, pins, pin order and outline and to its wiring on Metal4, Via3,
+Metal5, Via4, TopVia1 and TopMetal1, with no exception. Run record 12
+gives the verdicts, the ring path's slack before and after and the checks
+of the change.

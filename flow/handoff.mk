@@ -50,6 +50,11 @@ handoff:
 	$(MAKE) --no-print-directory handoff_c
 	$(MAKE) --no-print-directory check_handoff_c
 	$(MAKE) --no-print-directory check_handoff_bad_c
+	$(MAKE) --no-print-directory eco_d d_clock_check
+	$(MAKE) --no-print-directory views_d
+	$(MAKE) --no-print-directory handoff_d
+	$(MAKE) --no-print-directory check_handoff_d
+	$(MAKE) --no-print-directory check_handoff_bad_d
 	$(MAKE) --no-print-directory grade_gds
 	$(MAKE) --no-print-directory views_130
 	$(MAKE) --no-print-directory handoff_130
