@@ -43,6 +43,20 @@ marcy_syn-c,setup_slack_ns,0.931078
 marcy_syn-c,synth_cells,30274
 marcy_syn-c,timed_endpoints,26499
 marcy_syn-c,wire_length_um,3.56282e+06
+marcy_syn-d,bench_ciphertext_cycles,1536
+marcy_syn-d,cell_area_um2,718564
+marcy_syn-d,core_area_um2,4.91735e+06
+marcy_syn-d,die_area_um2,5.01591e+06
+marcy_syn-d,excepted_endpoints,1052
+marcy_syn-d,exceptions,14
+marcy_syn-d,hold_slack_ns,0.075919
+marcy_syn-d,max_delays_ns,8.7
+marcy_syn-d,period_ns,8.7
+marcy_syn-d,power_mw,94.1489
+marcy_syn-d,setup_slack_ns,0.931078
+marcy_syn-d,synth_cells,30322
+marcy_syn-d,timed_endpoints,26499
+marcy_syn-d,wire_length_um,3.5636e+06
 marcy_syn_130,bench_ciphertext_cycles,1536
 marcy_syn_130,cell_area_um2,723730
 marcy_syn_130,core_area_um2,4.91735e+06
