@@ -221,3 +221,21 @@ without macros.
      - 0 over raw tracks
      - 0
      - 868,069
+   * - 12 base, revisions B and C, the grade, the derivative and the low-power revision, sign-off of all seven configurations
+     - 30af285
+     - GDS, sign-off OPEN
+     - as run 11
+     - 0
+     - as run 11
+     - 0 over raw tracks
+     - 0
+     - as run 11
+   * - 12 revision D, metal-only ECO on revision C with nine spares
+     - 30af285
+     - GDS, sign-off OPEN
+     - +0.931
+     - 0
+     - +0.076
+     - 27 nets routed with the rest held, 0 router violations
+     - 0
+     - 718,564
