@@ -1,0 +1,74 @@
+# Marcy-SYN eight-macro derivative sign-off limits, from the specification
+# Revision D's function on 1,024-word macros, base pin plan and budgets
+
+kind  = "block"
+kit   = "ihp-sg13g2"
+cells = 54000                          # ceiling: twice the estimate of about 27,000 at L = 2
+
+[limits]
+ir_drop_pct = 3.0                      # static drop per rail
+
+[routing]
+top_layer        = "Metal5"            # signals on Metal1 to Metal5
+top_supply_layer = "TopMetal1"         # TopMetal2 belongs to the top
+
+[timing]
+max_delay_ns = 8.70                    # crossings and asynchronous inputs
+
+# Clocks by mode
+[[timing.clock]]
+name           = ["core_clk"]
+modes          = ["func"]
+period_ns      = 8.70
+uncertainty_ns = [0.05, 0.26]
+
+[[timing.clock]]
+name           = ["ring_clk"]
+modes          = ["func"]
+period_ns      = 50.0
+uncertainty_ns = [0.05, 0.26]
+
+[[timing.clock]]
+name           = ["*"]
+modes          = ["shift"]
+period_ns      = 40.0
+uncertainty_ns = [0.05, 0.26]
+
+# Port budgets by interface, percent of the delay's clock
+[[timing.port]]
+name       = ["wt_valid", "wt_data*", "wt_last"]
+modes      = ["func"]
+input_pct  = [0.0, 45.0]
+
+[[timing.port]]
+name       = ["syn_valid", "syn_data*", "syn_last"]
+modes      = ["func"]
+output_pct = [0.0, 45.0]
+
+[[timing.port]]
+name       = ["*"]
+modes      = ["func"]
+input_pct  = [0.0, 40.0]
+output_pct = [0.0, 40.0]
+
+[[timing.port]]
+name       = ["*"]
+modes      = ["shift"]
+input_pct  = [0.0, 40.0]
+output_pct = [0.0, 40.0]
+
+# Drivers and loads at the boundary
+[[timing.port]]
+name    = ["*"]
+driver  = "sg13g2_buf_4"
+load_ff = 20.0
+
+# Throughput, from the sustained workload, at two layers per pass
+[[goal]]
+figure = "bench_ciphertext_cycles"
+max    = 4200
+
+# Eight-macro outline: about 65% utilization at 1.5:1
+[[goal]]
+figure = "die_area_um2"
+max    = 3800000
