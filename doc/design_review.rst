@@ -592,3 +592,105 @@ listed below.
      - The cause of the spread is found first, revision D's CI steps are
        named, and the whole is timed on a fresh clone.
      - the CI timing of run record 12, section 6
+
+9. Review of the eight-macro derivative
+=======================================
+
+The plan for the eight-macro derivative, revision D's function on the
+kit's 1,024-word macros at half the bank bandwidth in a die of at most
+3,800,000 um^2, was worked through against this specification's bank map,
+pipeline and folding unit, the locked bench and the kit's SRAM Liberty and
+LEF views before its RTL was written. The macro sizes and area, the core
+and die arithmetic, the bank map (four banks in every read and write cycle
+and one to one, checked over every cycle), the weight and ciphertext read
+maps and the folding unit's tail held. The faults found are listed below.
+Low marks an error in the plan's own figures that the fix states
+correctly.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 37 8 28 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - EM-1
+     - Revision C's clock gate covers only the array's lane registers,
+       while its valid, pass and group registers run on the free clock. A
+       gate opened every second cycle would let a group's pass and group
+       number move on at an edge where its lanes hold, so layer b would
+       take another group's twiddle and the last layer would load stale
+       lanes with out_valid high.
+     - high
+     - The array and its gate stay revision C's and take a group every
+       second cycle with in_valid low between groups. The gate keeps its
+       enable, and no part of the array is clocked at half rate (design
+       specification, section 14.3).
+     - the derivative's bench runs on RTL and netlists, the model's cases
+       check at L = 2
+   * - EM-2
+     - With two cycles a group at L = 3, a word read in cycle 0 is written
+       in cycle 8 at the earliest, 9 cycles from its read (12 with
+       half-rate layers), over the bound of 8 cycles.
+     - high
+     - The derivative runs at L = 2. The four words read first are
+       written in cycle 7 and the other four in cycle 8, 8 cycles for
+       every word. The ceiling is 4,200 cycles against an interval of
+       4,096, the limits' throughput goal is 4,200, and the cell estimate
+       falls to about 27,000.
+     - the pipeline table of the design specification, section 14.3, the
+       model's boundary check at the derivative's timing, the scheduler's
+       assertions in every bench run, the interval figure of
+       test=workload
+   * - EM-3
+     - The east region, about 370,000 um^2 after halos, would hold the
+       folding unit and syn_out, about 294,000 um^2 of cells in run 10, at
+       76 to 79% local density, while the north strip held wt_intake
+       alone.
+     - high
+     - The folding unit takes the east region and the north strip east of
+       about x 1,200, about 650,000 um^2 at about 45%, and wt_intake keeps
+       the strip's west part.
+     - local densities by region in the run record of the first
+       placement, the congestion map at global route
+   * - EM-4
+     - The plan's list of bench numbers left out the 1,700-cycle wait for
+       the engine before each start near a ciphertext's last beat. Starts
+       about every 2,300 cycles against an interval of over 3,000 leave the
+       engine further behind at each offset, until the 100-cycle wait for a
+       ciphertext's first beat times out. The 1,400 + 60 x trial spacing would no longer
+       reach the second run's start, and at L = 2 the exact first-beat
+       check, guarded by layers == 3, would be skipped while GOAL_CYCLES of
+       3,300 would fail.
+     - high
+     - Every literal of the bench that encodes the base's timing is listed
+       with its value for the derivative, and each wait and sweep lands
+       where the base's did relative to the derivative's timing.
+       GOAL_CYCLES becomes 4,200 and the guard 2 (design specification,
+       section 14.8).
+     - the bench patch scope check and its bad case, the derivative's
+       bench runs on RTL and netlists
+   * - EM-5
+     - The plan wrote key beat b, counted from 1, to address b[11:1],
+       which sends beat 2,048 to address 1,024, past the end of a
+       1,024-word macro.
+     - low
+     - Key beat n, counted from 0, goes to weight memory n[0] at address
+       n[10:1] (design specification, section 14.1).
+     - the key loads of test=cases and test=keychange against the direct
+       sums, the model's cases check
+   * - EM-6
+     - The clock to data was taken from the table's 8 ps slew row alone
+       (7.41 to 7.55 ns). The whole table spans 7.30 to 7.71 ns for the
+       two-port macro and 7.17 to 7.58 ns for the single-port, and at its
+       worst entry the derated figure leaves +0.34 ns before setup and
+       wire, not +0.45.
+     - low
+     - The whole range is stated, and the +0.45 ns rests on a macro clock
+       pin slew of at most 200 ps at slow, which the clock check holds
+       together with the capture window of 0 to +0.1 ns (design
+       specification, section 14.5).
+     - the clock check after the clock tree and on the final layout,
+       sign-off's setup slack at slow on the read paths

@@ -406,10 +406,10 @@ and have no effect here.
 -------------
 
 All registers are 8 bits. A write to a read-only or unused address has no
-effect, and a read of an unused address returns 0x00. In revision D, 0x07
-holds REV and the unused addresses begin at 0x08. In every other
-configuration they begin at 0x07. A write to 0x07 has no effect in any
-configuration. The map is given below.
+effect, and a read of an unused address returns 0x00. In revision D and
+the eight-macro derivative, 0x07 holds REV and the unused addresses begin
+at 0x08. In every other configuration they begin at 0x07. A write to 0x07
+has no effect in any configuration. The map is given below.
 
 .. list-table::
    :header-rows: 1
@@ -457,13 +457,14 @@ configuration. The map is given below.
      - LAYERS
      - ro
      - 0x03
-     - butterfly layers per pass
+     - butterfly layers per pass (0x02 in the eight-macro derivative)
    * - 0x07
      - REV
      - ro
      - 0x04
-     - revision D only: stepping number (base 1, B 2, C 3, D 4). Unused
-       in every other configuration, where it reads 0x00
+     - revision D and the eight-macro derivative: stepping number (base
+       1, B 2, C 3, D 4). Unused in every other configuration, where it
+       reads 0x00
 
 STATUS, ERR and DONE_CNT are core-domain values. They reach the ring domain
 as one snapshot by a request and acknowledge handshake that repeats
@@ -542,3 +543,69 @@ resource.
      - order free: the start sees either the old or the new START_EN
    * - ERR bit set and cleared in the same core cycle
      - the bit stays set
+
+7. Eight-macro derivative
+=========================
+
+The eight-macro derivative (marcy_syn_1k) reads each group of the working
+vector in two cycles and runs two layers per pass. Its ports, transfers,
+resets and registers are revision D's, and every statement of sections 2
+to 6 about revision D holds for it, apart from the differences given here.
+Its pins lie on the base's edges in the base's order along each edge.
+
+7.1 Registers
+-------------
+
+The registers that tell the configurations apart read as listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - Register
+     - Revision D
+     - Eight-macro derivative
+   * - ID (0x00)
+     - 0x5C
+     - 0x5C
+   * - LAYERS (0x06)
+     - 0x03
+     - 0x02
+   * - REV (0x07)
+     - 0x04
+     - 0x04
+
+Firmware tells the derivative from revision D by LAYERS. REV 0x04 means
+revision C's snapshot crossing in both, so the firmware rule of section
+5.2 applies unchanged.
+
+7.2 Timing at the ports
+-----------------------
+
+The derivative's passes take longer, which a top sees at the four points
+listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Point
+     - Derivative
+   * - ciphertext buffer freed
+     - when the first pass that reads the buffer has read its last word,
+       1,023 to 1,041 cycles after its start is accepted and the key is
+       free, 511 cycles later than in revision D
+   * - key beats during a first pass
+     - a first pass reads the weight memories for 1,024 cycles, and key
+       beats wait (wt_ready low) for that time as section 3.3 gives
+   * - first beat after an idle start
+     - a fixed number of cycles after the start when the engine is idle
+       with a valid key and a complete buffer and syn_ready is high, given
+       with its derivation in the Marcy-SYN design specification, section
+       14.4
+   * - back to back, syn_ready high
+     - one result every 4,128 cycles or less, exactly 4,096 when no pass
+       boundary stalls, which is the expected case. The limit is 4,200.
+
+The 64 beats, seq_done, the result store interlock and every outcome of
+sections 3.2 to 3.4 and 6 are as in revision D.

@@ -1388,5 +1388,492 @@ moved, so no base-layer mask changes, and the clock tree, scan chains, pins
 and outline are revision C's. Its RTL is revision C's with a further patch,
 its bench is revision C's with a further patch that checks REV and the
 unused addresses, and its sign-off configuration is marcy_syn_d. The
-low-power revision and the other configurations keep revision C's register
-map, in which 0x07 is unused and reads 0x00.
+eight-macro derivative has revision D's register map (section 14). The
+low-power revision and the other configurations keep revision C's, in
+which 0x07 is unused and reads 0x00.
+
+14. Eight-macro derivative
+==========================
+
+The eight-macro derivative is revision D's function on the kit's 1,024-word
+macros. Four two-port banks and two weight memories of twice the base's
+depth replace twelve macros, and the two ciphertext memories stay. The
+banks give half the base's read bandwidth, so the derivative reads a group
+in two cycles and issues a group every second cycle. A word's bank read to
+write-back must still take at most 8 cycles, which holds at two layers per
+pass and not at three, so the derivative runs at L = 2. The butterfly
+array with its clock gate, the twiddles and the folding unit are revision
+C's files, unchanged, and the group order is revision C's.
+
+The derivative's name and sign-off configuration are marcy_syn_1k. Its RTL
+is revision D's with a further patch, and its bench is revision D's with a
+patch that changes numbers only (section 14.8). It is synthesized and laid
+out afresh by the base's scripts in a footprint of its own, so it has no
+frozen table. ID reads 0x5C and REV 0x04 as in revision D, and LAYERS
+reads 2 where revision D reads 3, so firmware tells the two apart by
+LAYERS. Its targets are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Target
+     - Value
+   * - core clock
+     - 8.70 ns at the slow corner with 5% OCV, 260 ps setup and 50 ps hold
+       uncertainty, hold also at fast
+   * - ring clock, shift
+     - 50 ns, and 40 ns on eight chains
+   * - port budgets
+     - ciphertext 40%, weights 45%, start 40%, syndromes 45%, done 40%,
+       ring 40%
+   * - pins
+     - the base's edges, and the base's order along each edge
+   * - clock tree
+     - insertion at most 3.0 ns, skew at most 0.6 ns at slow
+   * - power grid
+     - Metal5 and TopMetal1, static IR drop at most 3% per rail
+   * - signal layers
+     - Metal1 to Metal5
+   * - outline
+     - aspect 1.45 to 1.55 with the long side east-west, about 65%
+       utilization over the core
+   * - die area
+     - at most 3,800,000 um^2
+   * - cycles per ciphertext
+     - at most 4,200
+   * - cells
+     - at most 54,000
+
+14.1 Memories
+-------------
+
+The macros are the kit's, each behind a wrapper that ties the BIST pins off
+and A_DLY and B_DLY to 1, as in the base. They are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 38 20 22
+
+   * - Instances
+     - Macro
+     - Size (um)
+     - Use
+   * - u_bank_ram0 to 3
+     - RM_IHPSG13_2P_1024x32_c2_bm_bist
+     - 685.49 x 385.37
+     - working vector, port A reads, port B writes
+   * - u_wt_ram0, 1
+     - RM_IHPSG13_1P_1024x64_c2_bm_bist
+     - 784.48 x 336.46
+     - weights
+   * - u_ct_ram0, 1
+     - RM_IHPSG13_1P_512x16_c2_bm_bist
+     - 236.80 x 191.34
+     - ciphertext buffers, as in the base
+
+The macro area is 1,675,180 um^2, against 1,896,229 um^2 in the base.
+
+Weight memory k holds the weights with i[2] = k at address i[12:3], four
+per word in 16-bit lanes. Key beat n (counted from 0) carries the weights
+of elements 4n to 4n + 3, so it is written whole to memory n[0] at address
+n[10:1]. Beats are taken one per cycle as in the base and alternate
+between the two memories, so each memory is written at most every second
+cycle. Ciphertext beat n is written to address n of the buffer being
+filled, as in the base.
+
+14.2 Bank map
+-------------
+
+Element i lies in lane i[0] of bank
+i[2:1] ^ i[4:3] ^ i[6:5] ^ i[8:7] ^ i[10:9] ^ i[12:11] at address i[12:3],
+with the lanes placed in the word as in section 3.2. The address and the
+lane fix every index bit except i[2:1], which the bank then gives, so the
+map is one to one. The passes and groups are those of section 3.3 at
+L = 2. There are four passes with group low bit t = 1, 2, 4 and 6,
+a group is the 16 elements that vary in bit 0 and in bits t, t+1 and t+2,
+and groups are issued in increasing group number.
+
+A group's eight words are read in two cycles of four. The word bit that
+selects the cycle is called the split bit, and the words with the split bit
+at 0 are read first. It is bit t+2 for odd t and bit t for even t. The
+other two varying bits then lie in one two-bit field of the bank map and
+take its four values, so the four words of a cycle fall in four different
+banks. The writes use the same split, so each write cycle also meets four
+different banks. Lane pair j holds the two lanes whose index bits t+2, t+1
+and t are j[2:0]. The split per pass is given below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 12 26 12 40
+
+   * - Pass
+     - Layers
+     - Varying index bits
+     - Split bit
+     - Lane pairs of the first cycle
+   * - 0
+     - 0, 1
+     - 0, 1, 2, 3
+     - 3
+     - j[2] = 0
+   * - 1
+     - 2, 3
+     - 0, 2, 3, 4
+     - 2
+     - j[0] = 0
+   * - 2
+     - 4, 5
+     - 0, 4, 5, 6
+     - 4
+     - j[0] = 0
+   * - 3
+     - 6, 7
+     - 0, 6, 7, 8
+     - 6
+     - j[0] = 0
+
+14.3 Pipeline
+-------------
+
+The scheduler issues a group every second cycle. Revision C's array takes
+a group every second cycle with in_valid low between groups, and its clock
+gate keeps revision C's enable, so the array is clocked in every cycle of
+a pass. The folding unit takes the last pass's groups at the same rate. The
+pipeline is given below, in cycles from the group's issue.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 88
+
+   * - Cycle
+     - Stage
+   * - 0
+     - first four addresses registered at the bank pins
+   * - 1
+     - first access, data captured at the pins, second four addresses
+       registered at the bank pins
+   * - 2
+     - second access, data captured at the pins, the first four words moved
+       to a second capture register at each bank port
+   * - 3
+     - read crossbar, all eight words
+   * - 4
+     - layer a
+   * - 5
+     - layer b
+   * - 6
+     - write crossbar, first four words registered at the bank write pins,
+       the other four held
+   * - 7
+     - first write, second four words registered at the bank write pins
+   * - 8
+     - second write
+
+A word read in cycle 0 is written in cycle 7 and a word read in cycle 1 is
+written in cycle 8, so bank read to write-back takes 8 cycles for every
+word, the bound of section 3.4. The second capture register is loaded from
+the capture register, so no logic or enable sits between a macro output
+and its first register. A group's reads use the macros in cycles 1 and 2
+and its writes in cycles 7 and 8, and the next group follows two cycles
+later, so no macro port is used twice in one cycle.
+
+In pass 0 the loader reads both weight memories at address 2g in group g's
+first cycle (elements 16g to 16g + 7, with i[3] = 0) together with
+ciphertext word g, and both weight memories at address 2g + 1 in its second
+cycle (elements 16g + 8 to 16g + 15). The ciphertext word is read once and
+held for the second half. The loader path therefore has the depth of the
+bank path. The last pass streams into the folding unit in cycle 6, where
+revision C's last pass did relative to its issue, and writes nothing back.
+
+14.4 Throughput and latency
+---------------------------
+
+The read-after-write interlock and its assertions stay (section 3.5). A
+word held in cycle 7 for the write of cycle 8 counts as a pending write.
+The group order is unchanged, so the words that the last eight groups of a
+pass write are first read at least 480 groups (960 cycles) into the next
+pass, and no pass boundary stalls. The reference model's boundary check is
+run at the derivative's timing, and a stall that the model or the bench
+shows is a fault.
+
+A ciphertext takes 4 passes of 512 groups at two cycles each, 4,096
+cycles, which is 104 cycles (2.5%) under the ceiling of 4,200. The passes
+of consecutive ciphertexts follow without a gap, as in the base. The
+figures are given below against revision D.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 27 27
+
+   * - Figure
+     - Revision D (L = 3)
+     - Derivative (L = 2)
+   * - groups per ciphertext
+     - 1,536
+     - 2,048
+   * - cycles per group
+     - 1
+     - 2
+   * - last issue after the first
+     - 1,535
+     - 4,094
+   * - interval with no stall
+     - 1,536
+     - 4,096
+   * - bound with 8 stall cycles a pass
+     - 3 x 520 = 1,560
+     - 4 x 1,032 = 4,128
+   * - ceiling
+     - 3,300
+     - 4,200
+
+A ciphertext buffer is released at the same stage after the issue of pass
+0's group 511 as in revision C, once the first pass has read the last
+ciphertext word. That group issues 1,022 cycles after group 0 instead of
+511, so the release comes 511 cycles later than in revision D (Marcy-SYN
+interface specification, section 7.2).
+
+The first syndrome beat of revision D leaves exactly 2,299 cycles after a
+start on an idle engine (interface specification, section 3.5). In that
+time its 1,536 groups issue one a cycle, the last 1,535 cycles after the
+first. The derivative has the same delay from the start to the first
+issue, its last group reaches the folding unit at the same offset from its
+issue, and its tail is the same (752 cycles of radix conversion, one cycle
+into the output register, then 64 beats). Only the span of the issues
+changes, to 4,094 cycles for 2,048 groups. The first beat therefore leaves exactly 2,299 + (4,094 - 1,535) = 4,858 cycles
+after a start on an idle engine with a valid key and a complete buffer,
+with syn_ready high. The bench checks this figure exactly.
+
+14.5 Read path
+--------------
+
+The deeper macros are slower. At the slow corner (1.08 V, 125 C) their
+Liberty tables give a clock to data of 7.30 to 7.71 ns for the two-port
+banks and 7.17 to 7.58 ns for the single-port weight memories, against
+6.45 to 6.86 ns for the base's banks. At a clock slew of at most 200 ps at
+the macro clock pin and a capture load of about 10 fF it is about 7.51 ns,
+or 7.89 ns with the 5% late derate. After the 0.26 ns uncertainty and the
+register's setup, about +0.45 ns is left for the wire, where the base had
++1.31 ns. At the table's worst entry the derated figure is 8.10 ns, which
+leaves +0.34 ns before setup and wire, so the margin rests on the clock
+rules below.
+
+1. Every macro output goes straight into a register placed beside the
+   macro's pins.
+2. Each read port's capture registers are clocked 0 to +0.1 ns after
+   their macro's clock pin at slow.
+3. The slew at every macro clock pin is at most 200 ps at slow.
+
+The project's clock check measures rules 2 and 3 after the clock tree and
+on the final layout, and fails outside them. Sign-off's setup slack at
+slow on the read paths confirms the margin.
+
+14.6 Floorplan
+--------------
+
+The outline is set from the measured cell area of the first synthesis and
+placement at about 65% utilization (cell and macro area over core area, as
+in section 6.1), in whole rows of 3.78 um with the flow's inset of
+10.08 um east and west and 11.34 um north and south. Revision C placed
+718,564 um^2 of cells from 30,274 cells at L = 3. At about 27,000 cells,
+with the second capture and write hold registers, about 650,000 um^2 is
+expected, and with the macros that needs about 3,580,000 um^2 of core. The
+estimate is given below. The run record of the first placement gives the
+measured outline.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 50
+
+   * - Figure
+     - Estimate
+   * - core
+     - 410 rows (1,549.8 um) by about 2,307 um
+   * - die
+     - about 2,327 x 1,573 um (about 3,660,000 um^2)
+   * - aspect ratio of the die
+     - about 1.48
+
+The first placement of the macros is listed below, in um from the core's
+southwest corner. Every macro has its pins on one long edge, and each
+faces the logic that it serves.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 58 20
+
+   * - Macros
+     - Place
+     - Orientation
+   * - u_bank_ram0, 1
+     - west pair, x 120 to 806, y 15 to 871, facing across an 85 um
+       channel
+     - lower MX, upper R0
+   * - u_bank_ram2, 3
+     - east pair, x 1,266 to 1,952, same rows
+     - as the west pair
+   * - u_ct_ram0, 1
+     - north row, west end, side by side at x 120 to 594, y 961 to 1,152
+     - R0, pins south
+   * - u_wt_ram0, 1
+     - north row, x 610 to 1,395 and x 1,435 to 2,219, y 961 to 1,297
+     - R0, pins south
+
+The regions between the macros are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 42 40
+
+   * - Region
+     - Place
+     - Contents
+   * - array column
+     - x 806 to 1,266, y 15 to 871
+     - bfly_array, crossbars, pass_sched
+   * - band
+     - y 871 to 961, facing the pins of the whole north row
+     - loader
+   * - weight gap
+     - x 1,395 to 1,435, y 961 to 1,297
+     - the weight write bus, about 80 nets, from the north strip down to
+       the band
+   * - east region
+     - x 1,952 to 2,307 below the north row, and east of the weight
+       memories beside it
+     - fold_unit, and syn_out at the north end within 300 um of the
+       syndrome pins
+   * - north strip, east part
+     - y 1,297 to 1,550, east of about x 1,200
+     - fold_unit
+   * - north strip, west part
+     - y 1,297 to 1,550, west of about x 1,200
+     - wt_intake, below the weight pins
+   * - west strip
+     - x 0 to 120
+     - ct_intake, ring_node, cfg_regs, synchronizers
+
+The array column is 460 um wide, since L = 2 has one layer fewer than the
+base. The folding unit's two parts hold about 650,000 um^2 for about
+294,000 um^2 of cells, about 45% local density. These places are a
+starting point, judged at placement and global route against the density
+and congestion maps, and the run record gives the local density of each
+region. Each interface keeps the base's edge, layers and pin order and is
+placed along its edge as one group, with no pin over a macro. Traffic
+along the channels and the band rides on Metal3 and Metal5 as in the base
+(section 6.3).
+
+The farthest sinks lie about 3.9 mm from the clock pin by Manhattan
+distance, so the base's trunk of sg13g2_buf_16 serves on a shorter route
+(section 6.5). The Metal5 straps of the grid are placed where they cross
+the Metal4 supply pins of the new macros. Detailed routing starts only
+with no overflow and at least +0.10 ns of setup slack at slow in mode func
+on global-route parasitics, and the scripted repair on the routed database
+closes what is left. The project's floorplan check holds the die area, the
+aspect ratio, the utilization (65% within one point), the pin edges and
+order, no pin over a macro and the layer rules, and fails on a bad
+floorplan.
+
+14.7 Scan, spares and power
+---------------------------
+
+Every flop that revision C scans is scanned, on eight chains. Spare cells
+in revision C's mix, about 1% of the instances, are placed in clusters over
+the regions before the clock tree, with every input tied. Power is
+reported against revision C's from the same sign-off run, by group, with
+no goal. In a pass the four banks take four accesses a cycle where the
+base's eight took eight, and the array is clocked in every cycle of a pass
+as in revision C. The derivative gets its own hand-off set (func and shift
+models at each corner, abstract, GDS and netlist) and its own section of
+the integration notes.
+
+14.8 Verification
+-----------------
+
+The reference model runs three checks at the derivative's map and timing.
+
+1. Bank map. In every cycle of every pass the four words read and the four
+   words written lie in four different banks, and each pass covers each of
+   the 4,096 words once.
+2. Boundaries. With the pipeline of section 14.3 no read meets a pending
+   write and no pass boundary stalls.
+3. Cases. The syndromes of the pass structure at L = 2 equal the direct
+   sums on every case.
+
+The locked bench states the base's timing in a few integer literals. The
+derivative's bench patch changes each of them as listed below, so that
+each wait or sweep lands where the base's did relative to the derivative's
+timing. The run interval grows from 1,536 to 4,096 cycles, by 2,560.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 14 18 44
+
+   * - Item
+     - Base
+     - Derivative
+     - Rule
+   * - GOAL_CYCLES
+     - 3,300
+     - 4,200
+     - the ceiling at L = 2
+   * - cycles a pass in interval_budget
+     - 520
+     - 1,032
+     - 1,024 cycles of issue and the 8-cycle boundary bound. With the
+       bench's 1% margin the stated interval becomes 4 x 1,032 x 1.01,
+       rounded up, 4,170, and latency_limit follows.
+   * - IDLE_LATENCY_L3
+     - 2,299
+     - the figure of section 14.4
+     - the exact first beat after an idle start
+   * - guard of the exact first-beat check (layers == 3)
+     - 3
+     - 2
+     - keeps the exact check active
+   * - release sweep, start offsets
+     - 512 to 530
+     - 1,023 to 1,041
+     - the release comes 511 cycles later
+   * - release sweep, wait for an idle engine after the previous start
+     - 3,300
+     - 7,909
+     - Relative to the previous step's second start, its two runs end
+       2 x 2,560 - 511 = 4,609 cycles later, so the wait ends as far after
+       the scheduler goes idle as in the base.
+   * - wait for the engine to free a buffer before each start near a
+       ciphertext's last beat
+     - 1,700
+     - 4,260
+     - Relative to its start, a run ends 2,560 cycles later, so every
+       start of the sweep again finds the scheduler idle.
+   * - wait before CTRL is cleared with a queued start
+     - 1,400 + 60 x trial
+     - 3,960 + 60 x trial
+     - Relative to the two starts, the second run begins 2,560 cycles
+       later, so the three trials again straddle it. The step of 60
+       stays.
+   * - syndrome stall in test=backpressure
+     - 2,000
+     - 4,049
+     - Relative to a result's first beat, the next ciphertext's last pass
+       starts 2,560 - 511 = 2,049 cycles later, so the stall again holds
+       that pass at the result store interlock.
+   * - wait limits that bound the waits above or can include engine
+       time, and every watchdog
+     - as locked
+     - 3 times the base's
+     - 3 is the next whole number above 4,096 / 1,536. The values are
+       fixed by the bench patch.
+
+Limits that bound port beats, key beats with no first pass pending, ring
+frames, the CTRL crossing or the start pulse stay, and so do TAIL_CYCLES,
+the guard cycles and the random reset points, which fall inside the
+derivative's longer traffic. Only integer literals change, and no line is
+added or removed. A project check compares the patched bench with revision
+D's and fails if a changed line differs by anything but integer literals,
+if a line is added or removed, if GOAL_CYCLES is not 4,200 or if the exact
+first-beat check is not active at L = 2. Its bad case changes a
+comparison. The mutant draw is the derivative's own, and what the bench
+misses is listed with its reason.
