@@ -29,8 +29,16 @@ Its commands are listed below. Each is run from the root of the checkout.
      - Action
    * - ``python3 -m model check``
      - runs every check of section 3, exits 1 if any fails
+   * - ``python3 -m model check --design eight_macro``
+     - runs the checks of the eight-macro derivative (section 8.2), exits
+       1 if any fails
+   * - ``python3 -m model check --only NAMES``
+     - runs only the named checks (comma-separated) of the design chosen
+       by ``--design``, exits 2 if the design has no check of that name
    * - ``python3 -m model selftest``
      - plants a fault for every check and exits 1 unless each is caught
+   * - ``python3 -m model selftest --design eight_macro``
+     - the same for the checks of the eight-macro derivative
    * - ``python3 -m model cases``
      - writes tests/cases
    * - ``python3 -m model cases --verify``
@@ -466,3 +474,174 @@ every_unit, as it must, with 244 syndromes changed by each bit of the
 mutant's unit. To test the argument on a second pass structure, the run
 was repeated with ``--layers-per-pass 2``, where slot 1 lies on layers 1,
 3, 5 and 7, and it passed as well.
+
+8. Eight-macro derivative
+=========================
+
+8.1 Banks and schedule
+----------------------
+
+The eight-macro derivative (marcy_syn_1k) keeps the transform of sections
+2.3 and 2.4 at L = 2 and moves the working vector and weights onto macros
+of 1,024 words (Marcy-SYN design specification, sections 14.1 to 14.4).
+Element i lies in lane i[0] of bank
+i[2:1] ^ i[4:3] ^ i[6:5] ^ i[8:7] ^ i[10:9] ^ i[12:11] of four, at
+address i[12:3]. A group is issued every second cycle, and its eight
+words are read in two cycles of four, those with split bit 0 first.
+Group s of a pass reads in cycles 2s and 2s + 1 from the start of the
+pass, writes its first four words in cycle 2s + 7 and the other four in
+cycle 2s + 8. The passes follow each other every 1,024 cycles. The split
+bit of each pass is given below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pass
+     - Layers
+     - t
+     - Split bit
+     - Reads
+     - Writes
+   * - 0
+     - 0, 1
+     - 1
+     - 3
+     - loader
+     - banks
+   * - 1
+     - 2, 3
+     - 2
+     - 2
+     - banks
+     - banks
+   * - 2
+     - 4, 5
+     - 4
+     - 4
+     - banks
+     - banks
+   * - 3
+     - 6, 7
+     - 6
+     - 6
+     - banks
+     - none (folding unit)
+
+Cycles are counted as in section 5.1. A read may issue in the cycle of a
+write to its word or later. A group's last write falls 8 cycles after its
+first read, the distance D of the base, and each word is written 7 cycles
+after its own read, which the specification's pipeline table counts as 8
+cycles (cycles 0 to 7).
+
+The first pass reads the loader. Key beat n, counted from 0, is written to
+weight memory n[0] at address n[10:1], so memory k holds the indices with
+i[2] = k at address i[12:3]. Group g reads both weight memories at address
+2g in its first cycle and at 2g + 1 in its second, and ciphertext word g
+once.
+
+The derivative is the dataclass EightMacro in model/eight_macro.py. It
+takes the passes, twiddles and group order of the base design at L = 2,
+and holds the bank map, address map, split-bit rule, key address, loader
+order, issue interval and write cycles as its own fields.
+
+8.2 Checks
+----------
+
+The checks of the derivative are listed below with the faults that
+``python3 -m model selftest --design eight_macro`` plants for each.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 50 36
+
+   * - Check
+     - Passes when
+     - Planted fault
+   * - bank_map
+     - the 4,096 words fill the four banks once, with both elements of a
+       word in one. Every half group holds four whole words. In every
+       cycle the four words read and the four written lie in four
+       different banks. Passes 1 to 3 read and passes 0 to 2 write every
+       word exactly once.
+     - bank i[2:1] ^ i[4:3], which fails on the reads of pass 2, and split
+       bit t + 1 for odd t, which fails on the writes of pass 0
+   * - boundaries
+     - for two ciphertexts back to back with no stall, every read sees the
+       write of the pass before it and no later write, no boundary
+       stalls, and the interval of 4 x 1,024 cycles plus stalls is within
+       the ceiling of 4,200
+     - pass 1 issued in decreasing g
+   * - loader
+     - every key beat lands inside the two memories and every word of
+       them is written once. Each loader cycle reads one address of each
+       memory and delivers the four words of its group whose split bit
+       equals the cycle, and pass 0 reads every address once.
+     - key beat b numbered from 1, to memory b[0] at address b[11:1], the
+       loader reading 2g + 1 before 2g, and split bit t + 1 for odd t
+   * - cases
+     - the six cases of tests/cases give their stored syndromes when the
+       transform runs at L = 2 through the loader and the four banks
+     - the two-field bank map, split bit t + 1, the key beat numbered
+       from 1, and pass 1 in decreasing g
+   * - cycles
+     - the tail estimate of section 5.2 is within 1,000 cycles and within
+       the 3,072 cycles between two last passes
+     - one fold multiplier
+
+In the cases check, writes land in their own cycle and a read sees only
+writes that have landed. A bank port takes one address per cycle, so a
+map that puts two words of a cycle in one bank loses one of them and
+changes the syndromes. The stored syndromes are the direct sums, as the
+check cases of section 3 holds. With n counted from 0, n[11:1] equals
+n[10:1] for every beat, so the address fault is planted with the beat
+numbered from 1, which sends beat 2,048 to address 1,024.
+
+``python3 -m model check --design eight_macro --only bank_map`` runs the
+bank map check alone.
+
+8.3 Results
+-----------
+
+Both commands were run on the model of the commit that adds the
+derivative. ``python3 -m model check --design eight_macro`` printed
+``model check eight_macro: 5 passed, 0 failed`` in under 2 s, and
+``python3 -m model selftest --design eight_macro`` printed
+``model selftest eight_macro: 5 checks failed on a planted fault, 0
+missed``. The boundary figures are given below. The first read is the
+group of the next pass that first reads a word written by the previous
+pass's last 8 groups, and the distance is from a word's write to its
+read in the next pass.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 30 30 20
+
+   * - Boundary
+     - First read (group)
+     - Smallest distance (cycles)
+     - Stall (cycles)
+   * - 0-1
+     - 504
+     - 1,014
+     - 0
+   * - 1-2
+     - 504
+     - 1,005
+     - 0
+   * - 2-3
+     - 480
+     - 969
+     - 0
+
+The next ciphertext's first pass writes a word at least 976 cycles after
+the last pass reads it. The interval is 4 x 1,024 = 4,096 cycles with no
+stall, 104 cycles (2.5%) below the ceiling of 4,200. The tail estimate is
+889 cycles, within the 3,072 cycles between two last passes.
+
+The model gives no first-beat latency for the derivative. Its latency
+column of section 5.2 is the interval plus the tail estimate, 2,425
+cycles at L = 3, whereas the 2,299 cycles of revision D include the
+pipeline into the folding unit, the folding unit as built and the start
+handshake, none of which the model holds. The specification derives the
+derivative's figure from revision D's (section 14.4), and the testbench
+checks it exactly.

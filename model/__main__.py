@@ -9,7 +9,7 @@ import shutil
 import sys
 import time
 
-from . import cases, checks, inject
+from . import cases, checks, eight_macro, inject
 from .design import DEFAULT, LAYERS_PER_PASS
 from .gf import FIELD_BITS
 
@@ -31,9 +31,16 @@ def run_check(name, function, design=DEFAULT, **arguments):
 # check
 # ----------------------------------------------------------------------------
 def command_check(arguments):
+    design, check_list, _ = designs()[arguments.design]
+    if arguments.only:
+        unknown = sorted(arguments.only - {name for name, _ in check_list})
+        if unknown:
+            print("model check: design %s has no check %s" % (arguments.design, ", ".join(unknown)))
+            return 2
+        check_list = [(name, function) for name, function in check_list if name in arguments.only]
     failed = 0
-    for name, function in checks.CHECKS:
-        passed, result, seconds = run_check(name, function)
+    for name, function in check_list:
+        passed, result, seconds = run_check(name, function, design)
         print("%-4s %-14s %5.1f s" % ("PASS" if passed else "FAIL", name, seconds))
         if passed:
             for line in result:
@@ -41,7 +48,8 @@ def command_check(arguments):
         else:
             failed += 1
             print("     %s" % result)
-    print("model check: %d passed, %d failed" % (len(checks.CHECKS) - failed, failed))
+    print("%s: %d passed, %d failed" % (title("model check", arguments.design),
+                                        len(check_list) - failed, failed))
     return 1 if failed else 0
 
 
@@ -98,10 +106,11 @@ def faults():
 
 
 def command_selftest(arguments):
-    functions = dict(checks.CHECKS)
+    _, check_list, planted_faults = designs()[arguments.design]
+    functions = dict(check_list)
     missed = 0
     caught = set()
-    for fault, design, planted in faults():
+    for fault, design, planted in planted_faults():
         print("fault: %s" % fault)
         for name, extra in planted:
             passed, result, _ = run_check(name, functions[name], design, **extra)
@@ -111,12 +120,31 @@ def command_selftest(arguments):
             else:
                 caught.add(name)
                 print("  caught %-14s %s" % (name, result))
-    untested = [name for name, _ in checks.CHECKS if name not in caught]
+    untested = [name for name, _ in check_list if name not in caught]
     for name in untested:
         print("  MISSED %-14s no planted fault makes it fail" % name)
     missed += len(untested)
-    print("model selftest: %d checks failed on a planted fault, %d missed" % (len(caught), missed))
+    print("%s: %d checks failed on a planted fault, %d missed" % (title("model selftest", arguments.design),
+                                                                 len(caught), missed))
     return 1 if missed else 0
+
+
+# ----------------------------------------------------------------------------
+# Designs
+# ----------------------------------------------------------------------------
+def designs():
+    return {
+        "base":        (DEFAULT, checks.CHECKS, faults),
+        "eight_macro": (eight_macro.EIGHT_MACRO, eight_macro.CHECKS, eight_macro.faults),
+    }
+
+
+def title(command, design):
+    return command if design == "base" else "%s %s" % (command, design)
+
+
+def check_names(text):
+    return set(name for name in text.split(",") if name)
 
 
 # ----------------------------------------------------------------------------
@@ -161,8 +189,14 @@ def command_inject(arguments):
 def main():
     parser = argparse.ArgumentParser(prog="python3 -m model")
     commands = parser.add_subparsers(dest="command", required=True)
-    commands.add_parser("check", help="run every check of the model")
-    commands.add_parser("selftest", help="plant faults and show that the checks catch them")
+    check_parser = commands.add_parser("check", help="run every check of the model")
+    check_parser.add_argument("--design", choices=("base", "eight_macro"), default="base",
+                              help="design whose checks run (%(default)s)")
+    check_parser.add_argument("--only", type=check_names, default=None, metavar="NAMES",
+                              help="comma-separated names of the checks to run")
+    selftest_parser = commands.add_parser("selftest", help="plant faults and show that the checks catch them")
+    selftest_parser.add_argument("--design", choices=("base", "eight_macro"), default="base",
+                                 help="design whose checks are tested (%(default)s)")
     case_parser = commands.add_parser("cases", help="write or verify tests/cases")
     case_parser.add_argument("--out", type=pathlib.Path, default=cases.CASES_DIR)
     case_parser.add_argument("--verify", action="store_true")

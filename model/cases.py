@@ -167,6 +167,10 @@ BAD_INPUTS = [
      "a small block whose timing model has an output pin as an input"),
     ("views_bad_handoff", "views check of the hand-off sets", "check_handoff_bad",
      "hand-off sets with one fault each, made at test time"),
+    ("bench_patch_bad", "bench patch scope check of the eight-macro derivative",
+     "check_bench_patch_bad",
+     "the derivative's patched bench with a cycle check's > made >=, GOAL_CYCLES left at 3,300, "
+     "the exact first-beat check left at layers == 3, and a line added, made at test time"),
 ]
 
 
@@ -228,6 +232,9 @@ def readme(rows):
         "set. ``drc_bad`` keeps only ``make_case.py``, which writes its layout",
         "and report at test time. ``floorplan_bad_compact`` holds a settings",
         "file and ``derive.py``, which writes its bad layout at test time.",
+        "``bench_patch_bad`` holds a sed script per case, which makes the bad",
+        "bench from the derivative's patched bench at test time, and the",
+        "case's expected failure lines.",
         "",
         "The bad inputs are listed below with the make target that runs each.",
         "",
