@@ -1791,24 +1791,43 @@ the integration notes.
 14.8 Verification
 -----------------
 
-The reference model runs three checks at the derivative's map and timing.
+The reference model checks the derivative's map and timing
+(python3 -m model check --design eight_macro) as listed below.
 
-1. Bank map. In every cycle of every pass the four words read and the four
-   words written lie in four different banks, and each pass covers each of
-   the 4,096 words once.
-2. Boundaries. With the pipeline of section 14.3 no read meets a pending
-   write and no pass boundary stalls.
-3. Cases. The syndromes of the pass structure at L = 2 equal the direct
-   sums on every case.
+.. list-table::
+   :header-rows: 1
+   :widths: 18 82
+
+   * - Check
+     - Condition
+   * - bank_map
+     - In every cycle of every pass the four words read and the four words
+       written lie in four different banks, and each pass reads and
+       writes each of the 4,096 words once.
+   * - boundaries
+     - With the pipeline of section 14.3 no read meets a pending write, no
+       pass boundary stalls, and the interval is 4,096 cycles.
+   * - loader
+     - Every key beat lands inside the two weight memories, and each
+       loader cycle reads one address of each at 2g and 2g + 1.
+   * - cases
+     - The syndromes at L = 2, with the vector held in four banks of
+       1,024 words through the derivative's map, equal the direct sums on
+       every case.
+   * - cycles
+     - interval, tail and the ceiling of 4,200
 
 The locked bench states the base's timing in a few integer literals. The
 derivative's bench patch changes each of them as listed below, so that
 each wait or sweep lands where the base's did relative to the derivative's
-timing. The run interval grows from 1,536 to 4,096 cycles, by 2,560.
+timing. Three rules set the values. A point tied to one run moves by that
+run's extra length, 4,858 - 2,299 = 2,559 cycles. A point tied to the
+buffer release moves by 511 cycles. A window that spans several runs is
+scaled by 4,096 / 1,536 = 8/3.
 
 .. list-table::
    :header-rows: 1
-   :widths: 24 14 18 44
+   :widths: 26 15 15 44
 
    * - Item
      - Base
@@ -1822,12 +1841,12 @@ timing. The run interval grows from 1,536 to 4,096 cycles, by 2,560.
      - 520
      - 1,032
      - 1,024 cycles of issue and the 8-cycle boundary bound. With the
-       bench's 1% margin the stated interval becomes 4 x 1,032 x 1.01,
-       rounded up, 4,170, and latency_limit follows.
+       bench's 1% margin the stated interval becomes 4,170 cycles, and
+       latency_limit follows.
    * - IDLE_LATENCY_L3
      - 2,299
-     - the figure of section 14.4
-     - the exact first beat after an idle start
+     - 4,858
+     - the exact first beat after an idle start (section 14.4)
    * - guard of the exact first-beat check (layers == 3)
      - 3
      - 2
@@ -1835,42 +1854,53 @@ timing. The run interval grows from 1,536 to 4,096 cycles, by 2,560.
    * - release sweep, start offsets
      - 512 to 530
      - 1,023 to 1,041
-     - the release comes 511 cycles later
-   * - release sweep, wait for an idle engine after the previous start
-     - 3,300
-     - 7,909
-     - Relative to the previous step's second start, its two runs end
-       2 x 2,560 - 511 = 4,609 cycles later, so the wait ends as far after
-       the scheduler goes idle as in the base.
-   * - wait for the engine to free a buffer before each start near a
-       ciphertext's last beat
-     - 1,700
-     - 4,260
-     - Relative to its start, a run ends 2,560 cycles later, so every
-       start of the sweep again finds the scheduler idle.
+     - The release comes at +1,028 instead of +517, so the window keeps
+       -5 to +13 around it.
+   * - release sweep, wait for an idle engine and its limit
+     - 3,300 and 4,000
+     - 7,908 and 8,608
+     - The previous step's second run ends 2 x 2,559 - 511 = 4,607
+       cycles later relative to the last start, plus one cycle of
+       rounding, so the slack is the base's.
+   * - release sweep, limit of the second start's wait
+     - 600
+     - 1,111
+     - the start sits 511 cycles later
+   * - wait before a start near a ciphertext's last beat, and its limit
+     - 1,700 and 4,000
+     - 4,259 and 6,559
+     - Starts must not come faster than the interval, so the previous
+       run ends 164 cycles before each start, as in the base.
    * - wait before CTRL is cleared with a queued start
      - 1,400 + 60 x trial
-     - 3,960 + 60 x trial
-     - Relative to the two starts, the second run begins 2,560 cycles
-       later, so the three trials again straddle it. The step of 60
-       stays.
+     - 3,959 + 60 x trial
+     - The second run starts 4,095 cycles after the second start instead
+       of 1,536, so the three trials again end 135, 75 and 15 cycles
+       before it (136, 76 and 16 in the base).
    * - syndrome stall in test=backpressure
      - 2,000
      - 4,049
-     - Relative to a result's first beat, the next ciphertext's last pass
-       starts 2,560 - 511 = 2,049 cycles later, so the stall again holds
-       that pass at the result store interlock.
-   * - wait limits that bound the waits above or can include engine
-       time, and every watchdog
+     - The next ciphertext's last pass meets the full result store 2,049
+       cycles later, so the stall again ends about 1,880 cycles after it.
+   * - wait for ten results in test=workload
+     - 40,000
+     - 107,000
+     - ten results take 41,788 cycles, scaled by 8/3
+   * - mid-traffic reset points (three random windows)
+     - 1,500 + 4,000 r, 1,000 + 2,500 r, 1,500 + 3,000 r
+     - 4,000 + 10,667 r, 2,667 + 6,667 r, 4,000 + 8,000 r
+     - the same point of the traffic, scaled by 8/3
+   * - the ten per-test watchdogs
      - as locked
-     - 3 times the base's
-     - 3 is the next whole number above 4,096 / 1,536. The values are
-       fixed by the bench patch.
+     - 26,000 to 580,000
+     - each keeps its base margin over the test's length on the
+       derivative
 
-Limits that bound port beats, key beats with no first pass pending, ring
-frames, the CTRL crossing or the start pulse stay, and so do TAIL_CYCLES,
-the guard cycles and the random reset points, which fall inside the
-derivative's longer traffic. Only integer literals change, and no line is
+The other wait limits stay, because the largest wait measured on the
+derivative lies under each of them (for example 11,571 cycles against the
+20,000 of the result wait). So do TAIL_CYCLES, since the tail is
+unchanged, and every limit of port beats, key beats, ring frames, the CTRL
+crossing and the start pulse. Only integer literals change, and no line is
 added or removed. A project check compares the patched bench with revision
 D's and fails if a changed line differs by anything but integer literals,
 if a line is added or removed, if GOAL_CYCLES is not 4,200 or if the exact
