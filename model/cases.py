@@ -171,6 +171,11 @@ BAD_INPUTS = [
      "check_bench_patch_bad",
      "the derivative's patched bench with a cycle check's > made >=, GOAL_CYCLES left at 3,300, "
      "the exact first-beat check left at layers == 3, and a line added, made at test time"),
+    ("clock_bad_1k", "clock check of the eight-macro derivative", "clock_check_bad_1k",
+     "a macro clock slew bound of 10 ps, and a read-port window of -0.2 to -0.1 ns that ends "
+     "before the macro's clock edge"),
+    ("floorplan_bad_1k", "floorplan check of the eight-macro derivative", "test_check_floorplan_1k",
+     "an outline of 4,389,886 um2 at an aspect of 1.624"),
 ]
 
 

@@ -83,6 +83,21 @@ LOW_POWER_TARGETS = dict(BASE_TARGETS, utilization=56.0)
 COMPACT_ASPECT_MIN = 1.45
 COMPACT_ASPECT_MAX = 1.55
 
+# ------------------------------------------------------------------------------
+# Targets of the eight-macro derivative
+# ------------------------------------------------------------------------------
+# The compact derivative's aspect and utilization on the 1,024-word macros,
+# with utilization held to one point
+EIGHT_MACROS = {
+    "bank": "RM_IHPSG13_2P_1024x32_c2_bm_bist",
+    "weight": "RM_IHPSG13_1P_1024x64_c2_bm_bist",
+    "cipher": "RM_IHPSG13_1P_512x16_c2_bm_bist",
+}
+EIGHT_MACRO_COUNTS = {"bank": 4, "weight": 2, "cipher": 2}
+EIGHT_TARGETS = {"utilization": 65.0, "utilization_tolerance": 1.0}
+EIGHT_DIE_AREA_MAX = 3800000.0
+UTILIZATION_DEFINITION = "cell and macro area over the core, fill, decap and antenna cells left out"
+
 # Edge of every port
 PIN_EDGES = [
     ("left", ["core_clk", "core_rst_n", "seq_*", "ct_*"]),
@@ -291,12 +306,12 @@ def outline_of(settings):
             "die": (core_width + 2 * core_x, core_height + 2 * core_y)}
 
 
-def check_die(label, width, height):
+def check_die(label, width, height, area_max=COMPACT_DIE_AREA_MAX):
     area = width * height
     aspect = width / height
     print(f"{label}die {width:.2f} x {height:.2f} um, {area:,.0f} um2, aspect {aspect:.3f}")
-    if area > COMPACT_DIE_AREA_MAX:
-        fail(f"{label}die area {area:,.0f} um2 is over {COMPACT_DIE_AREA_MAX:,.0f}")
+    if area > area_max:
+        fail(f"{label}die area {area:,.0f} um2 is over {area_max:,.0f}")
     else:
         passed(f"{label}die area {area:,.0f} um2")
     if width <= height:
@@ -335,15 +350,18 @@ def check_window_edges(settings, outline):
         passed(f"settings: {len(windows)} pin windows on the edges of their ports")
 
 
-def check_settings(settings, targets=BASE_TARGETS, compact=False):
+def check_settings(settings, targets=BASE_TARGETS, compact=False, eight_macro=False):
     outline = None
-    if compact:
+    if compact or eight_macro:
         outline = outline_of(settings)
         if outline:
-            check_die("settings: ", *outline["die"])
+            check_die("settings: ", *outline["die"], EIGHT_DIE_AREA_MAX if eight_macro else COMPACT_DIE_AREA_MAX)
 
-    for name, target in [("bank_channel", targets["bank_channel"]), ("weight_channel", targets["weight_channel"]),
-                         ("weight_gap", targets["weight_gap"]), ("cipher_channel", targets["cipher_channel"])]:
+    # The eight-macro rows have no channel targets of their own
+    channels = [] if eight_macro else [
+        ("bank_channel", targets["bank_channel"]), ("weight_channel", targets["weight_channel"]),
+        ("weight_gap", targets["weight_gap"]), ("cipher_channel", targets["cipher_channel"])]
+    for name, target in channels:
         value = float(settings.get(name, "0"))
         if value < target:
             fail(f"settings: {name} is {value:.1f} um, the floorplan needs {target:.1f}")
@@ -368,7 +386,17 @@ def check_settings(settings, targets=BASE_TARGETS, compact=False):
         if layer not in SIGNAL_LAYERS[1:]:
             fail(f"settings: pin layer {layer} is not one of Metal2 to Metal5")
 
-    if compact:
+    if eight_macro and "macro_masters" in settings:
+        words = tcl_list(settings["macro_masters"])
+        planned = {words[index]: (words[index + 1], words[index + 2]) for index in range(0, len(words) - 2, 3)}
+        wanted = {kind: (master, str(EIGHT_MACRO_COUNTS[kind])) for kind, master in EIGHT_MACROS.items()}
+        if planned != wanted:
+            fail(f"settings: macro_masters is {' '.join(words)}, the derivative has "
+                 + " ".join(f"{kind} {master} {count}" for kind, (master, count) in wanted.items()))
+        else:
+            passed("settings: macro_masters as the derivative's macros")
+
+    if compact or eight_macro:
         check_window_edges(settings, outline)
         return outline
 
@@ -399,7 +427,7 @@ def core_box(layout):
             max(row[2] for row in rows), max(row[3] for row in rows))
 
 
-def check_utilization(layout, lef, core, row_height, targets=BASE_TARGETS):
+def check_utilization(layout, lef, core, row_height, targets=BASE_TARGETS, definition=None):
     core_area = (core[2] - core[0]) * (core[3] + row_height - core[1])
     area = 0.0
     for component in layout["components"].values():
@@ -408,9 +436,13 @@ def check_utilization(layout, lef, core, row_height, targets=BASE_TARGETS):
         width, height = lef[component["master"]]["size"]
         area += width * height
     utilization = 100.0 * area / core_area
-    print(f"utilization {utilization:.1f} % ({area:.0f} of {core_area:.0f} um2)")
-    if abs(utilization - targets["utilization"]) > UTILIZATION_TOLERANCE_PCT:
-        fail(f"utilization {utilization:.1f} % is outside {targets['utilization']} +- {UTILIZATION_TOLERANCE_PCT} %")
+    tolerance = targets.get("utilization_tolerance", UTILIZATION_TOLERANCE_PCT)
+    if definition:
+        print(f"utilization {utilization:.2f} % ({area:,.0f} of {core_area:,.0f} um2, {definition})")
+    else:
+        print(f"utilization {utilization:.1f} % ({area:.0f} of {core_area:.0f} um2)")
+    if abs(utilization - targets["utilization"]) > tolerance:
+        fail(f"utilization {utilization:.1f} % is outside {targets['utilization']} +- {tolerance} %")
     else:
         passed(f"utilization {utilization:.1f} %")
 
@@ -568,10 +600,12 @@ def pin_places(layout):
     return places
 
 
-def check_compact_pins(layout, core, settings):
+def check_compact_pins(layout, core, settings, windows_required=True):
     windows = [tcl_list("{" + window + "}") for window in tcl_list(settings.get("pin_windows", "{}"))]
     places = pin_places(layout)
     problems = len(failures)
+    if not windows and not windows_required:
+        print("settings: no pin windows, pins checked for their edges only")
     for name, pin in sorted(layout["pins"].items()):
         if pin["use"] in ("POWER", "GROUND"):
             if pin["layer"] and pin["layer"] != SUPPLY_TOP_LAYER:
@@ -591,14 +625,15 @@ def check_compact_pins(layout, core, settings):
             fail(f"pin {name} is on the {edge} edge, its interface on the {port_edge} edge")
         matched = [window for window in windows
                    if any(fnmatch.fnmatch(name, glob) for glob in tcl_list("{" + window[4] + "}"))]
-        if not matched:
+        if not matched and (windows or windows_required):
             fail(f"port {name} belongs to no pin window")
         for interface, window_edge, begin, end, _ in matched:
             if edge != window_edge or not float(begin) <= along <= float(end):
                 fail(f"pin {name} ({interface}) is on the {edge} edge at {along:.1f} um, "
                      f"window {window_edge} {float(begin):.0f} to {float(end):.0f}")
     if len(failures) == problems:
-        passed(f"{len(places)} signal pins on their edges and in the windows of the settings")
+        passed(f"{len(places)} signal pins on their edges and in the windows of the settings" if windows
+               else f"{len(places)} signal pins on their edges")
 
 
 def relation(edge, sign):
@@ -646,13 +681,13 @@ def check_pin_order(layout, base):
         passed(f"pin order: {compared} pin pairs on {len(by_edge)} edges as in the base")
 
 
-def check_pins_over_macros(layout, lef, core, row_height):
+def check_pins_over_macros(layout, lef, core, row_height, masters=MACROS):
     """A pin is over a macro when the line from it straight into the core meets
     the macro's box, halo left out, within PIN_ESCAPE_UM of the die edge."""
     die = layout["die"]
     boxes = []
     for name, component in sorted(layout["components"].items()):
-        if component["master"] not in MACROS.values() or component["status"] == "UNPLACED":
+        if component["master"] not in masters.values() or component["status"] == "UNPLACED":
             continue
         width, height = lef[component["master"]]["size"]
         if component["orient"] in ("E", "W", "FE", "FW"):
@@ -680,10 +715,10 @@ def check_pins_over_macros(layout, lef, core, row_height):
         passed(f"no pin over any of {len(boxes)} macros")
 
 
-def check_outline(layout, sites, settings, outline):
+def check_outline(layout, sites, settings, outline, area_max=COMPACT_DIE_AREA_MAX):
     die = layout["die"]
     width, height = die[2] - die[0], die[3] - die[1]
-    check_die("", width, height)
+    check_die("", width, height, area_max)
     if outline and (abs(width - outline["die"][0]) > 0.005 or abs(height - outline["die"][1]) > 0.005):
         fail(f"die {width:.2f} x {height:.2f} um, the settings give {outline['die'][0]:.2f} x {outline['die'][1]:.2f}")
     site = settings.get("site_name")
@@ -797,6 +832,39 @@ def check_chains(layout, spare_prefix=None):
             passed(f"{SCAN_CHAINS} chains within {spread:.1f} % ({min(lengths)} to {max(lengths)} flops)")
 
 
+def check_eight_macros(layout):
+    """Count and status of each macro. Their rows are judged at placement
+    against the density and congestion maps, not here."""
+    problems = len(failures)
+    for kind, master in EIGHT_MACROS.items():
+        macros = sorted(name for name, component in layout["components"].items() if component["master"] == master)
+        if len(macros) != EIGHT_MACRO_COUNTS[kind]:
+            fail(f"{len(macros)} {kind} macros ({master}), {EIGHT_MACRO_COUNTS[kind]} expected")
+        for name in macros:
+            if layout["components"][name]["status"] != "FIXED":
+                fail(f"macro {name} is {layout['components'][name]['status']}, not FIXED")
+    if len(failures) == problems:
+        passed(f"{sum(EIGHT_MACRO_COUNTS.values())} macros FIXED, "
+               + ", ".join(f"{count} {kind}" for kind, count in EIGHT_MACRO_COUNTS.items()))
+
+
+def check_eight_macro_layout(layout, lef, sites, eight_macro, spare_prefix=None):
+    core = core_box(layout)
+    row_height = min(height for _, height in sites.values())
+    check_outline(layout, sites, eight_macro["settings"], eight_macro["outline"], EIGHT_DIE_AREA_MAX)
+    unplaced = [name for name, component in layout["components"].items() if component["status"] == "UNPLACED"]
+    if unplaced:
+        fail(f"{len(unplaced)} components unplaced, such as {unplaced[0]}")
+    check_utilization(layout, lef, core, row_height, EIGHT_TARGETS, UTILIZATION_DEFINITION)
+    check_eight_macros(layout)
+    check_compact_pins(layout, core, eight_macro["settings"], windows_required=False)
+    if eight_macro["base"]:
+        check_pin_order(layout, eight_macro["base"])
+    check_pins_over_macros(layout, lef, core, row_height, EIGHT_MACROS)
+    check_layers(layout)
+    check_chains(layout, spare_prefix)
+
+
 def check_layout(layout, lef, sites, north_syndromes=False, spare_prefix=None, compact=None, low_power=False):
     core = core_box(layout)
     row_height = min(height for _, height in sites.values())
@@ -834,23 +902,36 @@ def main():
                         help="the compact derivative: its outline and targets, and the pin windows of the settings")
     parser.add_argument("--low-power", action="store_true",
                         help="the low-power revision: revision C's outline at its own utilization")
+    parser.add_argument("--eight-macro", action="store_true",
+                        help="the eight-macro derivative: its outline, utilization and macros")
     parser.add_argument("--order-from", metavar="DEF",
-                        help="with --compact, the DEF whose pin order along each edge the layout keeps")
+                        help="with --compact or --eight-macro, the DEF whose pin order along each edge the layout keeps")
     arguments = parser.parse_args()
     if arguments.compact and arguments.north_syndromes:
         parser.error("--north-syndromes is a plan of the base's outline, not of --compact")
     if arguments.low_power and arguments.compact:
         parser.error("--low-power keeps revision C's outline, not --compact's")
-    if arguments.order_from and not arguments.compact:
-        parser.error("--order-from needs --compact")
+    if arguments.eight_macro and (arguments.compact or arguments.north_syndromes or arguments.low_power):
+        parser.error("--eight-macro has an outline and pin plan of its own")
+    if arguments.order_from and not (arguments.compact or arguments.eight_macro):
+        parser.error("--order-from needs --compact or --eight-macro")
 
     try:
         settings = read_settings(arguments.settings)
-        if arguments.compact:
+        if arguments.eight_macro:
+            outline = check_settings(settings, eight_macro=True)
+        elif arguments.compact:
             outline = check_settings(settings, COMPACT_TARGETS, compact=True)
         else:
             check_settings(settings)
-        if arguments.def_path:
+        if arguments.def_path and arguments.eight_macro:
+            if not arguments.order_from:
+                fail("pin order: no DEF to take it from (--order-from)")
+            base = read_def(arguments.order_from) if arguments.order_from else None
+            check_eight_macro_layout(read_def(arguments.def_path), *read_lef(arguments.lef),
+                                     {"settings": settings, "outline": outline, "base": base},
+                                     spare_prefix=arguments.spares)
+        elif arguments.def_path:
             compact = None
             if arguments.compact:
                 if not arguments.order_from:

@@ -61,12 +61,25 @@ if {$measure_latency} {
     }
     if {$local_targets ne ""} {
         source $local_targets
+        if {$local_window ne ""} {
+            set ::local_skew_macro_window $local_window
+        }
         lassign [local_skew_measure] local_lines local_failures
         foreach line $local_lines {
             puts "LOCAL $line"
         }
         foreach failure $local_failures {
             puts "LOCALFAIL $failure"
+        }
+    }
+}
+
+# Clock pins of the macros, known by their masters
+if {$macro_slew} {
+    foreach pin [all_registers -clock_pins] {
+        set master [[ord::get_db] findMaster [get_property [get_cells -of_objects $pin] ref_name]]
+        if {$master ne "NULL" && [$master isBlock]} {
+            puts [format "MACROSLEW %s %.6f" [get_full_name $pin] [get_property $pin slew_max]]
         }
     }
 }
@@ -180,6 +193,8 @@ def main():
     parser.add_argument("--clock", default="core_clk")
     parser.add_argument("--local-targets", type=os.path.abspath,
                         help="flow/local_skew.tcl: also judge the local targets of a fast grade at slow")
+    parser.add_argument("--max-macro-clock-slew", type=float,
+                        help="ns, at every macro clock pin at the slow corner of each mode")
     parser.add_argument("--pnr-run", required=True,
                         help="command that runs a layout Tcl script in batch, the script path appended")
     parser.add_argument("--work", default=None, help="folder for the sessions' scripts and logs")
@@ -192,6 +207,11 @@ def main():
             limits = tomllib.load(handle)["clock"]
     max_insertion = float(limits.get("max_insertion_ns", args.max_insertion))
     max_skew = float(limits.get("max_skew_ns", args.max_skew))
+    max_macro_slew = limits.get("max_macro_clock_slew_ns", args.max_macro_clock_slew)
+    # A bad case may move the read ports' window of the local targets
+    local_window = limits.get("local_window_ns")
+    if local_window is not None and (len(local_window) != 2 or local_window[0] > local_window[1]):
+        sys.exit(f"clock_check: local_window_ns must be [low, high], not {local_window}")
     # The kit's extraction rules are nominal. Slow and fast take the spread
     # that sign-off applies to them.
     rc_factor = {"slow": float(limits.get("slow_rc_factor", 1.12)),
@@ -224,7 +244,9 @@ def main():
                         "spef_file": "{" + corner_spef[corner] + "}",
                         "measure_latency": int(measure),
                         "latency_clock": args.clock,
-                        "local_targets": "{" + (args.local_targets or "") + "}"}
+                        "local_targets": "{" + (args.local_targets or "") + "}",
+                        "local_window": "{" + " ".join(f"{float(value):g}" for value in local_window or []) + "}",
+                        "macro_slew": int(max_macro_slew is not None and corner == "slow")}
             lines = run_session(args, f"{mode}_{corner}", settings, TIMING, work)
             sinks = [line.split()[1:] for line in lines if line.startswith("SINK ")]
             slews = [line.split()[1:] for line in lines if line.startswith("SLEW ")]
@@ -254,12 +276,32 @@ def main():
                     local_failures = [line[10:] for line in lines if line.startswith("LOCALFAIL ")]
                     if not local and not local_failures:
                         failures.append(f"{mode} {corner}: the local targets gave no figure")
-                    print(f"{mode} {corner}: local targets (read ports 0 to +0.100 ns after their macro, "
+                    window = "0 to +0.100" if local_window is None else \
+                        f"{float(local_window[0]):+.3f} to {float(local_window[1]):+.3f}"
+                    print(f"{mode} {corner}: local targets (read ports {window} ns after their macro, "
                           f"array gated branch within 0.100 ns of pass_sched's leaf)")
                     for line in local:
                         print(f"  {line}")
                     for failure in local_failures:
                         failures.append(f"{mode} {corner}: local target: {failure}")
+
+            # ------------------------------------------------------------------
+            # Slew at the macro clock pins
+            # ------------------------------------------------------------------
+            if max_macro_slew is not None and corner == "slow":
+                bound = float(max_macro_slew)
+                macro_slews = [(float(line.split()[2]), line.split()[1]) for line in lines
+                               if line.startswith("MACROSLEW ")]
+                if not macro_slews:
+                    failures.append(f"{mode} {corner}: no macro clock pins found")
+                else:
+                    worst, worst_pin = max(macro_slews)
+                    over = [pin for slew, pin in macro_slews if slew > bound]
+                    print(f"{mode} {corner}: macro clock slew {worst:.3f} ns at {worst_pin} "
+                          f"(limit {bound:.3f}), {len(macro_slews)} macro clock pins")
+                    if over:
+                        failures.append(f"{mode} {corner}: macro clock slew over {bound:.3f} ns at {len(over)} of "
+                                        f"{len(macro_slews)} pins, worst {worst:.3f} ns at {worst_pin}")
 
             # ------------------------------------------------------------------
             # Slew on clock paths
