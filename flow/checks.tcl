@@ -124,8 +124,14 @@ proc check_macros {} {
         }
         lappend boxes [list $name $box]
     }
-    if {[llength [block_macros]] != 14} {
-        check_fail "[llength [block_macros]] macros found, 14 expected"
+    # A derivative on other macros names them, with their counts, in its
+    # settings.
+    set expected 14
+    if {[info exists ::macro_masters]} {
+        set expected [tcl::mathop::+ {*}[lmap {kind master_name count} $::macro_masters {set count}]]
+    }
+    if {[llength [block_macros]] != $expected} {
+        check_fail "[llength [block_macros]] macros found, $expected expected"
     }
 }
 

@@ -60,6 +60,15 @@ set macro_kinds {
     bank   RM_IHPSG13_2P_512x32_c2_bm_bist
     weight RM_IHPSG13_1P_512x64_c2_bm_bist
 }
+# A derivative on other macros names them in its settings.
+if {[info exists macro_masters]} {
+    set macro_kinds {}
+    foreach {kind master_name count} $macro_masters {
+        if {$kind in {bank weight}} {
+            lappend macro_kinds $kind $master_name
+        }
+    }
+}
 
 # ------------------------------------------------------------------------------
 # Geometry helpers
@@ -500,6 +509,66 @@ foreach region $regions {
 }
 
 # ------------------------------------------------------------------------------
+# Local target taps
+# ------------------------------------------------------------------------------
+# A build whose read paths leave no room for skew inside a read port
+# (local_target_taps in its settings) gives each SRAM read port a tap of its
+# own beside its region's tap buffer, for the port's capture registers and
+# the macro's clock pin. The registers then share one small tree, and once
+# it is built the clock pin moves up to the tree's root, ahead of them, for
+# the pads below to set. pass_sched's leaf gets a tap of its own too,
+# so that the balance below sets it against the array's gated branch.
+set port_taps {}
+set local_taps [expr {[info exists local_target_taps] && $local_target_taps}]
+if {$local_taps} {
+    source [file join $flow_dir local_skew.tcl]
+    set tap_groups {}
+    set local_iterms [dict create]
+    foreach port [local_skew_read_ports] {
+        lassign $port inst_name clock_pin registers
+        set clock_iterm [[$block findInst $inst_name] findITerm [lindex [split $clock_pin /] end]]
+        set register_iterms [lmap register $registers {[$block findInst $register] findITerm CLK}]
+        lappend tap_groups [list port_[llength $tap_groups] $clock_iterm $register_iterms \
+            [inst_center [$block findInst $inst_name]]]
+    }
+    set leaf_iterms {}
+    foreach inst [$block getInsts] {
+        if {[string match $local_skew_leaf_pattern [$inst getName]] && [$inst findITerm CLK] ne "NULL"} {
+            lappend leaf_iterms [$inst findITerm CLK]
+        }
+    }
+    lappend tap_groups [list leaf "" $leaf_iterms [mean_place $leaf_iterms]]
+
+    # The taps of a region hang on one buffer beside the region's tap
+    # buffer, which keeps the feed within the fanout limit. The taps' small
+    # trees are the shallowest, so the extra stage takes the place of pads.
+    set group_regions {}
+    foreach group $tap_groups {
+        lassign $group tag clock_iterm register_iterms place
+        set region [sink_region {*}$place]
+        lappend group_regions $region
+        dict lappend local_iterms $region {*}$register_iterms
+    }
+    foreach region [lsort -unique $group_regions] {
+        set feed_net [[[[$end_net($region) getFirstOutput] getInst] findITerm A] getNet]
+        set local_feed($region) [new_trunk_buffer clock_trunk_${region}_local \
+            {*}[mean_place [dict get $local_iterms $region]] $feed_net]
+    }
+    foreach group $tap_groups region $group_regions {
+        lassign $group tag clock_iterm register_iterms place
+        foreach iterm [concat $clock_iterm $register_iterms] {
+            foreach other $regions {
+                set sinks($other) [lsearch -all -inline -not -exact $sinks($other) $iterm]
+            }
+        }
+        set net [new_trunk_buffer clock_trunk_${region}_$tag {*}[mean_place $register_iterms] $local_feed($region)]
+        lappend port_taps [list $net $clock_iterm $register_iterms]
+        puts [format "local target tap %s: %d registers%s from the %s feed" [$net getName] \
+            [llength $register_iterms] [expr {$clock_iterm eq "" ? "" : " and [$clock_iterm getName]"}] $region]
+    }
+}
+
+# ------------------------------------------------------------------------------
 # Insertion trim of a grade
 # ------------------------------------------------------------------------------
 # A grade that takes a released revision's place at the top must keep that
@@ -543,6 +612,14 @@ foreach region $regions {
         }
         lappend tap_nets [$net getName]
     }
+}
+foreach entry $port_taps {
+    lassign $entry net clock_iterm register_iterms
+    foreach iterm [concat $clock_iterm $register_iterms] {
+        $iterm disconnect
+        $iterm connect $net
+    }
+    lappend tap_nets [$net getName]
 }
 
 # Gated clocks get a tree only if their nets are listed.
@@ -695,6 +772,42 @@ proc arrival_middle {pins} {
     expr {($earliest + $latest) / 2}
 }
 
+# Each read port's clock pin moves up to the shallowest net of its port's
+# tree that can take one more load, ahead of the registers. Lower down, it
+# would slow the registers of the leaf that it joins.
+foreach entry $port_taps {
+    lassign $entry net clock_iterm register_iterms
+    if {$clock_iterm eq ""} {
+        continue
+    }
+    set nets [list $net]
+    set target ""
+    while {$target eq "" && [llength $nets] > 0} {
+        set nets [lassign $nets candidate]
+        set loads [lmap iterm [$candidate getITerms] {
+            if {[$iterm isOutputSignal]} continue
+            set iterm
+        }]
+        if {[llength $loads] < $tree_max_fanout} {
+            set target $candidate
+            break
+        }
+        foreach iterm $loads {
+            set output [[$iterm getInst] findITerm X]
+            if {[tree_cell [$iterm getInst]] && $output ne "NULL"} {
+                lappend nets [$output getNet]
+            }
+        }
+    }
+    if {$target eq ""} {
+        error "no net of [$net getName] can take the clock pin of [[$clock_iterm getInst] getName]"
+    }
+    set leaf [$clock_iterm getNet]
+    $clock_iterm disconnect
+    $clock_iterm connect $target
+    puts "local target tap [$net getName]: clock pin moved from [$leaf getName] to [$target getName]"
+}
+
 set tap_sinks [dict create]
 foreach net_name $tap_nets {
     dict set tap_sinks $net_name [tree_sinks [$block findNet $net_name]]
@@ -781,6 +894,12 @@ if {$local_targets} {
     # 0.02 ns later than the global route here, so the pads aim that much
     # below the window's middle.
     set window_middle [expr {($window_low + $window_high) / 2 - 0.02}]
+    # A build whose read ports have trees of their own sets its aim in its
+    # settings (local_target_aim), from what its own layouts moved between
+    # this point and the end of the stage.
+    if {[info exists local_target_aim]} {
+        set window_middle $local_target_aim
+    }
 
     proc read_port_offset {port} {
         lassign $port inst_name clock_pin registers
@@ -798,6 +917,12 @@ if {$local_targets} {
             set offset [read_port_offset $port]
             dict set before $clock_pin [list $offset 0]
             set count [expr {min(1, int(floor(($offset - $window_middle) / $macro_pad_delay + 0.5)))}]
+            # A port with a tree of its own takes a pad once it nears the
+            # window's upper edge, since its tree's cells can then set it
+            # later again.
+            if {$count <= 0 && $local_taps && $offset > $window_high - 0.02} {
+                set count 1
+            }
             if {$count <= 0} {
                 continue
             }
@@ -932,6 +1057,62 @@ if {$local_targets} {
     }
     global_route -end_incremental -allow_congestion
     estimate_parasitics -global_routing
+
+    # Where each port has a tree of its own (local target taps), the cells
+    # of that tree are the last, finer step: all of them take the one
+    # buffer size that brings the registers nearest the aim. A pad moves a
+    # port by more than the window is wide, so a port that took none can
+    # still stand near the window's upper edge.
+    if {$local_taps} {
+        foreach port [local_skew_read_ports] {
+            lassign $port inst_name clock_pin registers
+            set root ""
+            foreach entry $port_taps {
+                set clock_iterm [lindex $entry 1]
+                if {$clock_iterm ne "" && [$clock_iterm getName] eq $clock_pin} {
+                    set root [lindex $entry 0]
+                }
+            }
+            if {$root eq "" || abs([read_port_offset $port] - $window_middle) < 0.01} {
+                continue
+            }
+            set cells {}
+            set nets [list $root]
+            while {[llength $nets] > 0} {
+                set nets [lassign $nets net]
+                foreach iterm [$net getITerms] {
+                    set inst [$iterm getInst]
+                    if {![$iterm isInputSignal] || ![tree_cell $inst] || [string match clock_* [$inst getName]]} {
+                        continue
+                    }
+                    lappend cells $inst
+                    lappend nets [[$inst findITerm X] getNet]
+                }
+            }
+            if {[llength $cells] == 0} {
+                continue
+            }
+            set masters [lmap inst $cells {[$inst getMaster] getName}]
+            set best [list [expr {abs([read_port_offset $port] - $window_middle)}] ""]
+            set tried {}
+            foreach candidate [lrange $pad_candidates 0 end-1] {
+                foreach inst $cells {
+                    $inst swapMaster [[ord::get_db] findMaster $candidate]
+                }
+                set offset [read_port_offset $port]
+                lappend tried [format "%s %+.3f" $candidate $offset]
+                if {abs($offset - $window_middle) < [lindex $best 0] - 1e-6} {
+                    set best [list [expr {abs($offset - $window_middle)}] $candidate]
+                }
+            }
+            foreach inst $cells master $masters {
+                set name [expr {[lindex $best 1] eq "" ? $master : [lindex $best 1]}]
+                $inst swapMaster [[ord::get_db] findMaster $name]
+            }
+            puts [format "read port tree trim: %s, %d cells %s (%s)" $clock_pin [llength $cells] \
+                [expr {[lindex $best 1] eq "" ? "kept" : "to [lindex $best 1]"}] [join $tried ", "]]
+        }
+    }
 }
 
 restore_regions

@@ -100,6 +100,11 @@ set macro_kinds {
     weight RM_IHPSG13_1P_512x64_c2_bm_bist 4
     cipher RM_IHPSG13_1P_512x16_c2_bm_bist 2
 }
+# A derivative on other macros names them, with their counts, in its
+# settings.
+if {[info exists macro_masters]} {
+    set macro_kinds $macro_masters
+}
 foreach {kind master_name count} $macro_kinds {
     set found {}
     foreach inst [block_macros] {
@@ -121,52 +126,60 @@ foreach {kind master_name count} $macro_kinds {
     set macros($kind) [lmap item $found {lindex $item 2}]
 }
 
-set bank_master   [[lindex $macros(bank) 0] getMaster]
-set weight_master [[lindex $macros(weight) 0] getMaster]
-set cipher_master [[lindex $macros(cipher) 0] getMaster]
-set bank_width    [expr {double([$bank_master getWidth]) / $dbu}]
-set bank_height   [expr {double([$bank_master getHeight]) / $dbu}]
-set weight_width  [expr {double([$weight_master getWidth]) / $dbu}]
-set weight_height [expr {double([$weight_master getHeight]) / $dbu}]
-set cipher_height [expr {double([$cipher_master getHeight]) / $dbu}]
+# A derivative whose macros stand in another arrangement names a script in
+# its settings that places them and sets its own keep-outs and regions.
+set own_plan [expr {[info exists macro_plan_script] && $macro_plan_script ne ""}]
+if {$own_plan} {
+    source $macro_plan_script
+    set placements [plan_macro_placements]
+} else {
+    set bank_master   [[lindex $macros(bank) 0] getMaster]
+    set weight_master [[lindex $macros(weight) 0] getMaster]
+    set cipher_master [[lindex $macros(cipher) 0] getMaster]
+    set bank_width    [expr {double([$bank_master getWidth]) / $dbu}]
+    set bank_height   [expr {double([$bank_master getHeight]) / $dbu}]
+    set weight_width  [expr {double([$weight_master getWidth]) / $dbu}]
+    set weight_height [expr {double([$weight_master getHeight]) / $dbu}]
+    set cipher_height [expr {double([$cipher_master getHeight]) / $dbu}]
 
-# Bank columns: two facing pairs each, back to back in the middle
-set pair_bottoms [list $bank_column_bottom \
-    [expr {$bank_column_top - 2 * $bank_height - $bank_channel}]]
-set placements {}
-foreach inst $macros(bank) index {0 1 2 3 4 5 6 7} {
-    set column [expr {$index / 4}]
-    set pair   [expr {($index % 4) / 2}]
-    set upper  [expr {$index % 2}]
-    set x      [snap_x [lindex $bank_column_x $column]]
-    set lower_y [snap_y [lindex $pair_bottoms $pair]]
-    if {$upper} {
-        set y [snap_y_up [expr {$lower_y - $core_y + $bank_height + $bank_channel}]]
-    } else {
-        set y $lower_y
+    # Bank columns: two facing pairs each, back to back in the middle
+    set pair_bottoms [list $bank_column_bottom \
+        [expr {$bank_column_top - 2 * $bank_height - $bank_channel}]]
+    set placements {}
+    foreach inst $macros(bank) index {0 1 2 3 4 5 6 7} {
+        set column [expr {$index / 4}]
+        set pair   [expr {($index % 4) / 2}]
+        set upper  [expr {$index % 2}]
+        set x      [snap_x [lindex $bank_column_x $column]]
+        set lower_y [snap_y [lindex $pair_bottoms $pair]]
+        if {$upper} {
+            set y [snap_y_up [expr {$lower_y - $core_y + $bank_height + $bank_channel}]]
+        } else {
+            set y $lower_y
+        }
+        lappend placements [list $inst $x $y [lindex [facing_orientations $bank_master] $upper]]
     }
-    lappend placements [list $inst $x $y [lindex [facing_orientations $bank_master] $upper]]
-}
 
-# Weight block: two facing rows, split by the gap over the array column
-set weight_x0 [snap_x [expr {$weight_gap_x - $weight_width}]]
-set weight_x1 [snap_x_up [expr {$weight_x0 - $core_x + $weight_width + $weight_gap}]]
-set weight_y0 [snap_y $weight_block_y]
-set weight_y1 [snap_y_up [expr {$weight_y0 - $core_y + $weight_height + $weight_channel}]]
-foreach inst $macros(weight) index {0 1 2 3} {
-    set x [lindex [list $weight_x0 $weight_x1] [expr {$index % 2}]]
-    set upper [expr {$index / 2}]
-    set y [lindex [list $weight_y0 $weight_y1] $upper]
-    lappend placements [list $inst $x $y [lindex [facing_orientations $weight_master] $upper]]
-}
+    # Weight block: two facing rows, split by the gap over the array column
+    set weight_x0 [snap_x [expr {$weight_gap_x - $weight_width}]]
+    set weight_x1 [snap_x_up [expr {$weight_x0 - $core_x + $weight_width + $weight_gap}]]
+    set weight_y0 [snap_y $weight_block_y]
+    set weight_y1 [snap_y_up [expr {$weight_y0 - $core_y + $weight_height + $weight_channel}]]
+    foreach inst $macros(weight) index {0 1 2 3} {
+        set x [lindex [list $weight_x0 $weight_x1] [expr {$index % 2}]]
+        set upper [expr {$index / 2}]
+        set y [lindex [list $weight_y0 $weight_y1] $upper]
+        lappend placements [list $inst $x $y [lindex [facing_orientations $weight_master] $upper]]
+    }
 
-# Ciphertext pair at the west edge
-set cipher_y0 [snap_y $cipher_pair_y]
-set cipher_y1 [snap_y_up [expr {$cipher_y0 - $core_y + $cipher_height + $cipher_channel}]]
-foreach inst $macros(cipher) upper {0 1} {
-    set y [lindex [list $cipher_y0 $cipher_y1] $upper]
-    lappend placements [list $inst [snap_x $cipher_pair_x] $y \
-        [lindex [facing_orientations $cipher_master] $upper]]
+    # Ciphertext pair at the west edge
+    set cipher_y0 [snap_y $cipher_pair_y]
+    set cipher_y1 [snap_y_up [expr {$cipher_y0 - $core_y + $cipher_height + $cipher_channel}]]
+    foreach inst $macros(cipher) upper {0 1} {
+        set y [lindex [list $cipher_y0 $cipher_y1] $upper]
+        lappend placements [list $inst [snap_x $cipher_pair_x] $y \
+            [lindex [facing_orientations $cipher_master] $upper]]
+    }
 }
 
 # ------------------------------------------------------------------------------
@@ -190,57 +203,61 @@ proc um {value} {
     expr {int(round($value * $::dbu))}
 }
 
-# Weight gap carries the gated weights down and addresses up, so only
-# buffers may stand there.
-set gap_box [list [um [expr {$weight_x0 + $weight_width}]] [um $weight_y0] \
-    [um $weight_x1] [um [expr {$weight_y1 + $weight_height}]]]
-set gap_blockage [odb::dbBlockage_create $block {*}$gap_box]
-$gap_blockage setSoft
+if {$own_plan} {
+    plan_keepouts
+} else {
+    # Weight gap carries the gated weights down and addresses up, so only
+    # buffers may stand there.
+    set gap_box [list [um [expr {$weight_x0 + $weight_width}]] [um $weight_y0] \
+        [um $weight_x1] [um [expr {$weight_y1 + $weight_height}]]]
+    set gap_blockage [odb::dbBlockage_create $block {*}$gap_box]
+    $gap_blockage setSoft
 
-# Stream region in the northeast corner holds the syndrome output stage.
-set stream_x [expr {$core_x + $core_width - $stream_region_size}]
-set stream_y [expr {$core_y + $core_height - $stream_region_size}]
-set stream_region [odb::dbRegion_create $block stream_region]
-odb::dbBox_create $stream_region [um $stream_x] [um $stream_y] \
-    [um [expr {$core_x + $core_width}]] [um [expr {$core_y + $core_height}]]
-$stream_region setRegionType INCLUSIVE
-set stream_group [odb::dbGroup_create $stream_region stream_group]
-set stream_cells {}
-foreach inst [$block getInsts] {
-    if {[string match "${stream_region_module}.*" [$inst getName]] && ![[$inst getMaster] isBlock]} {
-        $stream_group addInst $inst
-        lappend stream_cells $inst
+    # Stream region in the northeast corner holds the syndrome output stage.
+    set stream_x [expr {$core_x + $core_width - $stream_region_size}]
+    set stream_y [expr {$core_y + $core_height - $stream_region_size}]
+    set stream_region [odb::dbRegion_create $block stream_region]
+    odb::dbBox_create $stream_region [um $stream_x] [um $stream_y] \
+        [um [expr {$core_x + $core_width}]] [um [expr {$core_y + $core_height}]]
+    $stream_region setRegionType INCLUSIVE
+    set stream_group [odb::dbGroup_create $stream_region stream_group]
+    set stream_cells {}
+    foreach inst [$block getInsts] {
+        if {[string match "${stream_region_module}.*" [$inst getName]] && ![[$inst getMaster] isBlock]} {
+            $stream_group addInst $inst
+            lappend stream_cells $inst
+        }
     }
-}
-if {[llength $stream_cells] == 0} {
-    error "no cells of $stream_region_module"
-}
-puts "[llength $stream_cells] cells of $stream_region_module in the stream region"
+    if {[llength $stream_cells] == 0} {
+        error "no cells of $stream_region_module"
+    }
+    puts "[llength $stream_cells] cells of $stream_region_module in the stream region"
 
-# East region holds the rest of the folding unit, with room left for repair
-# and the clock tree, around the stream region. Other cells may stand there
-# too, so that repair buffers of the unit's nets stay near it.
-set east_region [odb::dbRegion_create $block east_region]
-odb::dbBox_create $east_region [um [expr {$core_x + $east_region_x}]] [um $core_y] \
-    [um [expr {$core_x + $core_width}]] [um $stream_y]
-odb::dbBox_create $east_region [um [expr {$core_x + $east_region_x}]] [um $stream_y] \
-    [um $stream_x] [um [expr {$core_y + $core_height}]]
-$east_region setRegionType INCLUSIVE
-set east_group [odb::dbGroup_create $east_region east_group]
-set east_cells {}
-foreach inst [$block getInsts] {
-    if {[$inst getGroup] ne "NULL" || [[$inst getMaster] isBlock]} {
-        continue
+    # East region holds the rest of the folding unit, with room left for repair
+    # and the clock tree, around the stream region. Other cells may stand there
+    # too, so that repair buffers of the unit's nets stay near it.
+    set east_region [odb::dbRegion_create $block east_region]
+    odb::dbBox_create $east_region [um [expr {$core_x + $east_region_x}]] [um $core_y] \
+        [um [expr {$core_x + $core_width}]] [um $stream_y]
+    odb::dbBox_create $east_region [um [expr {$core_x + $east_region_x}]] [um $stream_y] \
+        [um $stream_x] [um [expr {$core_y + $core_height}]]
+    $east_region setRegionType INCLUSIVE
+    set east_group [odb::dbGroup_create $east_region east_group]
+    set east_cells {}
+    foreach inst [$block getInsts] {
+        if {[$inst getGroup] ne "NULL" || [[$inst getMaster] isBlock]} {
+            continue
+        }
+        if {[string match "${east_region_module}.*" [$inst getName]]} {
+            $east_group addInst $inst
+            lappend east_cells $inst
+        }
     }
-    if {[string match "${east_region_module}.*" [$inst getName]]} {
-        $east_group addInst $inst
-        lappend east_cells $inst
+    if {[llength $east_cells] == 0} {
+        error "no cells of $east_region_module"
     }
+    puts "[llength $east_cells] cells of $east_region_module in the east region"
 }
-if {[llength $east_cells] == 0} {
-    error "no cells of $east_region_module"
-}
-puts "[llength $east_cells] cells of $east_region_module in the east region"
 
 # ------------------------------------------------------------------------------
 # Checks and results

@@ -133,6 +133,14 @@ def cluster_places(regions, core, site, row):
     return places
 
 
+def first_clusters(spares, ties, count):
+    kept = [cell for cluster in clusters_of(spares)[:count] for cell in cluster]
+    names = {cell[0] for cell in kept}
+    kept_ties = [(name, pins) for name, pins in ties
+                 if all(pin.split("/")[0] in names for pin in pins)]
+    return kept, kept_ties
+
+
 def move_spares(spares, places, row):
     clusters = clusters_of(spares)
     if len(clusters) != len(places):
@@ -162,6 +170,8 @@ def main():
     parser.add_argument("--region", action="append", default=[], nargs=6,
                         metavar=("NAME", "X0", "Y0", "X1", "Y1", "CLUSTERS"),
                         help="spare clusters over a box in um from the core corner")
+    parser.add_argument("--clusters", type=int, default=None,
+                        help="take only the first this many spare clusters, in name order")
     parser.add_argument("--min-distance", nargs=2, type=int, default=[960, 840], metavar=("ALONG_X", "ALONG_Y"),
                         help="two tracks of the pins' layers along each edge")
     parser.add_argument("--output", required=True)
@@ -183,6 +193,8 @@ def main():
     check_pins(pins, moved_pins, base_die, die, args.min_distance)
 
     spares, ties = read_plan(args.spares)
+    if args.clusters is not None:
+        spares, ties = first_clusters(spares, ties, args.clusters)
     regions = [(name, float(x0), float(y0), float(x1), float(y1), int(count))
                for name, x0, y0, x1, y1, count in args.region]
     site, row = args.site
