@@ -32,14 +32,17 @@ fi
 mkdir -p "$build"
 sram="${PDK_ROOT:?PDK_ROOT is not set}/ihp-sg13g2/libs.ref/sg13g2_sram/verilog"
 
+# The macros of the design file, with the kit's behavioural cores
+macros=$(python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["macros"]))' "$design_file") ||
+  { echo "fourstate: FAIL, no macro list in $design_file"; exit 1; }
+test -n "$macros" || { echo "fourstate: FAIL, no macro list in $design_file"; exit 1; }
+
 # File list
 {
   echo "-DFUNCTIONAL"
   echo "--timescale 1ns/1ps"
-  for model in RM_IHPSG13_1P_core_behavioral_bm_bist.v RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v \
-               RM_IHPSG13_1P_512x64_c2_bm_bist.v RM_IHPSG13_1P_512x16_c2_bm_bist.v \
-               RM_IHPSG13_2P_512x32_c2_bm_bist.v; do
-    echo "$sram/$model"
+  for model in RM_IHPSG13_1P_core_behavioral_bm_bist RM_IHPSG13_2P_core_behavioral_bm_bist_ideal $macros; do
+    echo "$sram/$model.v"
   done
   echo "tb/models/sg13g2_slgcp_1.v"
   python3 -c 'import json, sys; d = json.load(open(sys.argv[1])); print("\n".join(d["files"] + d["bench"]["files"]))' "$design_file"
