@@ -85,6 +85,11 @@ include lp/views.mk
 include eco/rev_d/views.mk
 include lp/lockstep.mk
 include eco/rev_d/lockstep.mk
+include eight_macro/eight_macro.mk
+include eight_macro/checks.mk
+include eight_macro/views.mk
+include eight_macro/bench_patch.mk
+include tests/formal/pass_sched_1k.mk
 include flow/reports.mk
 include flow/drc_extra.mk
 include flow/power.mk

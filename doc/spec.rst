@@ -1672,32 +1672,29 @@ slow on the read paths confirms the margin.
 14.6 Floorplan
 --------------
 
-The outline is set from the measured cell area of the first synthesis and
-placement at about 65% utilization (cell and macro area over core area, as
-in section 6.1), in whole rows of 3.78 um with the flow's inset of
-10.08 um east and west and 11.34 um north and south. Revision C placed
-718,564 um^2 of cells from 30,274 cells at L = 3. At about 27,000 cells,
-with the second capture and write hold registers, about 650,000 um^2 is
-expected, and with the macros that needs about 3,580,000 um^2 of core. The
-estimate is given below. The run record of the first placement gives the
-measured outline.
+The outline is set from the measured cell area at about 65% utilization
+(cell and macro area over core area, as in section 6.1), in whole rows of
+3.78 um with the flow's inset of 10.08 um east and west and 11.34 um north
+and south. Synthesis gave 25,516 cells, and global route 625,464 um^2 of
+cells with the tree and repair. With the macros' 1,675,180 um^2 that asks
+for 3,539,452 um^2 of core at 65%, and the outline below follows (run 13).
 
 .. list-table::
    :header-rows: 1
    :widths: 50 50
 
    * - Figure
-     - Estimate
+     - Value
    * - core
-     - 410 rows (1,549.8 um) by about 2,307 um
+     - 406 rows (1,534.68 um) by 4,805 sites (2,306.40 um), 3,539,586 um^2
    * - die
-     - about 2,327 x 1,573 um (about 3,660,000 um^2)
+     - 2,326.56 x 1,557.36 um, 3,623,291 um^2
    * - aspect ratio of the die
-     - about 1.48
+     - 1.494
 
-The first placement of the macros is listed below, in um from the core's
-southwest corner. Every macro has its pins on one long edge, and each
-faces the logic that it serves.
+The macros are placed as listed below, in um from the core's southwest
+corner. Every macro has its pins on one long edge, and each faces the
+logic that it serves.
 
 .. list-table::
    :header-rows: 1
@@ -1706,21 +1703,30 @@ faces the logic that it serves.
    * - Macros
      - Place
      - Orientation
-   * - u_bank_ram0, 1
-     - west pair, x 120 to 806, y 15 to 871, facing across an 85 um
+   * - g_bank[0], g_bank[1]
+     - west pair, x 120 to 806, y 15 to 873, facing across an 87 um
        channel
      - lower MX, upper R0
-   * - u_bank_ram2, 3
+   * - g_bank[2], g_bank[3]
      - east pair, x 1,266 to 1,952, same rows
      - as the west pair
    * - u_ct_ram0, 1
-     - north row, west end, side by side at x 120 to 594, y 961 to 1,152
-     - R0, pins south
+     - north row, west end, stacked at x 120 to 357, y 960 to 1,416,
+       facing across a 73 um channel
+     - lower MX, upper R0
    * - u_wt_ram0, 1
-     - north row, x 610 to 1,395 and x 1,435 to 2,219, y 961 to 1,297
+     - north row, x 373 to 1,157 and x 1,198 to 1,983, y 960 to 1,297
      - R0, pins south
 
-The regions between the macros are listed below.
+The first placement set the ciphertext pair side by side at the west end of
+the north row, with the weight memories east of it up to x 2,219. The
+router's estimate at placement then asked up to 564% of the routing in the
+88 um column east of the second weight memory, the only way between the
+folding unit's east and north parts. Stacking the ciphertext pair moves the
+weight memories 237 um west and leaves a corner of 324 um beside them, which
+cut the summed overflow estimate from 36,885 to 9,082 tracks. The regions
+are listed below. Only the folding unit and the output stage are fenced,
+and the placer puts the rest where its nets pull it.
 
 .. list-table::
    :header-rows: 1
@@ -1730,39 +1736,39 @@ The regions between the macros are listed below.
      - Place
      - Contents
    * - array column
-     - x 806 to 1,266, y 15 to 871
-     - bfly_array, crossbars, pass_sched
+     - x 806 to 1,266, y 15 to 873
+     - bfly_array, crossbars
+   * - bank channels
+     - y 400 to 488 between each bank pair
+     - bank ports, and pass_sched in the west channel
    * - band
-     - y 871 to 961, facing the pins of the whole north row
-     - loader
+     - y 873 to 960, facing the pins of the whole north row
+     - the weight capture registers and the loader
    * - weight gap
-     - x 1,395 to 1,435, y 961 to 1,297
-     - the weight write bus, about 80 nets, from the north strip down to
-       the band
+     - x 1,157 to 1,198, y 960 to 1,297
+     - the weight write bus from the north strip down to the band
    * - east region
-     - x 1,952 to 2,307 below the north row, and east of the weight
-       memories beside it
-     - fold_unit, and syn_out at the north end within 300 um of the
-       syndrome pins
-   * - north strip, east part
-     - y 1,297 to 1,550, east of about x 1,200
-     - fold_unit
+     - x 1,952 to 2,306 below the north row
+     - fold_unit, store bank 0 and the radix datapath (fenced)
+   * - corner and north strip, east part
+     - x 1,983 to 2,306 beside the weight memories, and y 1,297 to 1,535
+       east of x 1,200
+     - fold_unit, store bank 1 (fenced), and syn_out in a 260 um square at
+       the northeast corner beside the syndrome pins (fenced)
    * - north strip, west part
-     - y 1,297 to 1,550, west of about x 1,200
-     - wt_intake, below the weight pins
-   * - west strip
-     - x 0 to 120
+     - y 1,297 to 1,535, x 357 to 1,200
+     - the weight write registers, below the weight pins
+   * - ciphertext channel and west strip
+     - x 0 to 357 west of the banks and between the ciphertext macros
      - ct_intake, ring_node, cfg_regs, synchronizers
 
 The array column is 460 um wide, since L = 2 has one layer fewer than the
-base. The folding unit's two parts hold about 650,000 um^2 for about
-294,000 um^2 of cells, about 45% local density. These places are a
-starting point, judged at placement and global route against the density
-and congestion maps, and the run record gives the local density of each
-region. Each interface keeps the base's edge, layers and pin order and is
-placed along its edge as one group, with no pin over a macro. Traffic
-along the channels and the band rides on Metal3 and Metal5 as in the base
-(section 6.3).
+base. Each part of the folding unit keeps its own gated clock branch over
+one compact area, at 37 to 44% local density. The run record gives the
+local density of each region. Each interface keeps the base's edge, layers
+and pin order and is placed along its edge as one group, with no pin over
+a macro. Traffic along the channels and the band rides on Metal3 and
+Metal5 as in the base (section 6.3).
 
 The farthest sinks lie about 3.9 mm from the clock pin by Manhattan
 distance, so the base's trunk of sg13g2_buf_16 serves on a shorter route
