@@ -153,9 +153,12 @@ CI_STEPS := tools-check bench synth place equiv early check-floorplan test_check
             test_check_floorplan_compact bench_compact early_compact check_floorplan_compact_place \
             bench_lp early_lp \
             lockstep_short lockstep_bad \
-            bench_d lockstep_d_short lockstep_d_bad
+            bench_d lockstep_d_short lockstep_d_bad \
+            bench_1k check_bench_patch check_bench_patch_bad check_unchanged_1k test_check_floorplan_1k \
+            early_1k check_floorplan_1k_place
 
-CI_PROOF_STEPS := model proof_mutant14 proof_hs_sync proof_pass_sched proof_hs_sync_c
+CI_PROOF_STEPS := model proof_mutant14 proof_hs_sync proof_pass_sched proof_hs_sync_c \
+                  model_1k_bank_map proof_pass_sched_1k
 
 CI_THREADS   := $(shell echo $$(( $(THREADS) > 2 ? $(THREADS) - 1 : 1 )))
 CI_PROOF_LOG := $(dir $(BUILD))ci_proofs.log
@@ -173,13 +176,14 @@ for step in $(1); do \
 done
 endef
 
-# Revision C's copy is made before the lanes start, and the proof lane takes
-# its stamp as it is (-o), so that the two lanes never rewrite it at once.
+# Revision C's and the eight-macro derivative's copies are made before the
+# lanes start, and the proof lane takes their stamps as they are (-o), so
+# that the two lanes never rewrite a copy at once.
 .PHONY: ci scan_shift_place
 ci:
 	@mkdir -p $(dir $(CI_PROOF_LOG)); rm -f $(CI_PROOF_LOG) $(CI_PROOF_LOG).count
-	@$(MAKE) --no-print-directory eco_c_src
-	@{ $(call ci_lane,$(CI_PROOF_STEPS),THREADS=1 INJECT_JOBS=1 -o $(call stamp_of,eco_c_src)); \
+	@$(MAKE) --no-print-directory eco_c_src eight_src
+	@{ $(call ci_lane,$(CI_PROOF_STEPS),THREADS=1 INJECT_JOBS=1 -o $(call stamp_of,eco_c_src) -o $(call stamp_of,eight_src)); \
 	   echo "$$passed $$failed" > $(CI_PROOF_LOG).count; } > $(CI_PROOF_LOG) 2>&1 & \
 	$(call ci_lane,$(CI_STEPS),THREADS=$(CI_THREADS) SYNTH_THREADS=$(CI_THREADS)); \
 	wait; \
@@ -240,13 +244,13 @@ own-checks:
 # checks of what the command does not measure, then the revision B ECO on the
 # routed base, the revision C ECO on revision B, and their own sign-offs, then
 # the metal-only revision D on revision C, the speed grade 130, the compact
-# derivative and last the low-power revision, each with its own checks, views
-# and sign-off.
+# derivative, the low-power revision and last the eight-macro derivative, each
+# with its own checks, views and sign-off.
 # Every part is run even when an earlier one fails, and the target fails if
 # any does.
 .PHONY: signoff clean
 signoff:
-	rm -rf $(BUILD) $(GRADE_BUILD) $(COMPACT_BUILD) $(LP_BUILD)
+	rm -rf $(BUILD) $(GRADE_BUILD) $(COMPACT_BUILD) $(LP_BUILD) $(EIGHT_BUILD)
 	$(MAKE) synth
 	$(MAKE) final
 	$(MAKE) gds
@@ -278,7 +282,11 @@ signoff:
 	$(MAKE) views_lp handoff_lp check_handoff_lp check_handoff_bad_lp || status=1; \
 	$(SIGNOFF) run $(SIGNOFF_CONFIG_LP) -j $(THREADS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/marcy_syn_lp || status=1; \
 	$(MAKE) own_checks_lp || status=1; \
+	$(MAKE) eight_gds eight_clock_check || status=1; \
+	$(MAKE) views_1k handoff_1k check_handoff_1k check_handoff_bad_1k || status=1; \
+	$(SIGNOFF) run $(SIGNOFF_CONFIG_1K) -j $(THREADS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/marcy_syn_1k || status=1; \
+	$(MAKE) own_checks_1k || status=1; \
 	exit $$status
 
 clean:
-	rm -rf $(BUILD) $(GRADE_BUILD) $(COMPACT_BUILD) $(LP_BUILD)
+	rm -rf $(BUILD) $(GRADE_BUILD) $(COMPACT_BUILD) $(LP_BUILD) $(EIGHT_BUILD)
