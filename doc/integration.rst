@@ -1058,8 +1058,9 @@ interface specification, section 5.2.
      - 0x04
      - stepping number (base 1, B 2, C 3, D 4)
 
-A write to 0x07 has no effect, and the unused addresses begin at 0x08. In
-every other configuration 0x07 is unused and reads 0x00.
+A write to 0x07 has no effect, and the unused addresses begin at 0x08. The
+eight-macro derivative has the same register (section 15). In every other
+configuration 0x07 is unused and reads 0x00.
 
 Software reads REV to choose how it reads STATUS, ERR and DONE_CNT after a
 core reset. The rule for each value is given below.
@@ -1072,7 +1073,7 @@ core reset. The rule for each value is given below.
      - Configuration
      - Reads of STATUS, ERR and DONE_CNT after a core reset
    * - 0x04
-     - revision D
+     - revision D, eight-macro derivative
      - no earlier than 8 ring_clk plus 8 core_clk cycles after core_rst_n
        rises (about 470 ns with ring_clk at 50 ns and core_clk at
        8.70 ns), or twice at least that far apart until the two values

@@ -214,3 +214,21 @@ own_checks_1k:
 	done; \
 	if [ -n "$$failed" ]; then echo "EIGHT-MACRO OWN CHECKS FAILED:$$failed"; exit 1; fi; \
 	echo "EIGHT-MACRO OWN CHECKS PASSED: $(EIGHT_OWN_CHECKS)"
+
+# ------------------------------------------------------------------------------
+# Power by group
+# ------------------------------------------------------------------------------
+# The derivative's sign-off power against revision C's from the same run,
+# both from sign-off's instance tables alone, without access counts.
+EIGHT_POWER := $(EIGHT_BUILD)/reports/power
+
+.PHONY: power_1k
+power_1k:
+	@mkdir -p $(dir $(EIGHT_POWER))
+	$(PYTHON) scripts/power_breakdown.py $(SIGNOFF_OUT)/marcy_syn_1k/power/instances.tsv --without-accesses \
+	    --macro-copies bank=4,weight=2 --json $(EIGHT_POWER)_marcy_syn_1k.json > $(EIGHT_POWER)_marcy_syn_1k.txt || \
+	    { cat $(EIGHT_POWER)_marcy_syn_1k.txt; exit 1; }
+	$(PYTHON) scripts/power_breakdown.py $(SIGNOFF_OUT)/marcy_syn_c/power/instances.tsv --without-accesses \
+	    --json $(EIGHT_POWER)_marcy_syn_c.json > $(EIGHT_POWER)_marcy_syn_c.txt || \
+	    { cat $(EIGHT_POWER)_marcy_syn_c.txt; exit 1; }
+	@echo "power_1k: $(EIGHT_POWER)_marcy_syn_1k.txt $(EIGHT_POWER)_marcy_syn_c.txt"

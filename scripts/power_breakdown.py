@@ -37,7 +37,7 @@ UNIT_PREFIXES = [
 ]
 
 # Layout cells without a unit prefix
-CLOCK_TREE_NAME = re.compile(r"^(clkbuf_|clock_trunk_|clock_pad_|clock_split_)")
+CLOCK_TREE_NAME = re.compile(r"^(clkbuf_|clock_trunk_|clock_pad_|clock_split_|clock_macro_)")
 HOLD_NAME = re.compile(r"^hold\d+$")
 REPAIR_BUFFER_NAME = re.compile(r"^(rebuffer|fanout|load_slew|max_cap|max_length|split|wire)\d+(_\d+)*$")
 REPAIR_NAME = re.compile(r"^(rebuffer|fanout|load_slew|max_cap|max_length|split|wire|hold|remap|clone)\d+(_\d+)*$")
@@ -722,6 +722,8 @@ def main():
     parser.add_argument("--without-accesses", action="store_true", help="no access counts and no Liberty figure")
     parser.add_argument("--top", type=int, default=30, help="register groups listed")
     parser.add_argument("--json", type=Path, help="write the figures to this file")
+    parser.add_argument("--macro-copies", metavar="KIND=N,...",
+                        help="copies of each macro kind where they differ from the base's (bank=4,weight=2)")
     args = parser.parse_args()
 
     # Nothing is printed unless every table could be made.
@@ -736,7 +738,17 @@ def main():
     return status
 
 
+def set_macro_copies(text):
+    for item in text.split(","):
+        kind, _, copies = item.partition("=")
+        if kind not in MACRO_KINDS or not copies.isdigit() or int(copies) < 1:
+            raise BreakdownError(f"--macro-copies: {item} is no KIND=N of {', '.join(MACRO_KINDS)}")
+        MACRO_KINDS[kind] = (int(copies), MACRO_KINDS[kind][1])
+
+
 def run(args):
+    if args.macro_copies:
+        set_macro_copies(args.macro_copies)
     rows = read_instances(args.instances)
     total, classes, parts, units, unit_class, groups, group_unit, kinds = break_down(rows)
     cells = {row[0]: row[1] for row in rows}
@@ -790,8 +802,8 @@ def run(args):
                   mw(total.total), 100.0))
     print_table("Power by class",
                 ["Clock buffers are the cells named by the clock tree builder and the trunk (clkbuf_*, clock_trunk_*,",
-                 "clock_pad_*, clock_split_*). Repair buffers (rebuffer, fanout, load_slew, max_cap) and hold buffers",
-                 "(hold*) are parts of the combinational row."],
+                 "clock_pad_*, clock_split_*, clock_macro_*). Repair buffers (rebuffer, fanout, load_slew, max_cap) and",
+                 "hold buffers (hold*) are parts of the combinational row."],
                 ["class", "cells", "internal", "switching", "leakage", "total mW", "%"], table,
                 ["s", "d", ".3f", ".3f", ".4f", ".3f", ".1f"])
     figures["classes"] = {kind: classes.get(kind, Figures()).as_dict() for kind in CLASSES}
