@@ -232,3 +232,15 @@ power_1k:
 	    --json $(EIGHT_POWER)_marcy_syn_c.json > $(EIGHT_POWER)_marcy_syn_c.txt || \
 	    { cat $(EIGHT_POWER)_marcy_syn_c.txt; exit 1; }
 	@echo "power_1k: $(EIGHT_POWER)_marcy_syn_1k.txt $(EIGHT_POWER)_marcy_syn_c.txt"
+
+# ------------------------------------------------------------------------------
+# Worst paths
+# ------------------------------------------------------------------------------
+# Path families of the derivative's sign-off at every corner of both modes,
+# with the leading endpoints of the main cases timed again on its routed
+# database.
+EIGHT_SIGNOFF_REPORTS ?= $(SIGNOFF_OUT)/marcy_syn_1k
+
+.PHONY: eight_paths
+eight_paths:
+	@$(EIGHT_MAKE) SIGNOFF_REPORTS=$(EIGHT_SIGNOFF_REPORTS) PATHS_SUMMARY_FLAGS=--all-corners paths
