@@ -71,6 +71,20 @@ marcy_syn_130,setup_slack_ns,0.136682
 marcy_syn_130,synth_cells,30438
 marcy_syn_130,timed_endpoints,26503
 marcy_syn_130,wire_length_um,3.38672e+06
+marcy_syn_1k,bench_ciphertext_cycles,4096
+marcy_syn_1k,cell_area_um2,628501
+marcy_syn_1k,core_area_um2,3.53959e+06
+marcy_syn_1k,die_area_um2,3.62329e+06
+marcy_syn_1k,excepted_endpoints,1032
+marcy_syn_1k,exceptions,14
+marcy_syn_1k,hold_slack_ns,0.113564
+marcy_syn_1k,max_delays_ns,8.7
+marcy_syn_1k,period_ns,8.7
+marcy_syn_1k,power_mw,74.0826
+marcy_syn_1k,setup_slack_ns,0.302532
+marcy_syn_1k,synth_cells,25508
+marcy_syn_1k,timed_endpoints,24015
+marcy_syn_1k,wire_length_um,3.25462e+06
 marcy_syn_compact,bench_ciphertext_cycles,1536
 marcy_syn_compact,cell_area_um2,719916
 marcy_syn_compact,core_area_um2,4.03017e+06
