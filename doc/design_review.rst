@@ -650,11 +650,13 @@ correctly.
        76 to 79% local density, while the north strip held wt_intake
        alone.
      - high
-     - The folding unit takes the east region and the north strip east of
-       about x 1,200, about 650,000 um^2 at about 45%, and wt_intake keeps
-       the strip's west part.
-     - local densities by region in the run record of the first
-       placement, the congestion map at global route
+     - The folding unit takes the east region, the corner beside the
+       weight memories and the north strip east of x 1,200, at 37 to 44%
+       local density after routing. The ciphertext pair stands stacked at
+       the north row's west end, which the first placement's congestion
+       asked for (design specification, section 14.6).
+     - local densities by region and the congestion at placement and
+       global route in run record 13
    * - EM-4
      - The plan's list of bench numbers left out the 1,700-cycle wait for
        the engine before each start near a ciphertext's last beat. Starts

@@ -1285,3 +1285,184 @@ tree, ports, pins, pin order and outline and to its wiring on Metal4, Via3,
 Metal5, Via4, TopVia1 and TopMetal1, with no exception. Run record 12
 gives the verdicts, the ring path's slack before and after and the checks
 of the change.
+
+15. Eight-macro derivative
+==========================
+
+The eight-macro derivative, marcy_syn_1k, has revision D's function and
+registers on the kit's 1,024-word macros, at two layers per pass and the
+base's core clock of 8.70 ns, in a die of 2,326.56 x 1,557.36 um
+(3,623,291 um^2), 28% smaller than the base's. It takes 4,096 cycles per
+ciphertext against revision D's 1,536, within its ceiling of 4,200 (design
+specification, section 14). make eight_final builds it into
+build/marcy_syn_1k, and make views_1k and make handoff_1k write its views
+and hand-off set (section 2). The abstract, netlist and models keep the
+block's name, marcy_syn. Every figure below comes from run 13.
+
+15.1 Telling it apart
+---------------------
+
+ID reads 0x5C and REV 0x04, as in revision D (section 14.1), and LAYERS
+reads 0x02 where revision D reads 0x03. Firmware that must know which
+block it drives reads LAYERS. The derivative's timing at the ports differs
+from revision D's as listed below, and every other port behaviour is
+revision D's.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 27 27
+
+   * - Item, core_clk cycles
+     - Derivative
+     - Revision D
+   * - interval between ciphertexts, back to back
+     - 4,096
+     - 1,536
+   * - first syndrome beat after a start on an idle engine
+     - 4,858
+     - 2,299
+   * - seq_done after a start on an idle engine
+     - 4,922
+     - 2,363
+   * - ciphertext buffer release after a start on an idle engine
+     - 1,028
+     - 517
+
+The key port holds wt_ready low while a start waits or its first pass
+runs, as in revision D, and that first pass takes 1,024 cycles instead of
+512. In the bench's key sweeps a key's first beat therefore waited up to
+1,397 cycles, where revision D's waited 5.
+
+15.2 Pins and supplies
+----------------------
+
+Every signal pin keeps the base's layer and shape, and each interface
+moves along its edge as one group. The pin places are listed below, in um
+from the die's southwest corner.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 12 27 27
+
+   * - Interface
+     - Edge
+     - Derivative
+     - Base
+   * - core_clk, core_rst_n
+     - west
+     - y 70.56
+     - y 70.56
+   * - seq_start, seq_done
+     - west
+     - y 341.88 to 370.44
+     - the same
+   * - ct_*
+     - west
+     - y 582.96 to 590.52
+     - the same
+   * - wt_*
+     - north
+     - x 348.48 to 389.76
+     - the same
+   * - syn_*
+     - east
+     - y 1,451.52 to 1,493.52
+     - y 1,561.56 to 1,603.56
+   * - ring_*
+     - south
+     - x 29.76 to 58.56
+     - x 135.36 to 164.16
+   * - test_mode, scan_*
+     - south
+     - x 990.72 to 1,125.12
+     - x 165.12 to 299.52
+
+Along each edge the pins stand in the base's order. The supply pins are
+the vertical TopMetal1 straps of VDD (46 shapes) and VSS (46 shapes) at
+the base's pitch, joined from TopMetal2 as in section 3. Fill, keep-outs
+and TopMetal2 are as in section 4, over the smaller die. The eight scan
+chains hold 691 flops each, every flop that revision C scans, and the
+spare clusters lie at new places, listed in the DEF under the names
+spare_*.
+
+15.3 Clock, current and drop
+----------------------------
+
+The figures that the top needs are given below, against revision C's.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 27 27
+
+   * - Item
+     - Derivative
+     - Revision C
+   * - core_clk insertion, clock check at slow (latest register)
+     - 2.632 ns
+     - 2.698 ns
+   * - skew between registers, clock check at slow
+     - 0.393 ns
+     - 0.429 ns
+   * - core_clk insertion, slow timing model
+     - 2.597 ns
+     - 2.657 ns
+   * - core_clk late tree, typ and fast timing models
+     - 1.561 ns, 1.063 ns
+     - \-
+   * - worst macro clock pin slew at slow
+     - 0.117 ns
+     - \-
+   * - power at the sustained workload, typical corner
+     - 74.1 mW
+     - 94.1 mW
+   * - supply current at 1.2 V, typical
+     - 61.7 mA
+     - 78.5 mA
+   * - static IR drop in the block, VDD / VSS
+     - 0.092% / 0.105%
+     - 0.115% / 0.136%
+   * - share of the 3% left to the top's grid
+     - 2.89%
+     - 2.86%
+
+The read ports' capture registers are clocked 0.020 to 0.084 ns after
+their macro's clock pin, so a top that adds skew at the block's clock pin
+moves them all together and leaves these offsets as they are.
+
+15.4 Power by group
+-------------------
+
+Sign-off's power of the derivative and of revision C in the same run, on
+the sustained workload at the typical corner, is split by group below
+(make power_1k).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 27 27
+
+   * - Group, mW
+     - Derivative
+     - Revision C
+   * - SRAM macros (8 and 14)
+     - 31.77
+     - 36.22
+   * - registers
+     - 22.16
+     - 33.96
+   * - clock buffers and gates
+     - 8.25
+     - 9.64
+   * - combinational, repair and hold buffers included
+     - 11.91
+     - 14.33
+   * - total
+     - 74.08
+     - 94.15
+
+By unit, the folding unit falls from 17.94 to 8.18 mW, since its store
+takes a group every second cycle, the weight memories and intake from
+18.30 to 11.21 mW with two macros instead of four, and the array from
+10.58 to 7.48 mW with two layers instead of three. The bank ports rise
+from 26.57 to 27.34 mW with the larger macros. The energy per ciphertext
+is the power times the interval, so the derivative takes about 2.1 times
+revision C's energy for each ciphertext at the same clock.

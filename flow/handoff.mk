@@ -72,6 +72,12 @@ handoff:
 	$(MAKE) --no-print-directory handoff_lp
 	$(MAKE) --no-print-directory check_handoff_lp
 	$(MAKE) --no-print-directory check_handoff_bad_lp
+	$(MAKE) --no-print-directory eight_gds
+	$(MAKE) --no-print-directory eight_clock_check
+	$(MAKE) --no-print-directory views_1k
+	$(MAKE) --no-print-directory handoff_1k
+	$(MAKE) --no-print-directory check_handoff_1k
+	$(MAKE) --no-print-directory check_handoff_bad_1k
 
 handoff_sets:
 	$(call handoff_set,$(HANDOFF_BASE),$(VIEWS_DIR),$(HANDOFF_VIEWS) $(HANDOFF_SDC),A)
