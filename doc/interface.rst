@@ -593,8 +593,8 @@ listed below.
      - Derivative
    * - ciphertext buffer freed
      - when the first pass that reads the buffer has read its last word,
-       1,023 to 1,041 cycles after its start is accepted and the key is
-       free, 511 cycles later than in revision D
+       1,028 cycles after a start on an idle engine, 511 cycles later
+       than in revision D
    * - key beats during a first pass
      - a first pass reads the weight memories for 1,024 cycles, and key
        beats wait (wt_ready low) for that time as section 3.3 gives
