@@ -239,3 +239,21 @@ without macros.
      - 27 nets routed with the rest held, 0 router violations
      - 0
      - 718,564
+   * - 13 the seven released configurations, sign-off of all eight configurations
+     - 93145eb
+     - GDS, sign-off OPEN, the low-power revision FAIL on its pending row with nothing under it, then PASS and release run PASS at 6da50f0
+     - as run 12
+     - 0
+     - as run 12
+     - 0 over raw tracks
+     - 0
+     - as run 12
+   * - 13 eight-macro derivative at 8.70 ns, L = 2, 4,096 cycles
+     - 93145eb
+     - GDS, sign-off FAIL on its pending row with nothing under it, release run PASS at 6da50f0
+     - +0.303
+     - 0
+     - +0.114
+     - 0 over raw tracks, 3,652 over adjusted capacity
+     - 0
+     - 628,501
