@@ -498,7 +498,11 @@ sign-off and the floorplan check on the placed layout, and in the proof
 lane the model's bank map check and the derivative's scheduler proof.
 Nothing was left out. A fresh clone of commit badac0b with an empty HOME,
 alone on the machine, ran ``.ci/run`` in 16.0 min and ended ``38 passed,
-0 failed``, exit 0, under the 20-minute aim.
+0 failed``, exit 0, under the 20-minute aim. A fresh clone of commit
+a701b17, which holds this record, first stopped at the derivative's
+placement when the disk filled with the build folders of earlier runs.
+After those folders were removed, the same clone's run ended ``38 passed,
+0 failed``, exit 0, in 11.2 min, alone on the machine.
 
 11. Not checked and open
 ========================
