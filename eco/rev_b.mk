@@ -108,4 +108,5 @@ views_b: eco_b
 	$(MAKE) --no-print-directory BUILD=$(ECO_B) SDC_FUNC=$(SDC_B_FUNC) SDC_SHIFT=$(SDC_B_SHIFT) \
 	    VIEWS_DIR=$(ECO_B)/views VIEWS_WORK=$(ECO_B)/views_work FLOW_LOGS=$(ECO_B)/logs VIEWS_REVISION=b \
 	    VIEWS_SDC_FILES="$(SDC_B_FUNC) $(SDC_B_SHIFT) $(SDC_FUNC) $(SDC_SHIFT) $(SDC_COMMON)" \
+	    VIEWS_SDC_SHIFT=$(SDC_B_SHIFT) \
 	    -o $(ECO_B)/12_final.odb -o $(ECO_B)/12_final.gds -o $(ECO_B)/12_final.def views

@@ -3,37 +3,10 @@
 # ==============================================================================
 
 # ------------------------------------------------------------------------------
-# Shift mode timing models
-# ------------------------------------------------------------------------------
-# The functional models keep their names. Each shift model is written from the
-# shift mode file in a session of its own, with only its corner loaded, and
-# its library is named marcy_syn_shift_CORNER. The cell stays marcy_syn, so
-# that the top binds either model to the same instance.
-VIEWS_SDC_SHIFT      ?= $(SDC_SHIFT)
-VIEWS_LIBERTY_SHIFT  := $(foreach corner,$(VIEWS_CORNERS),$(VIEWS_DIR)/$(DESIGN)_shift_$(corner).lib)
-
-define views_liberty_shift
-$(VIEWS_DIR)/$(DESIGN)_shift_$(1).lib: $(BUILD)/12_final.odb $(VIEWS_DIR)/$(DESIGN)_$(1).spef $(VIEWS_SCRIPTS) \
-        $(FLOW_DIR)/views_sdc.tcl $(VIEWS_SDC_FILES)
-	@mkdir -p $(FLOW_LOGS)
-	VIEW=$(1) VIEWS_MODEL=$(DESIGN)_shift_$(1) VIEWS_SDC=$(VIEWS_SDC_SHIFT) $(PNR_RUN) $(FLOW_DIR)/views.tcl \
-	    > $(FLOW_LOGS)/views_shift_$(1).log 2>&1 || { tail -n 40 $(FLOW_LOGS)/views_shift_$(1).log; exit 1; }
-	@grep -E "^(worst slack|views $(1))" $(FLOW_LOGS)/views_shift_$(1).log
-endef
-
-$(foreach corner,$(VIEWS_CORNERS),$(eval $(call views_liberty_shift,$(corner))))
-
-# ------------------------------------------------------------------------------
 # Views check with the shift models
 # ------------------------------------------------------------------------------
 # Pin edges and order of revision B
 VIEWS_EDGES_c = $(VIEWS_EDGES_b)
-
-# $(call views_check_shift,VIEWS FOLDER,SHIFT MODE FILE NAME)
-views_check_shift = --shift-sdc $(1)/$(2) \
-    --shift-liberty slow $(1)/$(DESIGN)_shift_slow.lib $(PDK_LIB_SLOW) \
-    --shift-liberty typ  $(1)/$(DESIGN)_shift_typ.lib  $(PDK_LIB_TYP) \
-    --shift-liberty fast $(1)/$(DESIGN)_shift_fast.lib $(PDK_LIB_FAST)
 
 # Run by views_c in a make of its own, whose BUILD is the revision C layout
 .PHONY: views_modes
@@ -83,7 +56,7 @@ views_c: $(VIEWS_C_AFTER)
 # Hand-off set
 # ------------------------------------------------------------------------------
 HANDOFF_C       := $(HANDOFF_DIR)/$(DESIGN)_c
-HANDOFF_VIEWS_C := $(HANDOFF_VIEWS) $(foreach corner,$(VIEWS_CORNERS),$(DESIGN)_shift_$(corner).lib)
+HANDOFF_VIEWS_C := $(HANDOFF_VIEWS)
 
 HANDOFF_CHECK_C  = $(call views_check,$(HANDOFF_C),$(VIEWS_C_LAYOUT),$(HANDOFF_SDC_B),$(notdir $(SDC_B_FUNC)),c,$(VIEWS_C_CLOCK_REPORT)) \
     $(call views_check_shift,$(HANDOFF_C),$(notdir $(SDC_B_SHIFT))) --manifest $(HANDOFF_C)/MANIFEST.txt

@@ -6,8 +6,10 @@ HANDOFF_DIR    ?= $(dir $(BUILD))handoff
 HANDOFF_BASE   := $(HANDOFF_DIR)/$(DESIGN)
 HANDOFF_B      := $(HANDOFF_DIR)/$(DESIGN)_b
 
+# Every set holds the timing models of both modes at each corner.
 HANDOFF_VIEWS  := $(DESIGN).gds $(DESIGN).lef $(DESIGN).v $(DESIGN)_pg.v \
-                  $(foreach corner,$(VIEWS_CORNERS),$(DESIGN)_$(corner).lib $(DESIGN)_$(corner).spef)
+                  $(foreach corner,$(VIEWS_CORNERS),$(DESIGN)_$(corner).lib $(DESIGN)_shift_$(corner).lib \
+                      $(DESIGN)_$(corner).spef)
 HANDOFF_SDC    := $(notdir $(SDC_FUNC) $(SDC_SHIFT) $(SDC_COMMON))
 HANDOFF_SDC_B  := $(notdir $(SDC_B_FUNC) $(SDC_B_SHIFT)) $(HANDOFF_SDC)
 
@@ -31,9 +33,9 @@ define handoff_set
 endef
 
 HANDOFF_CHECK_BASE = $(call views_check,$(HANDOFF_BASE),$(BUILD),$(HANDOFF_SDC),$(notdir $(SDC_FUNC)),base,$(BUILD)/reports/12_clock_check.rpt) \
-    --manifest $(HANDOFF_BASE)/MANIFEST.txt
+    $(call views_check_shift,$(HANDOFF_BASE),$(notdir $(SDC_SHIFT))) --manifest $(HANDOFF_BASE)/MANIFEST.txt
 HANDOFF_CHECK_B    = $(call views_check,$(HANDOFF_B),$(ECO_B),$(HANDOFF_SDC_B),$(notdir $(SDC_B_FUNC)),b,$(ECO_B)/reports/12_clock_check.rpt) \
-    --manifest $(HANDOFF_B)/MANIFEST.txt
+    $(call views_check_shift,$(HANDOFF_B),$(notdir $(SDC_B_SHIFT))) --manifest $(HANDOFF_B)/MANIFEST.txt
 
 # Each step runs in a make of its own, so that revision B starts from a
 # finished base.
@@ -98,25 +100,31 @@ HANDOFF_BAD       := tests/cases/views_bad_handoff
 HANDOFF_BAD_WORK  := $(HANDOFF_DIR)/bad
 HANDOFF_TOPMETAL2 := $(shell awk '$$1 == "TopMetal2" { print $$3; exit }' $(VIEWS_LAYER_MAP) 2>/dev/null)
 
-# case, source set, pin rules, layout folder, mode file. The edges case is the
-# base set taken for revision B.
+# target name, case, source set, pin rules, layout folder, mode file, shift
+# mode file. The edges case is the base set taken for revision B. The base's
+# shift cases are named base_shift_* beside revision C's shift_* cases of the
+# same faults, and expect the same lines.
 HANDOFF_BAD_CASES := \
-    edges:$(HANDOFF_BASE):b:$(BUILD):$(SDC_FUNC) \
-    order:$(HANDOFF_B):b:$(ECO_B):$(SDC_B_FUNC) \
-    topmetal2:$(HANDOFF_BASE):base:$(BUILD):$(SDC_FUNC) \
-    budget:$(HANDOFF_BASE):base:$(BUILD):$(SDC_FUNC) \
-    insertion:$(HANDOFF_BASE):base:$(BUILD):$(SDC_FUNC) \
-    corners:$(HANDOFF_BASE):base:$(BUILD):$(SDC_FUNC) \
-    manifest:$(HANDOFF_BASE):base:$(BUILD):$(SDC_FUNC)
+    edges:edges:$(HANDOFF_BASE):b:$(BUILD):$(SDC_FUNC):$(SDC_SHIFT) \
+    order:order:$(HANDOFF_B):b:$(ECO_B):$(SDC_B_FUNC):$(SDC_B_SHIFT) \
+    topmetal2:topmetal2:$(HANDOFF_BASE):base:$(BUILD):$(SDC_FUNC):$(SDC_SHIFT) \
+    budget:budget:$(HANDOFF_BASE):base:$(BUILD):$(SDC_FUNC):$(SDC_SHIFT) \
+    insertion:insertion:$(HANDOFF_BASE):base:$(BUILD):$(SDC_FUNC):$(SDC_SHIFT) \
+    corners:corners:$(HANDOFF_BASE):base:$(BUILD):$(SDC_FUNC):$(SDC_SHIFT) \
+    manifest:manifest:$(HANDOFF_BASE):base:$(BUILD):$(SDC_FUNC):$(SDC_SHIFT) \
+    base_shift_budget:shift_budget:$(HANDOFF_BASE):base:$(BUILD):$(SDC_FUNC):$(SDC_SHIFT) \
+    base_shift_corners:shift_corners:$(HANDOFF_BASE):base:$(BUILD):$(SDC_FUNC):$(SDC_SHIFT) \
+    base_shift_func:shift_func:$(HANDOFF_BASE):base:$(BUILD):$(SDC_FUNC):$(SDC_SHIFT)
 
 define handoff_bad_case
 check_handoff_bad: check_handoff_bad_$(1)
 .PHONY: check_handoff_bad_$(1)
 check_handoff_bad_$(1):
 	@test -n "$(HANDOFF_TOPMETAL2)" || { echo "no TopMetal2 layer in $(VIEWS_LAYER_MAP)"; exit 1; }
-	@$(PYTHON) $(HANDOFF_BAD)/derive.py $(1) --source $(2) --clock-report $(4)/reports/12_clock_check.rpt \
+	@$(PYTHON) $(HANDOFF_BAD)/derive.py $(2) --source $(3) --clock-report $(5)/reports/12_clock_check.rpt \
 	    --output $(HANDOFF_BAD_WORK)/$(1) --design $(DESIGN) --layer $(HANDOFF_TOPMETAL2)
-	@if $$(call views_check,$(HANDOFF_BAD_WORK)/$(1)/views,$(4),$(if $(filter $(HANDOFF_B),$(2)),$(HANDOFF_SDC_B),$(HANDOFF_SDC)),$(notdir $(5)),$(3),$(HANDOFF_BAD_WORK)/$(1)/12_clock_check.rpt) \
+	@if $$(call views_check,$(HANDOFF_BAD_WORK)/$(1)/views,$(5),$(if $(filter $(HANDOFF_B),$(3)),$(HANDOFF_SDC_B),$(HANDOFF_SDC)),$(notdir $(6)),$(4),$(HANDOFF_BAD_WORK)/$(1)/12_clock_check.rpt) \
+	        $$(call views_check_shift,$(HANDOFF_BAD_WORK)/$(1)/views,$(notdir $(7))) \
 	        --manifest $(HANDOFF_BAD_WORK)/$(1)/views/MANIFEST.txt > $(HANDOFF_BAD_WORK)/$(1)/check.log 2>&1; then \
 	    echo "check_views passed the bad set $(1)"; cat $(HANDOFF_BAD_WORK)/$(1)/check.log; exit 1; \
 	fi
@@ -125,11 +133,12 @@ check_handoff_bad_$(1):
 	    test "$$$$(grep -cF -- "$$$$line" $(HANDOFF_BAD_WORK)/$(1)/failures.txt)" = 1 || \
 	        { echo "check_views on the bad set $(1) did not fail once with: $$$$line"; \
 	          cat $(HANDOFF_BAD_WORK)/$(1)/check.log; exit 1; }; \
-	done < $(HANDOFF_BAD)/$(1).txt
-	@test "$$$$(wc -l < $(HANDOFF_BAD_WORK)/$(1)/failures.txt)" = "$$$$(wc -l < $(HANDOFF_BAD)/$(1).txt)" || \
+	done < $(HANDOFF_BAD)/$(2).txt
+	@test "$$$$(wc -l < $(HANDOFF_BAD_WORK)/$(1)/failures.txt)" = "$$$$(wc -l < $(HANDOFF_BAD)/$(2).txt)" || \
 	    { echo "check_views on the bad set $(1) failed for another reason too"; \
 	      cat $(HANDOFF_BAD_WORK)/$(1)/check.log; exit 1; }
 	@echo "check_views rejects the bad set $(1): $$$$(head -n 1 $(HANDOFF_BAD_WORK)/$(1)/failures.txt)"
 endef
 
-$(foreach case,$(HANDOFF_BAD_CASES),$(eval $(call handoff_bad_case,$(word 1,$(subst :, ,$(case))),$(word 2,$(subst :, ,$(case))),$(word 3,$(subst :, ,$(case))),$(word 4,$(subst :, ,$(case))),$(word 5,$(subst :, ,$(case))))))
+handoff_bad_word = $(word $(1),$(subst :, ,$(2)))
+$(foreach case,$(HANDOFF_BAD_CASES),$(eval $(call handoff_bad_case,$(call handoff_bad_word,1,$(case)),$(call handoff_bad_word,2,$(case)),$(call handoff_bad_word,3,$(case)),$(call handoff_bad_word,4,$(case)),$(call handoff_bad_word,5,$(case)),$(call handoff_bad_word,6,$(case)),$(call handoff_bad_word,7,$(case)))))

@@ -8,6 +8,7 @@ VIEWS_DIR       ?= $(BUILD)/views
 VIEWS_WORK      ?= $(BUILD)/views_work
 SDC_COMMON      ?= constraints/marcy_syn_common.sdc
 VIEWS_SDC_FUNC  ?= $(SDC_FUNC)
+VIEWS_SDC_SHIFT ?= $(SDC_SHIFT)
 VIEWS_SDC_FILES ?= $(SDC_FUNC) $(SDC_SHIFT) $(SDC_COMMON)
 VIEWS_RC_RULES  ?= $(FLOW_HOME)/platforms/ihp-sg13g2/IHP_rcx_patterns.rules
 VIEWS_CORNERS   := slow typ fast
@@ -16,9 +17,10 @@ VIEWS_SCRIPTS   := $(FLOW_DIR)/views.tcl $(FLOW_DIR)/checks.tcl
 VIEWS_LAYOUT    := $(VIEWS_DIR)/$(DESIGN).lef $(VIEWS_DIR)/$(DESIGN).v $(VIEWS_DIR)/$(DESIGN)_pg.v \
                    $(foreach corner,$(VIEWS_CORNERS),$(VIEWS_DIR)/$(DESIGN)_$(corner).spef)
 VIEWS_LIBERTY   := $(foreach corner,$(VIEWS_CORNERS),$(VIEWS_DIR)/$(DESIGN)_$(corner).lib)
+VIEWS_LIBERTY_SHIFT := $(foreach corner,$(VIEWS_CORNERS),$(VIEWS_DIR)/$(DESIGN)_shift_$(corner).lib)
 VIEWS_SDC       := $(addprefix $(VIEWS_DIR)/,$(notdir $(VIEWS_SDC_FILES)))
 
-VIEWS_FILES     := $(VIEWS_DIR)/$(DESIGN).gds $(VIEWS_LAYOUT) $(VIEWS_LIBERTY) $(VIEWS_SDC)
+VIEWS_FILES     := $(VIEWS_DIR)/$(DESIGN).gds $(VIEWS_LAYOUT) $(VIEWS_LIBERTY) $(VIEWS_LIBERTY_SHIFT) $(VIEWS_SDC)
 
 export VIEWS_DIR VIEWS_WORK VIEWS_RC_RULES
 
@@ -52,6 +54,21 @@ $(VIEWS_DIR)/$(DESIGN)_$(1).lib: $(BUILD)/12_final.odb $(VIEWS_DIR)/$(DESIGN)_$(
 endef
 
 $(foreach corner,$(VIEWS_CORNERS),$(eval $(call views_liberty,$(corner))))
+
+# Shift mode models. The functional models keep their names. Each shift model
+# is written from the shift mode file in a session of its own, with only its
+# corner loaded, and its library is named marcy_syn_shift_CORNER. The cell
+# stays marcy_syn, so that the top binds either model to the same instance.
+define views_liberty_shift
+$(VIEWS_DIR)/$(DESIGN)_shift_$(1).lib: $(BUILD)/12_final.odb $(VIEWS_DIR)/$(DESIGN)_$(1).spef $(VIEWS_SCRIPTS) \
+        $(FLOW_DIR)/views_sdc.tcl $(VIEWS_SDC_FILES)
+	@mkdir -p $(FLOW_LOGS)
+	VIEW=$(1) VIEWS_MODEL=$(DESIGN)_shift_$(1) VIEWS_SDC=$(VIEWS_SDC_SHIFT) $(PNR_RUN) $(FLOW_DIR)/views.tcl \
+	    > $(FLOW_LOGS)/views_shift_$(1).log 2>&1 || { tail -n 40 $(FLOW_LOGS)/views_shift_$(1).log; exit 1; }
+	@grep -E "^(worst slack|views $(1))" $(FLOW_LOGS)/views_shift_$(1).log
+endef
+
+$(foreach corner,$(VIEWS_CORNERS),$(eval $(call views_liberty_shift,$(corner))))
 
 # ------------------------------------------------------------------------------
 # Constraints
@@ -101,6 +118,12 @@ views_check = $(PYTHON) scripts/check_views.py --def $(2)/12_final.def \
 VIEWS_CHECK = $(call views_check,$(VIEWS_DIR),$(BUILD),$(notdir $(VIEWS_SDC)),$(notdir $(VIEWS_SDC_FUNC)),$(VIEWS_REVISION),$(VIEWS_CLOCK_REPORT)) \
     --partial
 
+# $(call views_check_shift,VIEWS FOLDER,SHIFT MODE FILE NAME)
+views_check_shift = --shift-sdc $(1)/$(2) \
+    --shift-liberty slow $(1)/$(DESIGN)_shift_slow.lib $(PDK_LIB_SLOW) \
+    --shift-liberty typ  $(1)/$(DESIGN)_shift_typ.lib  $(PDK_LIB_TYP) \
+    --shift-liberty fast $(1)/$(DESIGN)_shift_fast.lib $(PDK_LIB_FAST)
+
 VIEWS_CHECK_BAD := tests/cases/views_bad
 
 .PHONY: views check_views check_views_bad
@@ -108,7 +131,7 @@ views: check_views
 	@ls -l $(VIEWS_DIR)
 
 check_views: $(VIEWS_FILES) $(VIEWS_CLOCK_REPORT)
-	$(VIEWS_CHECK)
+	$(VIEWS_CHECK) $(call views_check_shift,$(VIEWS_DIR),$(notdir $(VIEWS_SDC_SHIFT)))
 
 # The bad case must fail, and for the one fault that its expected.txt names.
 # It holds the pins, netlist and timing model of a small block only.
