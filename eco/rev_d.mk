@@ -184,10 +184,45 @@ eco_d_signoff: eco_d
 	$(SIGNOFF) run $(SIGNOFF_CONFIG_RD) -j $(THREADS) --out $(SIGNOFF_OUT)/marcy_syn_d
 
 # ------------------------------------------------------------------------------
+# Ring path on sign-off's parasitics
+# ------------------------------------------------------------------------------
+# The ring path into bit 2 of the ring byte that the ECO lengthens, timed on
+# the routed databases of revisions C and D with the parasitics of their own
+# sign-off runs, one corner a session: setup at slow and hold at fast in both
+# modes. The ECO's own figures come from its extraction in the same session
+# as all corners; these come from sign-off's extraction of each corner.
+RING_PATHS_LIST := eco/rev_d/ring_paths.tsv
+RING_PATHS_OUT  := $(ECO_D)/reports/ring_paths
+
+# $(call ring_paths,REVISION,ROUTED DATABASE,SIGN-OFF FOLDER)
+define ring_paths
+	@mkdir -p $(RING_PATHS_OUT)
+	@for case in func:slow:setup func:fast:hold shift:slow:setup shift:fast:hold; do \
+	    mode=$${case%%:*}; rest=$${case#*:}; corner=$${rest%%:*}; side=$${rest#*:}; \
+	    spef=$$(ls $(3)/parasitics/$${corner}_*.spef) || exit 1; \
+	    sdc=$(SDC_B_FUNC); [ $$mode = shift ] && sdc=$(SDC_B_SHIFT); \
+	    out=$(RING_PATHS_OUT)/$(1)_$${mode}_$${corner}_$${side}; \
+	    PATHS_MODE=$$mode PATHS_CORNER=$$corner PATHS_SIDE=$$side PATHS_ODB=$(2) \
+	    PATHS_SPEF=$$spef PATHS_SDC=$$sdc PATHS_LIST=$(RING_PATHS_LIST) PATHS_OUT=$$out.rpt \
+	    $(PNR_RUN) scripts/endpoint_paths.tcl > $$out.log 2>&1 || { tail -n 20 $$out.log; exit 1; }; \
+	    grep -q "^paths $$mode $$corner $$side: 1 reported" $$out.log || { tail -n 5 $$out.log; exit 1; }; \
+	    start=$$(awk '/^Startpoint:/ { print $$2; exit }' $$out.rpt); \
+	    slack=$$(awk '/slack \((MET|VIOLATED)\)/ { print $$1; exit }' $$out.rpt); \
+	    test -n "$$start" -a -n "$$slack" || { echo "ring_paths: no start or slack in $$out.rpt"; exit 1; }; \
+	    printf "ring path %s %-5s %-4s %-5s slack %s ns from %s\n" $(1) $$mode $$corner $$side $$slack $$start; \
+	done
+endef
+
+.PHONY: d_ring_paths
+d_ring_paths: $(ECO_D)/12_final.odb $(ECO_C)/12_final.odb
+	$(call ring_paths,c,$(ECO_C)/12_final.odb,$(SIGNOFF_OUT)/marcy_syn_c)
+	$(call ring_paths,d,$(ECO_D)/12_final.odb,$(SIGNOFF_OUT)/marcy_syn_d)
+
+# ------------------------------------------------------------------------------
 # Own checks
 # ------------------------------------------------------------------------------
 D_OWN_CHECKS ?= eco_d_start_bad eco_d_equiv eco_d_scan_shift eco_d_scan_shift_bad eco_d_fourstate d_clock_check \
-                lockstep_d lockstep_d_bad
+                lockstep_d lockstep_d_bad d_ring_paths
 
 .PHONY: own_checks_d
 own_checks_d:
