@@ -1779,7 +1779,8 @@ on global-route parasitics, and the scripted repair on the routed database
 closes what is left. The project's floorplan check holds the die area, the
 aspect ratio, the utilization (65% within one point), the pin edges and
 order, no pin over a macro and the layer rules, and fails on a bad
-floorplan.
+floorplan. It also holds every pin on the die edge and every macro in its
+planned row.
 
 14.7 Scan, spares and power
 ---------------------------

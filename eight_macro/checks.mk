@@ -20,8 +20,8 @@ EIGHT_SRAM_LIBS_FAST ?= $(foreach macro,$(EIGHT_MACROS),$(SRAM_DIR)/lib/$(macro)
 # ------------------------------------------------------------------------------
 # Floorplan
 # ------------------------------------------------------------------------------
-# The layout rules, check_floorplan_1k and check_floorplan_1k_place, stand in
-# eight_macro/floorplan.mk.
+# The layout rules, check_floorplan_1k, check_floorplan_1k_place and the bad
+# layout's eight_floorplan_bad, stand in eight_macro/floorplan.mk.
 EIGHT_FLOORPLAN_BAD  := tests/cases/floorplan_bad_1k
 EIGHT_FLOORPLAN_WORK ?= $(EIGHT_BUILD)/floorplan_check
 

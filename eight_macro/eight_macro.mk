@@ -201,7 +201,7 @@ include eight_macro/floorplan.mk
 # pins and layers; scan shift through the eight chains; the four-state run;
 # equivalence; the bench patch's scope; the unchanged units; the model's
 # derivative checks; and the proofs behind its surviving mutants.
-EIGHT_OWN_CHECKS ?= eight_clock_check clock_check_bad_1k check_floorplan_1k test_check_floorplan_1k \
+EIGHT_OWN_CHECKS ?= eight_clock_check clock_check_bad_1k check_floorplan_1k test_check_floorplan_1k eight_floorplan_bad \
                     eight_scan_shift eight_fourstate eight_equiv check_bench_patch check_bench_patch_bad \
                     check_unchanged_1k check_unchanged_1k_bad model_1k model_1k_selftest \
                     proof_pass_sched_1k proof_mutant14_1k

@@ -174,8 +174,11 @@ BAD_INPUTS = [
     ("clock_bad_1k", "clock check of the eight-macro derivative", "clock_check_bad_1k",
      "a macro clock slew bound of 10 ps, and a read-port window of -0.2 to -0.1 ns that ends "
      "before the macro's clock edge"),
-    ("floorplan_bad_1k", "floorplan check of the eight-macro derivative", "test_check_floorplan_1k",
-     "an outline of 4,389,886 um2 at an aspect of 1.624"),
+    ("floorplan_bad_1k", "floorplan check of the eight-macro derivative",
+     "test_check_floorplan_1k, eight_floorplan_bad",
+     "an outline of 4,389,886 um2 at an aspect of 1.624, and a layout made at test time from the "
+     "derivative's placed DEF with a sequencer pin 5 um inside the die, a test pin over a bank "
+     "macro and a weight macro three rows above its row"),
 ]
 
 
@@ -235,8 +238,9 @@ def readme(rows):
         "are made at test time by ``derive.py`` from a built hand-off set, and",
         "the folder keeps only that script and the expected failure lines of each",
         "set. ``drc_bad`` keeps only ``make_case.py``, which writes its layout",
-        "and report at test time. ``floorplan_bad_compact`` holds a settings",
-        "file and ``derive.py``, which writes its bad layout at test time.",
+        "and report at test time. ``floorplan_bad_compact`` and",
+        "``floorplan_bad_1k`` each hold a settings file and ``derive.py``, which",
+        "writes the folder's bad layout at test time.",
         "``bench_patch_bad`` holds a sed script per case, which makes the bad",
         "bench from the derivative's patched bench at test time, and the",
         "case's expected failure lines.",

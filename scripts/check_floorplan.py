@@ -94,6 +94,7 @@ EIGHT_MACROS = {
     "cipher": "RM_IHPSG13_1P_512x16_c2_bm_bist",
 }
 EIGHT_MACRO_COUNTS = {"bank": 4, "weight": 2, "cipher": 2}
+KIND_NAMES = {"bank": "bank", "weight": "weight", "cipher": "ciphertext"}
 EIGHT_TARGETS = {"utilization": 65.0, "utilization_tolerance": 1.0}
 EIGHT_DIE_AREA_MAX = 3800000.0
 UTILIZATION_DEFINITION = "cell and macro area over the core, fill, decap and antenna cells left out"
@@ -111,12 +112,23 @@ ORDER_PAIRS_SHOWN = 5
 # of it; the derivative's nearest is 130 um from the west edge.
 PIN_ESCAPE_UM = 50.0
 
+# A pin's shape must reach the die boundary to within this
+PIN_EDGE_TOLERANCE_UM = 0.001
+
 # Site sizes in um, as the outline is rounded to them
 SITES = {"CoreSite": (0.48, 3.78)}
 
 BUFFER_MASTER = re.compile(r"^sg13g2_(buf|dlygate|inv)")
 LOCKUP_MASTER = re.compile(r"^sg13g2_dll")
 SKIPPED_MASTER = re.compile(r"^sg13g2_(fill|decap|antenna)")
+
+# DEF orientations as they turn a shape about its placement point
+ORIENTATIONS = {
+    "N": lambda x, y: (x, y), "S": lambda x, y: (-x, -y),
+    "W": lambda x, y: (-y, x), "E": lambda x, y: (y, -x),
+    "FN": lambda x, y: (-x, y), "FS": lambda x, y: (x, -y),
+    "FW": lambda x, y: (y, x), "FE": lambda x, y: (-y, -x),
+}
 
 failures = []
 
@@ -252,13 +264,18 @@ def read_def(path):
         name = found.group(1).replace("\\", "")
         use = re.search(r"\+\s+USE\s+(\S+)", entry)
         layer = re.search(r"\+\s+LAYER\s+(\S+)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)", entry)
-        place = re.search(r"\+\s+(?:PLACED|FIXED)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)", entry)
-        pin = {"use": use.group(1) if use else "SIGNAL", "layer": None, "center": None}
+        place = re.search(r"\+\s+(?:PLACED|FIXED)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)(?:\s+(\w+))?", entry)
+        pin = {"use": use.group(1) if use else "SIGNAL", "layer": None, "center": None, "box": None}
         if layer and place:
             x0, y0, x1, y1 = (float(value) for value in layer.groups()[1:])
-            px, py = (float(value) for value in place.groups())
+            px, py = (float(value) for value in place.groups()[:2])
             pin["layer"] = layer.group(1)
             pin["center"] = ((px + (x0 + x1) / 2) / scale, (py + (y0 + y1) / 2) / scale)
+            if place.group(3) in ORIENTATIONS:
+                corners = [ORIENTATIONS[place.group(3)](x, y) for x, y in ((x0, y0), (x1, y1))]
+                pin["box"] = tuple(value / scale for value in (
+                    min(x for x, _ in corners) + px, min(y for _, y in corners) + py,
+                    max(x for x, _ in corners) + px, max(y for _, y in corners) + py))
         layout["pins"][name] = pin
 
     for entry in section("NETS").split(";"):
@@ -833,8 +850,7 @@ def check_chains(layout, spare_prefix=None):
 
 
 def check_eight_macros(layout):
-    """Count and status of each macro. Their rows are judged at placement
-    against the density and congestion maps, not here."""
+    """Count and status of each macro"""
     problems = len(failures)
     for kind, master in EIGHT_MACROS.items():
         macros = sorted(name for name, component in layout["components"].items() if component["master"] == master)
@@ -848,6 +864,94 @@ def check_eight_macros(layout):
                + ", ".join(f"{count} {kind}" for kind, count in EIGHT_MACRO_COUNTS.items()))
 
 
+def plan_order(names):
+    """Macros of one kind in the order the floorplan takes them: by the last
+    number in the name where those numbers differ, else by name."""
+    def last_number(name):
+        return int(re.findall(r"\d+", name)[-1]) if re.search(r"\d", name) else None
+
+    numbers = [last_number(name) for name in names]
+    if None not in numbers and len(set(numbers)) == len(numbers):
+        return sorted(names, key=last_number)
+    return sorted(names, key=lambda name: [int(part) if part.isdigit() else part
+                                           for part in re.split(r"(\d+)", name)])
+
+
+def eight_macro_rows(settings, lef, row_height):
+    """Planned row of each macro by kind, in um from the core, as the
+    derivative's macro plan rounds the settings to the row grid."""
+    def snap(y):
+        return math.floor(y / row_height + 0.5) * row_height
+
+    def snap_up(y):
+        return math.ceil(y / row_height - 1e-9) * row_height
+
+    bank_height = lef[EIGHT_MACROS["bank"]]["size"][1]
+    cipher_height = lef[EIGHT_MACROS["cipher"]]["size"][1]
+    lower = snap(float(settings["bank_pair_y"]))
+    upper = snap_up(lower + bank_height + float(settings["bank_channel"]))
+    north = snap(float(settings["north_row_y"]))
+
+    # Stacked, the ciphertext pair faces across its own channel
+    if settings["cipher_arrangement"] == "stacked":
+        cipher = [("lower ciphertext", north),
+                  ("upper ciphertext", snap_up(north + cipher_height + float(settings["cipher_channel"])))]
+    else:
+        cipher = [("north", north)] * EIGHT_MACRO_COUNTS["cipher"]
+    return {"bank": [("lower bank", lower), ("upper bank", upper)] * (EIGHT_MACRO_COUNTS["bank"] // 2),
+            "cipher": cipher,
+            "weight": [("north", north)] * EIGHT_MACRO_COUNTS["weight"]}
+
+
+def check_macro_rows(layout, lef, core, row_height, settings):
+    rows = eight_macro_rows(settings, lef, row_height)
+    problems = len(failures)
+    for kind, master in EIGHT_MACROS.items():
+        names = plan_order([name for name, component in layout["components"].items()
+                            if component["master"] == master])
+        if len(names) != len(rows[kind]):
+            fail(f"macro rows: {len(names)} {kind} macros for {len(rows[kind])} planned rows")
+            continue
+        for name, (row, planned) in zip(names, rows[kind]):
+            component = layout["components"][name]
+            if component["status"] == "UNPLACED":
+                fail(f"macro {name} has no place, its {row} row is at y {planned:.2f} um")
+                continue
+            y = component["y"] - core[1]
+            if abs(y - planned) > row_height / 2:
+                fail(f"macro {name} at y {y:.2f} um is {(y - planned) / row_height:+.1f} rows "
+                     f"from its {row} row at y {planned:.2f}")
+    if len(failures) == problems:
+        heights = {kind: " and ".join(f"{y:.2f}" for y in sorted({y for _, y in planned}))
+                   for kind, planned in rows.items()}
+        passed(f"{sum(len(planned) for planned in rows.values())} macros in their planned rows, "
+               + ", ".join(f"{KIND_NAMES[kind]} at y {heights[kind]}" for kind in rows))
+
+
+def check_pins_on_die_edge(layout):
+    die = layout["die"]
+    tolerance = PIN_EDGE_TOLERANCE_UM + 1e-9
+    problems = len(failures)
+    count = 0
+    for name, pin in sorted(layout["pins"].items()):
+        if pin["use"] in ("POWER", "GROUND") or pin["center"] is None:
+            continue
+        count += 1
+        if pin["box"] is None:
+            fail(f"pin {name} has a shape of no known orientation")
+            continue
+        x0, y0, x1, y1 = pin["box"]
+        if x0 < die[0] - tolerance or y0 < die[1] - tolerance or x1 > die[2] + tolerance or y1 > die[3] + tolerance:
+            fail(f"pin {name} reaches outside the die, x {x0:.3f} to {x1:.3f}, y {y0:.3f} to {y1:.3f} um")
+            continue
+        gaps = {"left": x0 - die[0], "right": die[2] - x1, "bottom": y0 - die[1], "top": die[3] - y1}
+        edge = min(gaps, key=gaps.get)
+        if gaps[edge] > tolerance:
+            fail(f"pin {name} stands {gaps[edge]:.3f} um inside the {edge} edge of the die")
+    if len(failures) == problems:
+        passed(f"{count} signal pins touch the die edge")
+
+
 def check_eight_macro_layout(layout, lef, sites, eight_macro, spare_prefix=None):
     core = core_box(layout)
     row_height = min(height for _, height in sites.values())
@@ -857,7 +961,9 @@ def check_eight_macro_layout(layout, lef, sites, eight_macro, spare_prefix=None)
         fail(f"{len(unplaced)} components unplaced, such as {unplaced[0]}")
     check_utilization(layout, lef, core, row_height, EIGHT_TARGETS, UTILIZATION_DEFINITION)
     check_eight_macros(layout)
+    check_macro_rows(layout, lef, core, row_height, eight_macro["settings"])
     check_compact_pins(layout, core, eight_macro["settings"], windows_required=False)
+    check_pins_on_die_edge(layout)
     if eight_macro["base"]:
         check_pin_order(layout, eight_macro["base"])
     check_pins_over_macros(layout, lef, core, row_height, EIGHT_MACROS)
@@ -903,7 +1009,7 @@ def main():
     parser.add_argument("--low-power", action="store_true",
                         help="the low-power revision: revision C's outline at its own utilization")
     parser.add_argument("--eight-macro", action="store_true",
-                        help="the eight-macro derivative: its outline, utilization and macros")
+                        help="the eight-macro derivative: its outline, utilization, macros and their rows")
     parser.add_argument("--order-from", metavar="DEF",
                         help="with --compact or --eight-macro, the DEF whose pin order along each edge the layout keeps")
     arguments = parser.parse_args()
