@@ -155,7 +155,7 @@ CI_STEPS := tools-check bench synth place equiv early check-floorplan test_check
             lockstep_short lockstep_bad \
             bench_d lockstep_d_short lockstep_d_bad \
             bench_1k check_bench_patch check_bench_patch_bad check_unchanged_1k test_check_floorplan_1k \
-            early_1k check_floorplan_1k_place
+            early_1k check_floorplan_1k_place eight_floorplan_bad
 
 CI_PROOF_STEPS := model proof_mutant14 proof_hs_sync proof_pass_sched proof_hs_sync_c \
                   model_1k_bank_map proof_pass_sched_1k
