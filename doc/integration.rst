@@ -45,15 +45,13 @@ and 08 give the cause.
 2. Views
 ========
 
-``make handoff`` builds the three revisions, speed grade 130, the
-compact derivative and the low-power revision from a clean checkout and copies their hand-off views
-into build/handoff/marcy_syn, build/handoff/marcy_syn_b,
-build/handoff/marcy_syn_c, build/handoff/marcy_syn_130,
-build/handoff/marcy_syn_compact and build/handoff/marcy_syn_lp. Revision
-D's set holds the same files as revision C's, written from its own layout
-(section 14). Each folder holds the files below and a
-MANIFEST.txt with the sha256 sum of every file, the commit that the set was
-built from and whether the work tree was clean (``sha256sum -c
+``make handoff`` builds every configuration from a clean checkout and
+copies its hand-off views into a folder of build/handoff named after it
+(marcy_syn, marcy_syn_b, marcy_syn_c, marcy_syn_d, marcy_syn_130,
+marcy_syn_compact, marcy_syn_lp and marcy_syn_1k). Each set is written
+from its configuration's own layout. Each folder holds the files below and
+a MANIFEST.txt with the sha256 sum of every file, the commit that the set
+was built from and whether the work tree was clean (``sha256sum -c
 MANIFEST.txt`` checks a copy).
 
 .. list-table::
@@ -70,10 +68,9 @@ MANIFEST.txt`` checks a copy).
      - timing models of mode func at slow_1p08V_125C, typ_1p20V_25C and
        fast_1p32V_m40C, each written in a session with one corner loaded
    * - marcy_syn_shift_slow.lib, _typ.lib, _fast.lib
-     - revision C and speed grade 130 only: timing models of mode shift at
-       the same corners,
-       library marcy_syn_shift_CORNER and cell marcy_syn, each written in a
-       session of its own from the shift mode file
+     - timing models of mode shift at the same corners, library
+       marcy_syn_shift_CORNER and cell marcy_syn, each written in a session
+       of its own from the configuration's shift mode file
    * - marcy_syn.v
      - final netlist with scan, without supply pins, for simulation
    * - marcy_syn_pg.v
@@ -113,13 +110,13 @@ below. Each rule is seen to fail on a bad set made at test time.
        the slow model's, so that no model carries another corner's delays
      - at most 0.90 times the next slower corner's (0.61 to 0.68 in
        run 07)
-   * - revision C: setup and hold of every budgeted port from the shift
-       models, under the budgets of the shift mode file
+   * - setup and hold of every budgeted port from the shift models, under
+       the budgets of the configuration's shift mode file
      - slack of -0.10 ns or better at every corner
-   * - revision C: corner order of the shift models, as for the func models
+   * - corner order of the shift models, as for the func models
      - at most 0.90 times the next slower corner's
-   * - revision C: each shift model differs from the func model of its
-       corner in some arc, so that no func model stands under a shift name
+   * - each shift model differs from the func model of its corner in some
+       arc, so that no func model stands under a shift name
      - any difference
    * - speed grade 130: the rules of revision C, and its LEF against
        revision C's (size, every signal pin's shapes, the supply shapes)
@@ -130,10 +127,110 @@ below. Each rule is seen to fail on a bad set made at test time.
    * - manifest sums against the files
      - exact
 
-The sets of the base and of revision B are those of release 1.0 and hold
-timing models of mode func only, so a top times their scan shift from its
-own constraints. The sets of revision C and of speed grade 130 add the
-models of mode shift.
+Every set holds the timing models of both modes. The base's and revision
+B's models of mode shift were added in release 1.6.1 from their released
+layouts, which did not change, and every other file of their sets equals
+the one written from run 13's layout, but for the dates in the GDS
+headers (run 14). Both mode files hold scan_en and test_mode by case
+analysis (low in func, high in shift), so neither mode's models carry arcs
+for them, and a top must hold them static in the same way.
+
+2.1 Port timing of the base and revision B
+------------------------------------------
+
+The worst port slack of the base's and revision B's sets, read by the views
+check from each timing model under the budgets of its own mode file, is
+given below (run 14). Mode func runs core_clk at 8.70 ns and ring_clk at
+50 ns, and mode shift runs both at 40 ns.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 12 18 18 18 18
+
+   * - Set, corner
+     - Mode
+     - Worst setup (ns)
+     - Port group
+     - Worst hold (ns)
+     - Port group
+   * - base, slow
+     - func
+     - +1.123
+     - syn_* inputs
+     - +0.503
+     - ring_* inputs
+   * - base, slow
+     - shift
+     - +18.921
+     - wt_* inputs
+     - +0.503
+     - ring_* inputs
+   * - base, typ
+     - func
+     - +2.675
+     - syn_* inputs
+     - +0.292
+     - ring_* outputs
+   * - base, typ
+     - shift
+     - +20.029
+     - wt_* inputs
+     - +0.292
+     - ring_* outputs
+   * - base, fast
+     - func
+     - +3.417
+     - wt_* inputs
+     - +0.170
+     - ring_* outputs
+   * - base, fast
+     - shift
+     - +20.632
+     - wt_* inputs
+     - +0.170
+     - ring_* outputs
+   * - revision B, slow
+     - func
+     - +1.335
+     - syn_* inputs
+     - +0.503
+     - ring_* inputs
+   * - revision B, slow
+     - shift
+     - +17.995
+     - syn_* outputs
+     - +0.503
+     - ring_* inputs
+   * - revision B, typ
+     - func
+     - +2.802
+     - syn_* inputs
+     - +0.292
+     - ring_* outputs
+   * - revision B, typ
+     - shift
+     - +18.712
+     - syn_* outputs
+     - +0.292
+     - ring_* outputs
+   * - revision B, fast
+     - func
+     - +3.417
+     - wt_* inputs
+     - +0.170
+     - ring_* outputs
+   * - revision B, fast
+     - shift
+     - +19.093
+     - ct_* inputs
+     - +0.170
+     - ring_* outputs
+
+Hold does not depend on the period, so both modes give the same hold slack.
+The shift models keep the func models' tree delays. In both sets and both modes
+the fast model's tree delays are 0.69 times the typical model's and the
+typical model's 0.63 to 0.64 times the slow model's, and clock-to-output
+runs 0.65 to 0.68 and 0.61 to 0.63 times the next slower corner's.
 
 3. Pins and supplies
 ====================
@@ -1283,8 +1380,56 @@ The sign-off figures of revision D are given below against revision C's.
 Sign-off's frozen check held revision D to revision C's base layers, clock
 tree, ports, pins, pin order and outline and to its wiring on Metal4, Via3,
 Metal5, Via4, TopVia1 and TopMetal1, with no exception. Run record 12
-gives the verdicts, the ring path's slack before and after and the checks
-of the change.
+gives the verdicts and the checks of the change.
+
+The ring path that the change lengthens, into bit 2 of the ring byte
+(u_ring_node.ring_o_data[2]), is given below in two timings. The ECO's
+figures come from its own extraction with all corners loaded in one
+session (run 12). Sign-off's come from the parasitics of each
+configuration's own sign-off run, read one corner a session on the routed
+database (make d_ring_paths, run 14). ring_clk runs at 50 ns in func and
+40 ns in shift.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 18 15 15 15 15
+
+   * - Check
+     - Mode
+     - Revision C, ECO
+     - Revision D, ECO
+     - Revision C, sign-off
+     - Revision D, sign-off
+   * - setup at slow
+     - func
+     - +47.12 ns
+     - +46.95 ns
+     - +47.081 ns
+     - +46.914 ns
+   * - setup at slow
+     - shift
+     - +37.12 ns
+     - +36.95 ns
+     - +37.081 ns
+     - +36.914 ns
+   * - hold at fast
+     - func
+     - +0.26 ns
+     - +0.32 ns
+     - +0.252 ns
+     - +0.306 ns
+   * - hold at fast
+     - shift
+     - +0.26 ns
+     - +0.32 ns
+     - +0.252 ns
+     - +0.306 ns
+
+Both timings agree within 0.04 ns and give the same change, -0.17 ns of
+setup and +0.05 to +0.06 ns of hold. In both, the worst setup path into the
+bit starts at u_cfg_regs.age_q[0], and the worst hold path starts at
+u_ring_node.stage_data_q[2] in revision C and at u_status_sync.dst_data[18]
+in revision D.
 
 15. Eight-macro derivative
 ==========================

@@ -257,3 +257,12 @@ without macros.
      - 0 over raw tracks, 3,652 over adjusted capacity
      - 0
      - 628,501
+   * - 14 shift models of the base and revision B, sign-off of all eight configurations, release 1.6.1
+     - e9d16c7
+     - GDS, sign-off OPEN, the eight-macro derivative PASS, the low-power revision FAIL on its mutant check, release runs of both PASS at e9d16c7
+     - as run 13
+     - 0
+     - as run 13
+     - 0 over raw tracks
+     - 0
+     - as run 13
