@@ -1469,9 +1469,10 @@ revision D's.
    * - seq_done after a start on an idle engine
      - 4,922
      - 2,363
-   * - ciphertext buffer release after a start on an idle engine
-     - 1,028
-     - 517
+
+Cycles count as the Marcy-SYN interface specification, section 3, gives.
+The buffer release, as ct_ready shows it, and the wait at the result store
+are given in section 7.2 of that specification.
 
 The key port holds wt_ready low while a start waits or its first pass
 runs, as in revision D, and that first pass takes 1,024 cycles instead of

@@ -172,6 +172,11 @@ which both valid and ready are high. A source must hold valid and data
 until the transfer. The design holds syn_valid, syn_data and syn_last
 until the transfer in the same way. Ready may fall without a transfer.
 
+A figure of N cycles counts rising edges of core_clk from the edge at which
+the first event is sampled (a start, a transfer) to the edge at which the
+second is (a transfer, or the first edge at which a valid or ready is
+high).
+
 3.1 Data formats
 ----------------
 
@@ -197,8 +202,14 @@ Element index i runs from 0 to 8,191 and names the field element whose
 
 A ciphertext is 512 beats, and ct_last is high on beat 512 only. The
 engine has two ciphertext buffers. ct_ready is high when a buffer is free
-and the core is out of reset. A buffer becomes complete when ct_last
-arrives on beat 512. Complete buffers are taken in arrival order.
+and the core is out of reset. While beat 512 is the next beat and the other
+buffer is complete, ct_ready is low in each cycle that follows a cycle in
+which it was high, because a beat is decoded one cycle after its transfer.
+A waiting source then sees ct_ready high every second cycle, and ct_ready
+is low in the cycle after beat 512. A buffer becomes complete when ct_last
+arrives on beat 512. Complete buffers are taken in arrival order. After a
+core reset buffer 0 fills first. The buffers alternate with each complete
+ciphertext, and after a framing error the same buffer fills again.
 
 The framing rules below settle every other case. In each, the error bit
 ERR.CT_FRAME is set, and no complete buffer results.
@@ -232,9 +243,12 @@ one unit. It is invalid from the cycle in which its first beat is offered
 (wt_valid high on beat 1) until wt_last is accepted on beat 2,048, and
 then it is valid. While a key is valid, wt_ready stays low until the
 first beat of a new key is offered. wt_ready is also low during core
-reset, while a first pass reads the weight memories, and, for beat 1
-only, while an accepted start has not finished its first pass, so beat 1
-is accepted three cycles after it is offered at the earliest. A key
+reset, while a first pass reads the weight memories, while beat 2,048 is
+the next beat, in each cycle that follows a cycle in which it was high,
+in the cycle after beat 2,048 is transferred without wt_last, and, for
+beat 1 only, while an accepted start has not finished its first pass, so
+beat 1 of a key that replaces a valid key is accepted three cycles after
+it is offered at the earliest. A key
 already valid therefore stays in place for every start accepted before
 the new key is offered.
 
@@ -257,7 +271,8 @@ the new key is offered.
 3.4 Starts
 ----------
 
-seq_start is a one-cycle pulse from the decapsulation sequencer. A start
+seq_start is a one-cycle pulse from the decapsulation sequencer.
+seq_start high at consecutive edges gives one start at each. A start
 is taken at the rising edge of core_clk where seq_start is high, and is
 judged in that cycle in the order of the table below. The first row that
 applies gives the outcome.
@@ -278,11 +293,14 @@ applies gives the outcome.
      - accepted: claims the oldest unclaimed complete buffer and the
        current key, and gives one result
 
-At most two starts are accepted at a time (one per buffer). Two starts for
-one complete buffer give one result and one ERR.NO_CT. Results leave in
-the order of the starts. START_EN acts on starts only, so a start that was
-accepted gives its result even if START_EN is cleared before its passes
-begin.
+Up to four accepted starts can be open at a time, because a buffer is
+freed when its first pass ends: one result in the store, one ciphertext in
+its passes and two claimed buffers. While syn_ready stays low, the claimed
+buffers' first passes wait, and with them the first beat of a new key.
+Two starts for one complete buffer give one result and one ERR.NO_CT.
+Results leave in the order of the starts. START_EN acts on starts only, so
+a start that was accepted gives its result even if START_EN is cleared
+before its passes begin.
 
 A buffer or a key counts for starts from the second rising edge of
 core_clk after its last beat is transferred. Let T be the edge that
@@ -321,10 +339,11 @@ outcome it would have with START_EN at 1.
 
 Each accepted start gives 64 beats, with syn_last on beat 64. seq_done is
 high for one cycle, in the cycle after the transfer of beat 64. syn_ready
-may stay low for any time without loss. With three layers per pass, the
-first beat of a result leaves exactly 2,299 cycles after its start when
-the engine is idle with a valid key and a complete buffer, and syn_ready
-is high. In a back-to-back workload with
+may stay low for any time without loss. syn_valid stays high from beat 1
+until beat 64 is transferred. With three layers per pass, beat 1 of a
+result is offered exactly 2,299 cycles after its start when the engine is
+idle with a valid key and a complete buffer, whatever syn_ready is, and
+leaves then if syn_ready is high. In a back-to-back workload with
 syn_ready high, one result leaves every 1,560 cycles or less, and the
 limit is 3,300.
 
@@ -352,7 +371,11 @@ The effect of each reset is given below.
        release. The first transfer can take place at the third rising edge
        after core_rst_n rises, and no later than the fourth. The ring
        keeps working, and STATUS, ERR and DONE_CNT read as 0 while the core
-       is in reset. Memory contents are kept.
+       is in reset. Memory contents are kept. The core's copy of START_EN
+       returns to 1 and takes CTRL's value again within 8 ring_clk cycles
+       plus 12 core_clk cycles of release. A start in that time is judged
+       with START_EN 1, and since no key is valid it sets ERR.NO_KEY even
+       while CTRL is 0.
    * - ring_rst_n
      - resets the ring node and the registers of the ring domain, and CTRL
        returns to 0x01. The core keeps running with its last CTRL setting
@@ -361,6 +384,8 @@ The effect of each reset is given below.
        for 3 ring_clk cycles after release. Bytes that arrive in that time
        are dropped and not forwarded. In revisions C and D it also resets
        the core side of the status snapshot handshake (section 5.2).
+       With ring_rst_n held low and ring_clk stopped, the core works with
+       START_EN at 1.
 
 After releasing ring_rst_n, the ring master must wait 4 ring_clk cycles and
 then keep ring_i_valid low for one more cycle before the first byte of a
@@ -434,9 +459,12 @@ has no effect in any configuration. The map is given below.
      - STATUS
      - ro
      - 0x00
-     - bit 0 KEY_VALID, bit 1 KEY_LOADING, bit 2 CT_FULL0, bit 3
-       CT_FULL1, bit 4 BUSY (an accepted start not yet done), bit 5
-       STORE_BUSY (a result in the store), bits 7 and 6 zero
+     - bit 0 KEY_VALID, bit 1 KEY_LOADING (key beats offered and the key
+       not yet complete or failed, 0 while beats are dropped), bit 2
+       CT_FULL0 and bit 3 CT_FULL1 (buffer complete, claimed or not, until
+       it is freed), bit 4 BUSY (an accepted start not yet done), bit 5
+       STORE_BUSY (from the last pass's first group reaching the folding
+       unit until beat 64 is transferred), bits 7 and 6 zero
    * - 0x03
      - ERR
      - ro, sticky
@@ -470,7 +498,9 @@ STATUS, ERR and DONE_CNT are core-domain values. They reach the ring domain
 as one snapshot by a request and acknowledge handshake that repeats
 continuously, so a read returns a value at most 8 ring_clk cycles plus 8
 core_clk cycles old. CTRL and ERR_CLR reach the core by a second
-handshake. An ERR bit that is set in the same cycle as its clear stays set.
+handshake. An ERR_CLR write acts once, within 8 ring_clk cycles plus 12
+core_clk cycles of the ring_clk edge that takes its data byte. An ERR bit
+that is set in the same cycle as its clear stays set.
 
 In the base and in revision B, a core reset alone can cut a snapshot that
 the ring domain has already sampled. The ring can then take the snapshot
@@ -486,15 +516,18 @@ on it. A core reset therefore never cuts a snapshot, and the snapshot
 register is never written in a ring_clk cycle in which the ring domain may
 capture it. A read of STATUS, ERR or DONE_CNT returns the value that all
 three registers held at one core_clk edge, at most 8 ring_clk cycles plus 8
-core_clk cycles old, or 0x00. The snapshots go on while the core is in
-reset and carry the reset values, so the three registers read 0x00 once a
-snapshot taken in the reset has crossed, within 8 ring_clk cycles plus 8
-core_clk cycles of the assertion. A core reset of the minimum 4 core_clk
-cycles is shorter than one ring_clk cycle and can fall between two
-snapshots. No read then returns 0x00 for it, and the reads pass from a
-snapshot taken before the reset to one taken after it. If core_clk stops,
-no snapshot arrives, and after 15 ring_clk cycles the three registers read
-0x00.
+core_clk cycles old, or 0x00 before the first snapshot after a ring reset
+has crossed, and once core_clk has stopped for 15 ring_clk cycles. The
+snapshots go on while the core is in reset and carry the reset values, so
+the three registers read 0x00 once a snapshot taken in the reset has
+crossed, within 8 ring_clk cycles plus 8 core_clk cycles of the assertion.
+A core reset of the minimum 4 core_clk cycles is shorter than one ring_clk
+cycle and can fall between two snapshots. No read then returns 0x00 for
+it, and the reads pass from a snapshot taken before the reset to one taken
+after it. If core_clk stops, no snapshot arrives, so the three registers
+read 0x00 as given above. core_clk may stop and start again in any cycle
+without loss, and a CTRL or ERR_CLR write made while it is stopped acts
+within 8 ring_clk cycles plus 12 core_clk cycles after it starts again.
 
 A core reset that asserts within the setup and hold window of the core_clk
 edge at which a snapshot is taken can still give that snapshot some bits
@@ -538,7 +571,9 @@ resource.
    * - ciphertext beats while both buffers are full or claimed
      - the beats wait (ct_ready low)
    * - a last pass while the previous result is still in the store
-     - the pass waits until the last beat of that result is transferred
+     - the pass waits until the last beat of that result is transferred,
+       and the next result's first beat then leaves 1,274 cycles after
+       that last beat is transferred
    * - ring write to CTRL and a start in the same core cycle
      - order free: the start sees either the old or the new START_EN
    * - ERR bit set and cleared in the same core cycle
@@ -582,8 +617,8 @@ revision C's snapshot crossing in both, so the firmware rule of section
 7.2 Timing at the ports
 -----------------------
 
-The derivative's passes take longer, which a top sees at the four points
-listed below.
+The derivative's passes take longer, which a top sees at the five points
+listed below. Cycles count as section 3 gives.
 
 .. list-table::
    :header-rows: 1
@@ -592,9 +627,10 @@ listed below.
    * - Point
      - Derivative
    * - ciphertext buffer freed
-     - when the first pass that reads the buffer has read its last word,
-       1,028 cycles after a start on an idle engine, 511 cycles later
-       than in revision D
+     - when the first pass that reads the buffer has read its last word.
+       After a start on an idle engine with the other buffer complete,
+       ct_ready is first high 1,029 cycles after the start, against 518
+       in revision D, so 511 cycles later
    * - key beats during a first pass
      - a first pass reads the weight memories for 1,024 cycles, and key
        beats wait (wt_ready low) for that time as section 3.3 gives
@@ -606,6 +642,10 @@ listed below.
    * - back to back, syn_ready high
      - one result every 4,128 cycles or less, exactly 4,096 when no pass
        boundary stalls, which is the expected case. The limit is 4,200.
+   * - last pass that waited for the result store (section 6)
+     - the next result's first beat leaves 1,785 cycles after the last
+       beat of the previous result is transferred, against 1,274 in
+       revision D
 
-The 64 beats, seq_done, the result store interlock and every outcome of
+The 64 beats, seq_done, the order at the result store and every outcome of
 sections 3.2 to 3.4 and 6 are as in revision D.
