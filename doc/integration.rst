@@ -525,7 +525,9 @@ syn_ready (input)                           40%       40%
 ==========================================  ========  ==========
 
 The budgets count from the mean clock arrival at the block's registers, as
-for the base.
+for the base. The sign-off limits of revisions B, C and D hold the two 50%
+rows, so sign-off's constraint check fails any of the three whose mode file
+gives these ports a smaller budget.
 
 9.3 Drive and views
 -------------------

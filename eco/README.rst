@@ -53,9 +53,11 @@ database and reads the revision B constraints. It takes these steps:
 The two records are then compared. The comparison fails if the added,
 resized and moved cells exceed 4% of the base cells, or if any clock cell
 or clock net differs from the base in master, place, orientation, driver or
-loads. The configuration of revision B holds the same locked limits as the
-base, its own modes, and a frozen table that keeps the ports, outline,
-clock tree, logic and placement of the base.
+loads. The configuration of revision B holds the second stepping's locked
+limits, which are the base's with the ciphertext inputs and the syndrome
+outputs at 50% in mode func, its own modes, and a frozen table that keeps
+the ports, outline, clock tree, logic and placement of the base. Revisions
+C and D hold the same limits.
 
 3. Targets
 ==========

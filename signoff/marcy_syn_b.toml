@@ -2,7 +2,7 @@
 # marcy_syn_b.toml - sign-off configuration of revision B
 # ==============================================================================
 
-include = "signoff/marcy_syn.limits.toml"
+include = "signoff/marcy_syn_b.limits.toml"
 name    = "marcy_syn-b"
 design  = "design.json"
 

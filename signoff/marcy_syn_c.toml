@@ -2,7 +2,7 @@
 # marcy_syn_c.toml - sign-off configuration of revision C
 # ==============================================================================
 
-include = "signoff/marcy_syn.limits.toml"
+include = "signoff/marcy_syn_b.limits.toml"
 name    = "marcy_syn-c"
 design  = "eco/rev_c/design.json"
 

@@ -2,7 +2,7 @@
 # marcy_syn_d.toml - sign-off configuration of revision D
 # ==============================================================================
 
-include = "signoff/marcy_syn.limits.toml"
+include = "signoff/marcy_syn_b.limits.toml"
 name    = "marcy_syn-d"
 design  = "eco/rev_d/design.json"
 
