@@ -266,3 +266,12 @@ without macros.
      - 0 over raw tracks
      - 0
      - as run 13
+   * - 15 revisions B, C and D, sign-off's lock and timing checks under the second stepping's limits
+     - 0d5c405
+     - GDS, sign-off PARTIAL (lock and timing only), every check run passed
+     - +0.931
+     - 0
+     - +0.109 (B), +0.076 (C and D)
+     - as run 14
+     - not run
+     - as run 14
