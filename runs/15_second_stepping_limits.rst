@@ -164,6 +164,10 @@ was not committed.
   the two 50% rows. The compact and eight-macro derivatives' limits hold
   the base's budgets, and both are timed with the base's mode files.
 
+CI ran on a fresh clone of the record's commit 9cce0b5 with an empty HOME
+(.ci/run): 39 passed, 0 failed, exit 0, in 796 s with the package
+install.
+
 .. image:: img/08_rev_c_units.png
    :width: 480
 
