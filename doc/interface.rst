@@ -202,9 +202,10 @@ Element index i runs from 0 to 8,191 and names the field element whose
 
 A ciphertext is 512 beats, and ct_last is high on beat 512 only. The
 engine has two ciphertext buffers. ct_ready is high when a buffer is free
-and the core is out of reset. While beat 512 is the next beat and the other
-buffer is complete, ct_ready is low in each cycle that follows a cycle in
-which it was high, because a beat is decoded one cycle after its transfer.
+and the core is out of reset. While the other buffer is complete, ct_ready
+is low in the cycle after each cycle in which it was high, from the cycle
+after beat 511 is transferred up to the cycle in which beat 512 is, because
+a beat is decoded one cycle after its transfer.
 A waiting source then sees ct_ready high every second cycle, and ct_ready
 is low in the cycle after beat 512. A buffer becomes complete when ct_last
 arrives on beat 512. Complete buffers are taken in arrival order. After a
@@ -243,13 +244,13 @@ one unit. It is invalid from the cycle in which its first beat is offered
 (wt_valid high on beat 1) until wt_last is accepted on beat 2,048, and
 then it is valid. While a key is valid, wt_ready stays low until the
 first beat of a new key is offered. wt_ready is also low during core
-reset, while a first pass reads the weight memories, while beat 2,048 is
-the next beat, in each cycle that follows a cycle in which it was high,
-in the cycle after beat 2,048 is transferred without wt_last, and, for
-beat 1 only, while an accepted start has not finished its first pass, so
-beat 1 of a key that replaces a valid key is accepted three cycles after
-it is offered at the earliest. A key
-already valid therefore stays in place for every start accepted before
+reset, while a first pass reads the weight memories, in the cycle after
+each cycle in which it was high, from the cycle after beat 2,047 is
+transferred up to the cycle in which beat 2,048 is (so also in the cycle
+after beat 2,048), and, for beat 1 only, while an accepted start has not
+finished its first pass, so beat 1 of a key that replaces a valid key is
+accepted three cycles after it is offered at the earliest. A key already
+valid therefore stays in place for every start accepted before
 the new key is offered.
 
 .. list-table::
@@ -517,7 +518,7 @@ register is never written in a ring_clk cycle in which the ring domain may
 capture it. A read of STATUS, ERR or DONE_CNT returns the value that all
 three registers held at one core_clk edge, at most 8 ring_clk cycles plus 8
 core_clk cycles old, or 0x00 before the first snapshot after a ring reset
-has crossed, and once core_clk has stopped for 15 ring_clk cycles. The
+has crossed, and once core_clk has stopped for 18 ring_clk cycles. The
 snapshots go on while the core is in reset and carry the reset values, so
 the three registers read 0x00 once a snapshot taken in the reset has
 crossed, within 8 ring_clk cycles plus 8 core_clk cycles of the assertion.
